@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Findings of the plan reviews
+.. ----------------------------------------------------------------------
+
+===========================
+Arawana-PIR Design Review
+===========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements alone, and a
+second review worked further cases through it. The table gives each finding
+with its failing case, its severity, the fix, and the bench run (``+test=``) or
+flow step that covers it. Runs are those of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Normal and vertex at one post per four cycles cap a 128x128 render at
+       about 490 triangles per 1,000 cycles, against one per two cycles.
+     - serious
+     - The front end runs faster than setup and feeds it through a vertex
+       queue, so setup alone sets the rate (see S2 for the final rate).
+     - workload, ``FIGURE render_triangles_per_kcycle`` at least 490
+   * - R2
+     - One copy holding ``tready`` low for its own region serializes the four
+       copies and breaks the three-cycle latency.
+     - serious
+     - No copy lowers ``tready`` for its own work. Render posts go into a
+       256-entry queue in the idle horizon macro. Pacing rule and sticky
+       overrun error.
+     - chains (128-post bursts, 384-cycle gaps, latency 3), overrun
+   * - R3
+     - Depth forwarding missed the one-cycle case, and row wraps of a box
+       broke the pair alternation.
+     - serious
+     - Reads compare with Z1, Z2 and Z3, skip the SRAM on a match and take
+       the newest merged word. Serpentine walk.
+     - quads (distances 1 to 3), peak, workload
+   * - R4
+     - Macros against the west and east edges cannot face logic, and the die
+       centre fell inside a z-bank.
+     - serious
+     - Macros in rows with pin edges facing channels of at least 120 um, in
+       four bands.
+     - Floorplan check in CI, placed picture
+   * - R5
+     - SRAM read and hold figures misquoted.
+     - minor
+     - Every read port is registered at its pins; hold budgeted from 1.05 ns.
+     - Placed timing at the slow and fast corners
+   * - R6
+     - Gating ``cfg_clk`` by access stops status, interrupt and reset.
+     - serious
+     - Only the register file is gated, by its write enables. Every gate
+       enable includes its domain's reset.
+     - conflicts (``cfg_irq`` with the bus idle), four-state reset simulation
+   * - R7
+     - Horizon read-modify-write fails for regions one and two posts wide.
+     - serious
+     - In-flight horizon writes are forwarded to a read of the same column.
+     - narrow (widths 1, 2 and 3)
+   * - R8
+     - A beat is taken in the first reset cycle and then discarded without
+       the specification saying so.
+     - serious
+     - Ready registers cleared straight from ``rst_n``. The interface
+       specification, section 6.2, states the discarded beat.
+     - reset_core, reset_both
+   * - R9
+     - ``cfg_rst_n`` alone loses the chain position or the region bounds of
+       running work.
+     - serious
+     - The ``clk`` side copies the parameters at each command.
+     - reset_cfg (mid-sweep, mid-render, mid-readout)
+   * - R10
+     - Estimated insertion delay of 2.4 to 2.5 ns is close to the 2.7 ns
+       ceiling.
+     - minor
+     - The trunk is planned by script.
+     - Own insertion and skew script at the slow corner
+   * - S1
+     - Triangles larger than two quads slow the render below the permitted
+       delivery rate, so a legal stream overruns the queue.
+     - serious
+     - STATUS.ROOM shows room for one full region row, and the processor
+       sends a row only while every receiving instance shows it.
+     - overrun (error path), workload and chains (ROOM pacing)
+   * - S2
+     - Single-port row stores need four accesses per post with two-word
+       vertices, so the front end cannot recover from stalls.
+     - serious
+     - Vertices of 96 bits, two in three words, and heights in two row
+       halves, so both stores take three accesses and the front end runs at
+       one post every three cycles.
+     - workload render figure
+   * - S3
+     - Readout counting undefined, so a late command waits forever or an
+       early next round mixes windows.
+     - serious
+     - The window count runs continuously, clears after the own last pixel
+       and at reset, and the own window goes at once when the count is
+       reached. A new round starts after the last window has left.
+     - readout_chain
+   * - S4
+     - AXI4-Lite accepts a command while ``rst_n`` holds the core in reset,
+       and a write in the first cycle of ``cfg_rst_n``.
+     - serious
+     - AW, W and AR ready are cleared from both reset inputs and both
+       distributed resets, and a pending command is cancelled by ``rst_n``.
+     - reset_core, reset_cfg, reset_both
+   * - S5
+     - Without a row direction the mask of a sweep with descending rows is
+       mirrored against the render pass.
+     - serious
+     - SWEEP_DIR with DEM_ROWS makes the row counter count down, so the mask
+       is addressed by model row. The render pass takes ascending rows only.
+     - reverse

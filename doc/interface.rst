@@ -1,0 +1,375 @@
+.. ----------------------------------------------------------------------
+.. interface.rst    Ports, registers and visible behaviour
+.. ----------------------------------------------------------------------
+
+========================================
+Arawana-PIR Interface Specification
+========================================
+
+1. Overview
+===========
+
+``arawana_pir`` renders the predicted image of one 64x64 landmark window from a
+digital elevation model (DEM). Four instances stand in a row. Elevation posts
+and finished windows pass through every instance from west to east on two
+AXI4-Stream chains, and each instance is configured over its own AXI4-Lite port.
+
+A frame takes a sweep pass, which writes a one-bit shadow mask of the region,
+and a render pass, which draws the region into the z-buffer. A readout command
+then appends the window to the readout chain. The arithmetic of every result is
+defined in the Arawana-PIR Implementation Specification, section 5, and by the
+reference model, which is normative where the two disagree.
+
+2. Ports
+========
+
+2.1 Clocks and resets
+---------------------
+
+The block has two clocks from one source. ``cfg_clk`` runs at half the
+frequency of ``clk`` and its rising edges coincide with every other rising
+edge of ``clk``.
+
+============  ====  ==========================================================
+Port          Dir   Description
+============  ====  ==========================================================
+clk           in    Core clock, 120 MHz
+cfg_clk       in    Configuration clock, 60 MHz, synchronous 2:1 with clk
+rst_n         in    Core reset, synchronous to clk, active low
+cfg_rst_n     in    Configuration reset, synchronous to cfg_clk, active low
+============  ====  ==========================================================
+
+2.2 Chained ports
+-----------------
+
+Each chain has a west input and an east output with the same signals. The east
+port of one instance abuts the west port of the next.
+
+=================  =====  ====  ==================================================
+Port               Width  Dir   Description
+=================  =====  ====  ==================================================
+dem_in_tdata       32     in    Post word (section 3.1)
+dem_in_tvalid      1      in    Post valid
+dem_in_tlast       1      in    Last post of the model
+dem_in_tready      1      out   Chain ready
+dem_out_tdata      32     out   Post word, three cycles after dem_in
+dem_out_tvalid     1      out   Post valid
+dem_out_tlast      1      out   Last post of the model
+dem_out_tready     1      in    Ready of the east neighbour
+ro_in_tdata        16     in    Readout word (section 3.2)
+ro_in_tvalid       1      in    Readout valid
+ro_in_tlast        1      in    Last pixel of a window
+ro_in_tready       1      out   Chain ready
+ro_out_tdata       16     out   Readout word
+ro_out_tvalid      1      out   Readout valid
+ro_out_tlast       1      out   Last pixel of a window
+ro_out_tready      1      in    Ready of the east neighbour
+=================  =====  ====  ==================================================
+
+2.3 Configuration port
+----------------------
+
+The configuration port is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit byte
+address and 32-bit data. It has no protection signals.
+
+=============  =====  ====  ================================================
+Port           Width  Dir   Description
+=============  =====  ====  ================================================
+cfg_awaddr     12     in    Write address
+cfg_awvalid    1      in    Write address valid
+cfg_awready    1      out   Write address ready
+cfg_wdata      32     in    Write data
+cfg_wstrb      4      in    Write byte strobes
+cfg_wvalid     1      in    Write data valid
+cfg_wready     1      out   Write data ready
+cfg_bresp      2      out   Write response, always OKAY
+cfg_bvalid     1      out   Write response valid
+cfg_bready     1      in    Write response ready
+cfg_araddr     12     in    Read address
+cfg_arvalid    1      in    Read address valid
+cfg_arready    1      out   Read address ready
+cfg_rdata      32     out   Read data
+cfg_rresp      2      out   Read response, always OKAY
+cfg_rvalid     1      out   Read data valid
+cfg_rready     1      in    Read data ready
+cfg_irq        1      out   Interrupt, active high, level
+=============  =====  ====  ================================================
+
+2.4 Scan ports
+--------------
+
+Scan chains are inserted in the layout. The RTL declares the ports and ties
+``scan_out`` low.
+
+==========  =====  ====  ====================================================
+Port        Width  Dir   Description
+==========  =====  ====  ====================================================
+scan_en     1      in    Scan shift enable, also the test enable of every clock gate
+scan_in     8      in    Chain inputs
+scan_out    8      out   Chain outputs
+==========  =====  ====  ====================================================
+
+3. Streams
+==========
+
+3.1 Post stream
+---------------
+
+The processor streams the DEM in model order, one post per beat, row by row
+from west to east within a row. The post word is laid out as follows.
+
+=======  ===========  ============================================================
+Bits     Field        Description
+=======  ===========  ============================================================
+15:0     HEIGHT       Unsigned height in units of 1/256 of the post spacing
+23:16    ALBEDO       Unsigned albedo, 255 is white
+24       ROW_START    First post of a model row
+25       FRAME_START  First post of the model; implies ROW_START
+31:26    (reserved)   Passed on unchanged and otherwise ignored
+=======  ===========  ============================================================
+
+``dem_in_tlast`` marks the last post of the model. An instance never changes a
+post. Every beat leaves at ``dem_out`` exactly three cycles after it was
+accepted at ``dem_in``, unless the east neighbour holds ``dem_out_tready`` low.
+
+The post counters of an instance run only while a pass is armed. A FRAME_START
+post sets the column counter to 0 and the row counter to 0, or to
+``DEM_ROWS - 1`` in a reverse sweep (section 4.4). A ROW_START post without
+FRAME_START sets the column counter to 0 and steps the row counter by one, up
+in model order and down in a reverse sweep. Every other post steps the column
+counter by one. A post is a region post when its row lies in
+``[REGION_Y0, REGION_Y0 + REGION_H)`` and its column in
+``[REGION_X0, REGION_X0 + REGION_W)``. Region coordinates are
+``i = column - REGION_X0`` and ``j = row - REGION_Y0``.
+
+3.2 Readout stream
+------------------
+
+A window is 4,096 beats in raster order, row 0 first and column 0 first within
+a row. ``ro_out_tlast`` is set on the last beat.
+
+=======  ===========  ============================================================
+Bits     Field        Description
+=======  ===========  ============================================================
+11:0     SHADE        Pixel shade, 0 is black
+12       (reserved)   0
+13       FRAME_ERR    The frame had a post-queue overrun or a region error
+15:14    POSITION     The instance's chain position
+=======  ===========  ============================================================
+
+4. Operation
+============
+
+4.1 Commands
+------------
+
+Software writes the parameters, then one command to ``CONTROL``. A command is
+accepted only when no pass, readout or clear is running. A command written
+while one runs, or a write with more than one command bit set, is ignored and
+sets ``CMD_ERR``. At acceptance the ``clk`` side copies the parameters that the
+command uses (pose, projection, sun, region, DEM rows, sweep direction, chain
+position) into its own registers, so later writes affect only the next command.
+
+======  ==========  ============================================================
+Bit     Command     Action
+======  ==========  ============================================================
+0       SWEEP       Arm the sweep pass for the next frame
+1       RENDER      Arm the render pass for the next frame
+2       READOUT     Append the window to the readout chain
+3       ZCLEAR      Set every pixel to the far depth and shade 0
+======  ==========  ============================================================
+
+An armed pass starts at the next post with FRAME_START, counts posts from it
+and ends when its last region post has been processed. A pass that sees
+``dem_in_tlast`` before its last region post ends at that beat and sets
+``REGION_ERR``. Each command ends with its DONE bit in ``IRQ_STATUS``.
+
+4.2 Sweep pass
+--------------
+
+The sweep takes region posts at the stream rate of one post per cycle and
+never slows the chain. For each region column it keeps the current horizon
+height and distance, decides the post's shadow bit and writes the mask by model
+row. The mask of the last sweep is used by every later render pass.
+
+4.3 Render pass
+---------------
+
+The render pass writes each region post into a 256-entry post queue and
+consumes the queue at up to one post every three cycles. Setup takes one
+triangle every two cycles, so the render rate is set by setup, which needs one
+post every four cycles. The chain is never slowed.
+
+The processor must pace the region posts of a render pass. It sends a region
+row only while ``STATUS.ROOM`` is set in every instance that receives that row.
+ROOM is set while the queue has at least ``REGION_W`` free entries. Four
+windows side by side in a 512-post row of 128x128 regions meet this at one post
+per cycle on average. A region post that finds the queue full is dropped, sets
+``OVERRUN`` and ends the render pass at once. The pass then reports RENDER_DONE
+and ERROR, and the frame is invalid until the next render pass.
+
+Rows of a render pass must arrive in ascending model order. ``SWEEP_DIR`` does
+not apply to it.
+
+4.4 Sweep direction
+-------------------
+
+The sweep walks the rows away from the sun, so for a sun on the other side the
+processor sends the rows in descending order and sets ``SWEEP_DIR``. The row
+counter then starts at ``DEM_ROWS - 1`` and counts down, so the mask is always
+addressed by model row and matches the render pass.
+
+4.5 Readout
+-----------
+
+The readout chain counts the windows that pass through the instance, by
+``ro_in_tlast``. The count runs continuously and is cleared only by ``rst_n``
+and after the instance's own last pixel. After a READOUT command the instance
+appends its window as soon as the count has reached ``CHAIN_POS``, at once if
+it already has. Its beats enter the middle chain stage at up to one pixel per
+cycle. A beat from the west always keeps its slot; an own pixel waits for the
+next free slot. A beat from the west that arrives while the own window is being
+sent is a protocol fault and sets ``CHAIN_ERR``.
+
+The processor starts a new readout round only after the last instance's window
+has left. The instance at chain position 0 sends at once.
+
+4.6 Z-buffer clear
+------------------
+
+ZCLEAR writes depth 0xFFFFF and shade 0 to every pixel in 512 cycles.
+
+4.7 Requests that meet
+----------------------
+
+The table gives the outcome wherever two requests can meet on one register or
+resource.
+
+=================================================  ===========================================================
+Case                                               Outcome
+=================================================  ===========================================================
+AXI write and read of one register in one cycle    The read returns the value before the write
+AXI write and read of different registers          Independent, in any order
+Command while a pass, readout or clear runs        Ignored, CMD_ERR set
+Two command bits in one write                      Both ignored, CMD_ERR set
+Parameter write while a pass runs                  Stored, used by the next command only
+READOUT while render runs                          Ignored, CMD_ERR set (render is a pass)
+ZCLEAR while render runs                           Ignored, CMD_ERR set
+Sticky error cleared in the cycle it is set again  The bit stays set
+IRQ_STATUS bit cleared as its event arrives        The bit stays set
+Chain beat during rst_n                            Discarded (section 6.2)
+cfg_rst_n alone during a pass or readout           The pass or readout finishes on the clk copies
+rst_n alone during a pass                          The pass ends without DONE, the register file is kept
+Region post when the post queue is full            Dropped, OVERRUN, render pass ends
+West beat while the own window is being sent       West beat passed first, CHAIN_ERR set
+=================================================  ===========================================================
+
+5. Registers
+============
+
+Registers are 32 bits wide at word addresses. Reads of unused addresses return
+0, and writes to them are ignored. Write strobes select the bytes written.
+Fields marked Q1.14 are signed with 14 fractional bits. Every register resets
+to 0 on ``cfg_rst_n``.
+
+=======  ============  ======  ==============================================================
+Offset   Name          Access  Fields
+=======  ============  ======  ==============================================================
+0x000    ID            RO      0x50495231
+0x004    CONTROL       WO      3:0 command bits (section 4.1); reads 0
+0x008    STATUS        RO/W1C  see below
+0x00C    IRQ_STATUS    W1C     0 SWEEP_DONE, 1 RENDER_DONE, 2 READOUT_DONE, 3 ZCLEAR_DONE, 4 ERROR
+0x010    IRQ_ENABLE    RW      4:0, one enable for each IRQ_STATUS bit
+0x014    CHAIN_POS     RW      1:0 chain position
+0x020    REGION_X0     RW      11:0 first region column of the model
+0x024    REGION_Y0     RW      11:0 first region row of the model
+0x028    REGION_W      RW      7:0 region width in posts, 1 to 128
+0x02C    REGION_H      RW      7:0 region height in posts, 1 to 128
+0x030    DEM_ROWS      RW      12:0 rows of the model, used by a reverse sweep
+0x034    SWEEP_DIR     RW      0 rows arrive in descending model order
+0x038    SUN_TAN       RW      15:0 unsigned Q8.8, tangent of the sun elevation
+0x040    POSE_R00      RW      15:0 rotation element, Q1.14; 0x044 to 0x060 hold R01 to R22 in row order
+0x064    POSE_TX       RW      23:0 signed translation, height units
+0x068    POSE_TY       RW      23:0 signed translation
+0x06C    POSE_TZ       RW      23:0 signed translation
+0x070    FOCAL         RW      15:0 unsigned focal length in pixels, Q12.4
+0x074    CENTER_X      RW      15:0 signed principal point in pixels, Q12.4
+0x078    CENTER_Y      RW      15:0 signed principal point in pixels, Q12.4
+0x07C    ZNEAR         RW      23:0 unsigned near plane, height units; 0 acts as 1
+0x080    SUN_X         RW      15:0 sun vector in model axes, Q1.14
+0x084    SUN_Y         RW      15:0 sun vector, Q1.14
+0x088    SUN_Z         RW      15:0 sun vector, Q1.14
+0x090    QUEUE_LEVEL   RO      8:0 entries in the post queue
+0x098    TRIANGLES     RO      15:0 triangles processed by setup in the current or last render pass, culled ones included
+0x09C    FRAG_PEAK     RO      2:0 most fragments shaded in one cycle in the current or last render pass
+=======  ============  ======  ==============================================================
+
+The STATUS register holds the busy flags and sticky errors of the ``clk`` side.
+Writing 1 to an error bit clears it.
+
+=====  =============  ======  ==============================================================
+Bit    Name           Access  Description
+=====  =============  ======  ==============================================================
+0      SWEEP_BUSY     RO      Sweep armed or running
+1      RENDER_BUSY    RO      Render armed or running
+2      READOUT_BUSY   RO      Readout waiting or sending
+3      ZCLEAR_BUSY    RO      Clear running
+4      ROOM           RO      The post queue has room for one region row
+8      OVERRUN        W1C     A region post found the post queue full
+9      REGION_ERR     W1C     The model ended before the last region post
+10     CMD_ERR        W1C     A command was ignored
+11     CHAIN_ERR      W1C     A west beat arrived while the own window was sent
+=====  =============  ======  ==============================================================
+
+``cfg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The
+ERROR event is raised with any DONE event whose command met OVERRUN or
+REGION_ERR, and with CMD_ERR. Status and ``cfg_irq`` are clocked by the
+ungated ``cfg_clk``, so they follow the ``clk`` side with the bus idle.
+
+6. Resets
+=========
+
+6.1 Lengths and scope
+---------------------
+
+Both resets are synchronous and active low. Each is registered once at the
+south edge before it is distributed. The minimum lengths cover the reset
+register, the distribution, the 2:1 clock relation and the command and event
+handshakes between the clocks.
+
+==========  ===============  =============================================================
+Reset       Minimum length   Clears
+==========  ===============  =============================================================
+rst_n       4 clk cycles     Passes, render pipeline, readout, chains, counters, STATUS
+cfg_rst_n   2 cfg_clk cycles Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
+==========  ===============  =============================================================
+
+A reset of ``clk`` alone keeps the register file. A reset of ``cfg_clk`` alone
+lets a running pass, readout or clear finish on the ``clk`` copies of its
+parameters, and its DONE event is lost if it arrives during the reset.
+
+6.2 Chains in reset
+-------------------
+
+``dem_in_tready`` and ``ro_in_tready`` are cleared at the first ``clk`` edge
+that samples ``rst_n`` low and rise at the second edge that samples it high. A
+beat accepted at the edge that first samples ``rst_n`` low is discarded with
+every beat in flight. ``dem_out_tvalid`` and ``ro_out_tvalid`` are low from
+that edge until new beats arrive. An instance lowers its west ``tready`` only
+in reset, or while its east neighbour holds ``tready`` low.
+
+6.3 Configuration port in reset
+-------------------------------
+
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low while either reset
+input is low, while either distributed reset is asserted, and in the first
+``cfg_clk`` cycle after both are released. A command that was written but not
+yet taken by the ``clk`` side when ``rst_n`` is asserted is cancelled. A write
+response or read response in progress when ``cfg_rst_n`` is asserted is
+dropped.
+
+7. Interrupt and status timing
+==============================
+
+A DONE event sets its ``IRQ_STATUS`` bit at most two ``cfg_clk`` edges after
+the ``clk`` side finished. STATUS reads are at most two ``cfg_clk`` cycles old.

@@ -1,0 +1,391 @@
+.. ----------------------------------------------------------------------
+.. plan.rst    Implementation specification of the renderer
+.. ----------------------------------------------------------------------
+
+==========================================
+Arawana-PIR Implementation Specification
+==========================================
+
+1. Design
+=========
+
+``arawana_pir`` renders the predicted terrain image of one 64x64 landmark
+window for the lander's navigation processor. It is one flat macro on IHP
+SG13G2 with a 120 MHz core clock, a 60 MHz configuration clock and eight SRAM
+macros. The processor places four instances in a row and streams the digital
+elevation model past all of them. The ports, registers and the behaviour seen
+at them are given in the Arawana-PIR Interface Specification.
+
+A frame takes a sweep pass that writes a one-bit shadow mask of the region,
+a render pass that draws two triangles per grid cell into a z-buffer, and a
+readout that appends the window to the readout chain.
+
+2. Units
+========
+
+The units are listed in data-flow order.
+
+=================  ===========================================================  ==================
+Module             Function                                                     Rate
+=================  ===========================================================  ==================
+pir_chain_dem      Three-stage post chain, local tap                            1 beat/cycle
+pir_chain_ro       Three-stage readout chain, window count and append           1 beat/cycle
+pir_cfg            AXI4-Lite slave and register file on cfg_clk
+pir_control        Command acceptance, parameter copies, status, gate enables
+pir_post_filter    Post counters, region select, post queue                     1 post/cycle in
+pir_sweep          Horizon read-modify-write, shadow bit, mask word packing     1 post/cycle
+pir_normal         Two-row height store, central differences, normal            1 post/3 cycles
+pir_vertex         Q1.14 rotation, translation, perspective divide, row store   1 post/3 cycles
+pir_setup          Edge, depth and attribute planes, culling                    1 triangle/2 cycles
+pir_raster         Serpentine bounding-box walk in 2x2 quads, coverage          1 quad/cycle
+pir_lane           Attribute interpolation, shading, one per pixel of a quad   1 fragment/cycle
+pir_zbuf           Bank interleave, read-modify-write, forwarding, clear        1 quad/cycle
+pir_readout        Shade readout in raster order                                1 pixel/cycle
+pir_recip          Reciprocal by table and one Newton step                      pipelined
+pir_rsqrt          Reciprocal square root by table                              pipelined
+pir_reset_sync     Reset register at the south edge
+pir_clock_gate     Wrapper of the sg13g2_slgcp_1 clock gate
+pir_sram_*         Wrappers of the five SRAM kinds
+=================  ===========================================================  ==================
+
+``LANES`` (2 to 4) sets the number of shading lanes. With 4 lanes a quad is
+shaded in one cycle, with 2 lanes in two.
+
+3. Memories
+===========
+
+Every read port feeds a register placed at its pins with no logic between.
+The SRAM's read data holds its value until the next read, so the register
+loads only in the cycle after a read.
+
+==========================  ==================================  ========================================================
+Use                         Macro                               Contents
+==========================  ==================================  ========================================================
+z-banks 0 to 3              RM_IHPSG13_1P_512x64_c2_bm_bist     Two pixels per word, each depth 20 bits and shade 12 bits
+Shadow mask                 RM_IHPSG13_1P_512x32_c2_bm_bist     Bit i%32 of word 4j + i/32 is post (i, j)
+Horizon state, post queue   RM_IHPSG13_2P_256x32_c2_bm_bist     Sweep state of column i at word i, or queue entries
+Previous-row vertices       RM_IHPSG13_1P_256x64_c2_bm_bist     96-bit vertices, two in three words
+Height rows                 RM_IHPSG13_1P_256x32_c2_bm_bist     Two rows of height and albedo, row parity selects half
+==========================  ==================================  ========================================================
+
+A pixel (x, y) of the window lies in quad (x/2, y/2). The quad's pair is
+``(qx + qy) mod 2``, its top row is in bank ``2*pair`` and its bottom row in
+bank ``2*pair + 1``, both at address ``qy*16 + qx/2``. The even pixel of a row
+is in word bits 31:0, the odd one in bits 63:32, each as depth in bits 31:12
+and shade in bits 11:0.
+
+4. Pipelines
+============
+
+4.1 Sweep
+---------
+
+The sweep reads the state of column i on the horizon macro's port A, registers
+it, decides the shadow bit and writes the new state on port B two cycles after
+the read. A read of a column whose write is still in flight takes the pending
+value by forwarding, which regions one or two posts wide need. The horizon word
+holds the height in bits 15:0 and the distance in bits 23:16.
+
+4.2 Render front end
+--------------------
+
+The normal unit keeps two rows of heights. When post (i, j) arrives it forms
+the vertex of post (i, j-1), whose central differences then have all four
+neighbours. After the last region row it runs one more row from the store
+alone. Each step reads the height store twice and writes it once, so the unit
+takes one post every three cycles, and the first step of a row takes four.
+
+The vertex unit transforms the post, reads the vertex above it from the
+previous-row store and writes its own back. A vertex is 96 bits, two vertices
+share three 64-bit words, so a step also takes three accesses. The unit pushes
+the vertex and the one above it into a four-entry vertex queue, from which setup
+forms the two triangles of each cell.
+
+Setup alone sets the render rate at one triangle every two cycles. The front
+end runs at 4/3 of that rate and refills the vertex queue after a rasterizer
+stall.
+
+4.3 Raster, lanes and z-buffer
+------------------------------
+
+The rasterizer walks each bounding box in 2x2 quads, row by row in serpentine
+order, so consecutive quads of one triangle are neighbours and use different
+bank pairs. A quad with no covered pixel is visited but not sent on.
+
+The z-buffer pipeline is read issued (Z0), read data registered (Z1), compare
+and merge (Z2) and write (Z3). A read is stalled while it would meet a
+reserved write on the same bank. When a read is issued, its quad is compared
+with the quads in Z1, Z2 and Z3. On a match the SRAM read is skipped and the
+newest merged word is used, held in a capture register for the case two
+cycles apart. Quads that repeat on a shared triangle edge therefore get the
+depths of the model.
+
+5. Arithmetic
+=============
+
+This section defines every result bit. The reference model implements it
+literally. All values are integers; ``>>`` is an arithmetic shift that rounds
+toward minus infinity.
+
+5.1 Rounding
+------------
+
+Every rounded result rounds to nearest with ties away from zero.
+
+.. code-block:: python
+
+   def rnd(x, s):                  # x / 2**s, s >= 0
+       if s == 0:
+           return x
+       h = 1 << (s - 1)
+       return (x + h) >> s if x >= 0 else -((-x + h) >> s)
+
+   def clamp(x, lo, hi):
+       return lo if x < lo else hi if x > hi else x
+
+5.2 Reciprocal
+--------------
+
+``recip(d)`` returns ``(r, n)`` with 1/d close to ``r / 2**(15 + n)``. The
+table has 64 entries.
+
+.. code-block:: python
+
+   RECIP_TABLE = [(1 << 21) // (64 + k) for k in range(64)]
+
+   def recip(d):                   # 1 <= d < 2**32
+       n  = d.bit_length() - 1
+       m  = (d << 15) >> n         # 2**15 <= m < 2**16
+       r0 = RECIP_TABLE[(m >> 9) - 64]
+       t  = (1 << 31) - m * r0
+       r  = (r0 * t) >> 30
+       return r, n
+
+5.3 Reciprocal square root
+--------------------------
+
+``rsqrt(v)`` returns ``(r, e)`` with 1/sqrt(v) close to ``r / 2**e``. The
+mantissa keeps 8 bits and the shift is even.
+
+.. code-block:: python
+
+   RSQRT_TABLE = [isqrt((1 << 36) // m) if m >= 64 else 0 for m in range(256)]
+
+   def rsqrt(v):                   # 2**18 <= v < 2**36
+       k  = v.bit_length() - 1
+       sh = k - 7 if (k - 7) % 2 == 0 else k - 6
+       m  = v >> sh                # 64 <= m < 256
+       return RSQRT_TABLE[m], 18 + sh // 2
+
+5.4 Sweep
+---------
+
+Each column keeps a horizon height ``H`` and distance ``D`` in posts. SUN_TAN
+is Q8.8 and a post spacing is 256 height units, so the horizon falls by
+SUN_TAN height units per post. Region posts are processed in arrival order.
+The first region row that arrives has no horizon.
+
+.. code-block:: python
+
+   def sweep_post(state, h, sun_tan):          # state is None or (H, D)
+       if state is None:
+           shadow = 0
+       else:
+           H, D = state
+           shadow = int(h + sun_tan * D < H)
+       if shadow:
+           state = (H, min(D + 1, 255))
+       else:
+           state = (h, 1)
+       return shadow, state
+
+The shadow bit of post (i, j) is stored at mask row j, which is the model row
+less ``REGION_Y0`` in either sweep direction. Mask bits of columns at or above
+``REGION_W`` are written as 0.
+
+5.5 Normal
+----------
+
+Heights and albedo are those of the render pass. Neighbours outside the region
+are replaced by the nearest region post.
+
+.. code-block:: python
+
+   def normal(h, i, j, W, H):
+       gx = h[j][min(i + 1, W - 1)] - h[j][max(i - 1, 0)]
+       gy = h[min(j + 1, H - 1)][i] - h[max(j - 1, 0)][i]
+       r, e = rsqrt(gx * gx + gy * gy + 512 * 512)
+       nx = rnd(-gx * r, e - 8)
+       ny = rnd(-gy * r, e - 8)
+       nz = rnd(512 * r, e - 8)
+       return nx, ny, nz                         # Q1.8, within [-256, 256]
+
+5.6 Vertex
+----------
+
+The post's model point is ``P = (256*i, 256*j, h)`` in height units. ``R`` is
+the pose rotation (Q1.14, row order), ``T`` the translation, ``F`` the focal
+length, ``CX`` and ``CY`` the principal point (all Q12.4) and ``ZN`` the near
+plane (0 acts as 1).
+
+.. code-block:: python
+
+   def vertex(i, j, h, albedo, shadow, nx, ny, nz, R, T, F, CX, CY, ZN):
+       P  = (256 * i, 256 * j, h)
+       pc = [rnd(sum(R[k][c] * P[c] for c in range(3)), 14) + T[k] for k in range(3)]
+       valid = pc[2] >= max(ZN, 1)
+       sx = sy = 0
+       if valid:
+           r, n = recip(pc[2])
+           sx = CX + rnd(F * pc[0] * r, 15 + n)
+           sy = CY + rnd(F * pc[1] * r, 15 + n)
+           valid = -4096 <= sx <= 4095 and -4096 <= sy <= 4095
+       z = min(pc[2], (1 << 20) - 1) if valid else 0
+       q = 0 if shadow else albedo
+       return dict(valid=valid, x=sx, y=sy, z=z, nx=nx, ny=ny, nz=nz, q=q)
+
+Screen coordinates are in 1/16 pixel. The centre of pixel (px, py) is at
+``X = 16*px + 8``, ``Y = 16*py + 8``. The fields of an invalid vertex other
+than its valid bit are never used. The model axes (i east, j south, h up) are
+left-handed, so a pose that views the terrain from above has determinant -1.
+
+5.7 Triangles
+-------------
+
+Cells (i, j) for ``1 <= i < W`` and ``1 <= j < H`` are taken row by row, with
+corners ``a = V[i-1, j-1]``, ``b = V[i, j-1]``, ``c = V[i-1, j]`` and
+``d = V[i, j]``. Each cell gives triangle (a, b, c), then (b, d, c). A region
+of W by H posts gives ``2*(W-1)*(H-1)`` triangles, each processed by setup
+whether it is culled or not.
+
+.. code-block:: python
+
+   ATTRIBUTES = {"z": (0, (1 << 20) - 1), "nx": (-256, 256), "ny": (-256, 256),
+                 "nz": (-256, 256), "q": (0, 255)}
+
+   def setup(p):                               # p: three vertices
+       if not all(v["valid"] for v in p):
+           return None
+       x = [v["x"] for v in p]
+       y = [v["y"] for v in p]
+       area = (x[1] - x[0]) * (y[2] - y[0]) - (x[2] - x[0]) * (y[1] - y[0])
+       if area <= 0:
+           return None
+       box = (clamp((min(x) + 7) >> 4, 0, 64), clamp((max(x) - 8) >> 4, -1, 63),
+              clamp((min(y) + 7) >> 4, 0, 64), clamp((max(y) - 8) >> 4, -1, 63))
+       if box[0] > box[1] or box[2] > box[3]:
+           return None
+       edges = []
+       for k in range(3):
+           u, w = p[(k + 1) % 3], p[(k + 2) % 3]
+           a = u["y"] - w["y"]
+           b = w["x"] - u["x"]
+           c = u["x"] * w["y"] - w["x"] * u["y"]
+           dx, dy = w["x"] - u["x"], w["y"] - u["y"]
+           top_left = dy < 0 or (dy == 0 and dx > 0)
+           edges.append((a, b, c, top_left))
+       r, n = recip(area)
+       planes = {}
+       for name in ATTRIBUTES:
+           d1 = p[1][name] - p[0][name]
+           d2 = p[2][name] - p[0][name]
+           gx = d1 * (y[2] - y[0]) - d2 * (y[1] - y[0])
+           gy = d2 * (x[1] - x[0]) - d1 * (x[2] - x[0])
+           gx = clamp(rnd(gx * r, 3 + n), -(1 << 31), (1 << 31) - 1)
+           gy = clamp(rnd(gy * r, 3 + n), -(1 << 31), (1 << 31) - 1)
+           planes[name] = (p[0][name], gx, gy)   # gradients in Q.12 per 1/16 pixel
+       return dict(x0=x[0], y0=y[0], box=box, edges=edges, planes=planes)
+
+5.8 Fragments
+-------------
+
+The rasterizer visits the quads ``(qx, qy)`` with ``box[0]/2 <= qx <= box[1]/2``
+and ``box[2]/2 <= qy <= box[3]/2`` (integer division), row by row from the
+top. Rows at an even distance from the first row run left to right and the
+others right to left. A pixel inside the quad and inside the box is covered
+when every edge gives ``e > 0``, or ``e == 0`` on a top-left edge.
+
+.. code-block:: python
+
+   def fragment(t, px, py, sun):
+       X, Y = 16 * px + 8, 16 * py + 8
+       for a, b, c, top_left in t["edges"]:
+           e = a * X + b * Y + c
+           if not (e > 0 or (e == 0 and top_left)):
+               return None
+       v = {}
+       for name, (lo, hi) in ATTRIBUTES.items():
+           a0, gx, gy = t["planes"][name]
+           v[name] = clamp(a0 + rnd(gx * (X - t["x0"]) + gy * (Y - t["y0"]), 12), lo, hi)
+       dot = v["nx"] * sun[0] + v["ny"] * sun[1] + v["nz"] * sun[2]
+       lambert = clamp(rnd(dot, 14), 0, 256)
+       shade = min(rnd(lambert * v["q"], 4), 4095)
+       return v["z"], shade
+
+A fragment is written when its depth is less than the stored depth. Fragments
+are taken in triangle order, and within a triangle in the walk order.
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+``clk`` runs at 120 MHz and ``cfg_clk`` at 60 MHz from the same source, with
+every rising edge of ``cfg_clk`` on a rising edge of ``clk``. Paths between
+them are timed as synchronous paths, so no crossing needs a synchronizer.
+Commands cross from ``cfg_clk`` as a pulse one ``cfg_clk`` cycle long, which
+the ``clk`` side sees on two edges and takes once by edge detection. Events
+cross back as pulses two ``clk`` cycles long, which exactly one ``cfg_clk``
+edge samples.
+
+The trees are built for an insertion delay of 2.0 to 2.7 ns and a skew within
+0.6 ns at the slow corner over every sink, SRAM clock pins included, so that
+four abutted copies balance.
+
+6.2 Clock gating
+----------------
+
+Each unit group has its own instantiated clock gate one level below the root,
+and the SRAMs of a group sit behind its gate. Each enable includes its
+domain's reset, so that a synchronous reset always reaches the flops. The test
+enable of every gate is ``scan_en``.
+
+==================  ==========================================  =================================
+Group               Units                                       Enabled while
+==================  ==========================================  =================================
+Sweep               post filter, sweep, horizon and mask SRAMs  sweep or render armed, reset
+Render front end    normal, vertex, setup, row stores           render armed, reset
+Raster              raster, lanes, z-buffer, z-banks            render, clear or readout, reset
+Readout             readout                                     readout, reset
+==================  ==========================================  =================================
+
+Synthesis infers further gates for register banks with load enables, the
+register file included. The chains, the reset registers, the control unit, the
+AXI4-Lite handshake, status and interrupt stay on ungated branches.
+
+6.3 Resets
+----------
+
+Both resets are synchronous and registered once at the south edge before
+distribution. Their minimum lengths and scope are given in the Interface
+Specification, section 6.
+
+7. Timing budgets
+=================
+
+The chained ports have an outside delay of 2.9 ns at each end of the
+8.333 ns period. With 0.25 ns of setup uncertainty, 5.18 ns remain inside the
+block for the input register's setup and for the output register's clock to
+output and wire. Every chained input is registered at the west edge and every
+chained output comes straight from a register at the east edge.
+
+The AXI4-Lite ports have 7.5 ns outside on the 16.666 ns ``cfg_clk`` period,
+which leaves 8.92 ns inside.
+
+The SRAMs deliver read data 6.3 to 6.7 ns after the clock on the 512-word
+macros and 5.1 to 5.4 ns on the 256-word ones at the slow corner, so every
+read port feeds a register at its pins. Hold on data and mask inputs is
+1.05 ns at the slow corner and 0.41 ns at the fast one, and 0.85 and 0.34 ns
+on the address. SRAM clock pins may be placed early within the skew window to
+ease that hold.
