@@ -1,0 +1,552 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# make_cases.py    Generator of the testbench cases
+# ----------------------------------------------------------------------
+
+import os
+import sys
+import time
+from fractions import Fraction
+from math import isqrt
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pir_model as model                                   # noqa: E402
+
+ROOT  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# SUN_TAN is Q8.8, and one post of distance is 256 height units, so the
+# horizon falls by SUN_TAN height units per post.
+SUN_TAN_SCALE = 256
+
+# Sweep read-modify-write distance in beats that needs forwarding
+FORWARD_BEATS = 3
+
+
+# ======================================================================
+# Integer helpers
+# ======================================================================
+
+class Random:
+    def __init__(self, seed):
+        self.state = seed
+
+    def below(self, bound):
+        self.state = (self.state * 6364136223846793005 + 1442695040888963407) & ((1 << 64) - 1)
+        return (self.state >> 33) % bound
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+
+def div_round(numerator, denominator):
+    quotient = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return quotient if numerator >= 0 else -quotient
+
+
+def unit(a, b):
+    """Q1.14 cosine and sine of the angle whose tangent is b/a."""
+    norm = isqrt((a * a + b * b) << 40)
+    return div_round(a << 34, norm), div_round(b << 34, norm)
+
+
+# ======================================================================
+# Terrain
+# ======================================================================
+
+def hills(columns, rows, seed, base, count, radius, amplitude, noise):
+    random = Random(seed)
+    bumps = []
+    for _ in range(count):
+        bumps.append((random.between(0, columns - 1), random.between(0, rows - 1),
+                      random.between(*radius), random.between(*amplitude)))
+    heights = []
+    for j in range(rows):
+        row = []
+        for i in range(columns):
+            h = base
+            for ci, cj, r, a in bumps:
+                d2 = (i - ci) ** 2 + (j - cj) ** 2
+                if d2 < r * r:
+                    s = r * r - d2
+                    h += a * s * s // r ** 4
+            h += random.between(-noise, noise)
+            row.append(model.clamp(h, 0, 0xFFFF))
+        heights.append(row)
+    return heights
+
+
+def steps(columns, rows, seed, base, rise, spread):
+    random = Random(seed)
+    return [[base + rise * j + random.between(-spread, spread) for _ in range(columns)]
+            for j in range(rows)]
+
+
+def albedo_map(columns, rows, seed, tile):
+    random = Random(seed)
+    albedos = []
+    for j in range(rows):
+        row = []
+        for i in range(columns):
+            checker = ((i // tile) ^ (j // tile)) & 1
+            row.append(model.clamp(150 + 60 * checker + random.between(-40, 40), 1, 255))
+        albedos.append(row)
+    return albedos
+
+
+# ======================================================================
+# Pose
+# ======================================================================
+
+def camera(heading, pitch, roll):
+    """Rows right, down and forward in model axes, Q1.14."""
+    ux, uy = unit(*heading)
+    cp, sp = unit(*pitch)
+    cr, sr = unit(*roll)
+    forward = [model.rnd(cp * ux, 14), model.rnd(cp * uy, 14), -sp]
+    right   = [-uy, ux, 0]
+    down    = [-model.rnd(sp * ux, 14), -model.rnd(sp * uy, 14), -cp]
+    rolled_right = [model.rnd(cr * right[k] + sr * down[k], 14) for k in range(3)]
+    rolled_down  = [model.rnd(cr * down[k] - sr * right[k], 14) for k in range(3)]
+    return [rolled_right, rolled_down, forward]
+
+
+def translation(R, position):
+    return [-model.rnd(sum(R[k][c] * position[c] for c in range(3)), 14) for k in range(3)]
+
+
+def fit(R, T, points, span_pixels):
+    """Focal length and centre so the points span span_pixels, centred."""
+    ratios = []
+    for i, j, h in points:
+        pc = model.camera_point(i, j, h, R, T)
+        if pc[2] <= 0:
+            raise ValueError("a post lies behind the camera")
+        ratios.append((Fraction(pc[0], pc[2]), Fraction(pc[1], pc[2])))
+    x_low  = min(x for x, _ in ratios)
+    x_high = max(x for x, _ in ratios)
+    y_low  = min(y for _, y in ratios)
+    y_high = max(y for _, y in ratios)
+    focal  = Fraction(16 * span_pixels) / max(x_high - x_low, y_high - y_low)
+    F  = round(focal)
+    CX = round(16 * model.WINDOW // 2 - focal * (x_low + x_high) / 2)
+    CY = round(16 * model.WINDOW // 2 - focal * (y_low + y_high) / 2)
+    return F, CX, CY
+
+
+# ======================================================================
+# Streams and files
+# ======================================================================
+
+def post_stream(heights, albedos, reverse=False, frame_row_start=True, reserved_seed=None):
+    rows  = len(heights)
+    order = range(rows - 1, -1, -1) if reverse else range(rows)
+    random = Random(reserved_seed) if reserved_seed is not None else None
+    stream = []
+    for count, row in enumerate(order):
+        for column, height in enumerate(heights[row]):
+            flags = 0
+            if column == 0:
+                flags = model.ROW_START
+                if count == 0:
+                    flags = model.FRAME_START | (model.ROW_START if frame_row_start else 0)
+            reserved = random.below(64) << 26 if random else 0
+            tdata = reserved | flags | albedos[row][column] << 16 | height
+            stream.append([tdata, 0])
+    stream[-1][1] = 1
+    return [tuple(beat) for beat in stream]
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_stream(path, stream):
+    words = [tlast << 32 | tdata for tdata, tlast in stream]
+    if model.DEM_END in words:
+        raise ValueError("a post equals the end marker")
+    write_lines(path, ["%09X" % word for word in words] + ["%09X" % model.DEM_END])
+
+
+def write_regs(path, values):
+    lines = []
+    for name, _, _, _ in model.REGISTERS:
+        address, field = model.encode_field(name, values[name])
+        lines.append("%03X%08X" % (address, field))
+    write_lines(path, lines + ["%011X" % model.REGS_END])
+
+
+# ======================================================================
+# Purpose checks
+# ======================================================================
+
+def unforwarded_sweep(stream, parameters):
+    """Hazards and changed mask bits if reads miss writes under FORWARD_BEATS beats old."""
+    posts = model.region_posts(stream, parameters, parameters.reverse)
+
+    # Beat of each region post at one post per cycle
+    beat_of = []
+    total = 0
+    row = column = 0
+    for index, (tdata, _) in enumerate(stream):
+        if tdata & model.FRAME_START:
+            row, column, total = (parameters.rows - 1 if parameters.reverse else 0), 0, 0
+        elif tdata & model.ROW_START:
+            row, column = row + (-1 if parameters.reverse else 1), 0
+        else:
+            column += 1
+        i, j = column - parameters.x0, row - parameters.y0
+        if 0 <= i < parameters.width and 0 <= j < parameters.height:
+            beat_of.append(index)
+            total += 1
+            if total == len(posts):
+                break
+
+    committed = [None] * parameters.width
+    pending   = []
+    hazards   = 0
+    changed   = 0
+    exact     = model.sweep(posts, parameters)
+    for (i, j, h, _), beat in zip(posts, beat_of):
+        for item in [p for p in pending if p[0] <= beat - FORWARD_BEATS]:
+            committed[item[1]] = item[2]
+            pending.remove(item)
+        if any(p[1] == i for p in pending):
+            hazards += 1
+        shadow, state = model.sweep_post(committed[i], h, parameters.sun_tan)
+        changed += shadow != exact[j][i]
+        pending.append((beat, i, state))
+    return hazards, changed
+
+
+# ======================================================================
+# Cases
+# ======================================================================
+
+def sun_registers(run, rise, toward_north):
+    cos_e, sin_e = unit(run, rise)
+    return dict(SUN_TAN=div_round(rise * SUN_TAN_SCALE, run),
+                SUN_X=0, SUN_Y=-cos_e if toward_north else cos_e, SUN_Z=sin_e)
+
+
+def pose_registers(heights, region, heading, pitch, roll, distance, span_pixels, znear):
+    x0, y0, width, height = region
+    points = [(i, j, heights[y0 + j][x0 + i]) for j in range(height) for i in range(width)]
+    mean = sum(h for _, _, h in points) // len(points)
+    target = (128 * (width - 1), 128 * (height - 1), mean)
+    R = camera(heading, pitch, roll)
+    position = [target[k] - model.rnd(distance * R[2][k], 14) for k in range(3)]
+    T = translation(R, position)
+    F, CX, CY = fit(R, T, points, span_pixels)
+    values = dict(FOCAL=F, CENTER_X=CX, CENTER_Y=CY, ZNEAR=znear,
+                  POSE_TX=T[0], POSE_TY=T[1], POSE_TZ=T[2])
+    for k in range(3):
+        for c in range(3):
+            values[f"POSE_R{k}{c}"] = R[k][c]
+    return values
+
+
+CASES_LIST = []
+
+
+def case(function):
+    CASES_LIST.append(function)
+    return function
+
+
+@case
+def workload():
+    columns = rows = 128
+    heights = hills(columns, rows, seed=11, base=8000, count=18, radius=(6, 22),
+                    amplitude=(-2000, 6000), noise=24)
+    albedos = albedo_map(columns, rows, seed=12, tile=16)
+    region  = (0, 0, 128, 128)
+    values  = pose_registers(heights, region, heading=(20, 1), pitch=(2, 5), roll=(1, 0),
+                             distance=70000, span_pixels=63, znear=1024)
+    values.update(sun_registers(4, 3, toward_north=True))
+    return dict(purpose="Sustained workload: full region, hills casting shadows, "
+                        "half-pixel cells, posts carry reserved bits.",
+                heights=heights, albedos=albedos, region=region, values=values,
+                reserved_seed=13)
+
+
+@case
+def small():
+    columns = rows = 16
+    heights = hills(columns, rows, seed=21, base=3000, count=3, radius=(4, 7),
+                    amplitude=(900, 1800), noise=8)
+    albedos = albedo_map(columns, rows, seed=22, tile=4)
+    region  = (0, 0, 16, 16)
+    values  = pose_registers(heights, region, heading=(10, 1), pitch=(1, 1), roll=(1, 0),
+                             distance=14000, span_pixels=60, znear=0)
+    values.update(sun_registers(2, 1, toward_north=True))
+    return dict(purpose="Short frame for the reset and conflict runs, cells of a few pixels.",
+                heights=heights, albedos=albedos, region=region, values=values)
+
+
+def narrow(width):
+    columns, rows = width, 24
+    heights = steps(columns, rows, seed=30 + width, base=12000, rise=400, spread=1200)
+    albedos = albedo_map(columns, rows, seed=40 + width, tile=2)
+    region  = (0, 2, width, 20)
+    values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 8), roll=(1, 0),
+                             distance=60000, span_pixels=58, znear=256)
+    values.update(sun_registers(2, 1, toward_north=True))
+    return dict(purpose=f"Sweep of a region {width} post{'s' if width > 1 else ''} wide with a "
+                        "horizon that changes on every row.",
+                heights=heights, albedos=albedos, region=region, values=values)
+
+
+@case
+def narrow1():
+    return narrow(1)
+
+
+@case
+def narrow2():
+    return narrow(2)
+
+
+@case
+def narrow3():
+    return narrow(3)
+
+
+@case
+def quads():
+    columns = rows = 8
+    heights = hills(columns, rows, seed=51, base=2000, count=2, radius=(3, 5),
+                    amplitude=(300, 700), noise=4)
+    albedos = albedo_map(columns, rows, seed=52, tile=2)
+    region  = (1, 1, 6, 6)
+    values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 2), roll=(2, 3),
+                             distance=9000, span_pixels=18, znear=256)
+    values.update(sun_registers(3, 2, toward_north=True))
+    return dict(purpose="Quads repeated at distances 1, 2 and 3 on shared triangle edges.",
+                heights=heights, albedos=albedos, region=region, values=values,
+                frame_row_start=False)
+
+
+@case
+def peak():
+    columns = rows = 5
+    heights = hills(columns, rows, seed=61, base=1500, count=1, radius=(3, 3),
+                    amplitude=(300, 300), noise=2)
+    albedos = albedo_map(columns, rows, seed=62, tile=1)
+    region  = (0, 0, 5, 5)
+    values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 9), roll=(9, 1),
+                             distance=6000, span_pixels=66, znear=256)
+    values.update(sun_registers(3, 2, toward_north=True))
+    return dict(purpose="Large triangles whose quads are fully covered (peak fragment rate).",
+                heights=heights, albedos=albedos, region=region, values=values,
+                frame_row_start=False)
+
+
+@case
+def reverse():
+    columns, rows = 16, 18
+    heights = hills(columns, rows, seed=71, base=3000, count=3, radius=(4, 7),
+                    amplitude=(900, 1800), noise=8)
+    albedos = albedo_map(columns, rows, seed=72, tile=4)
+    region  = (0, 1, 16, 16)
+    values  = pose_registers(heights, region, heading=(10, 1), pitch=(1, 1), roll=(1, 0),
+                             distance=14000, span_pixels=60, znear=0)
+    values.update(sun_registers(2, 1, toward_north=False))
+    values.update(SWEEP_DIR=1)
+    return dict(purpose="Reverse sweep with the sun on the south side, rows sent in "
+                        "descending order for the sweep.",
+                heights=heights, albedos=albedos, region=region, values=values)
+
+
+@case
+def overrun():
+    columns = rows = 64
+    heights = hills(columns, rows, seed=81, base=4000, count=8, radius=(5, 12),
+                    amplitude=(-800, 2000), noise=16)
+    albedos = albedo_map(columns, rows, seed=82, tile=8)
+    region  = (0, 0, 64, 64)
+    values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 6), roll=(1, 0),
+                             distance=40000, span_pixels=520, znear=256)
+    values.update(sun_registers(2, 1, toward_north=True))
+    return dict(purpose="Large cells that slow the render below one post per four cycles, "
+                        "for the post-queue overrun run.",
+                heights=heights, albedos=albedos, region=region, values=values)
+
+
+# ======================================================================
+# Generation
+# ======================================================================
+
+def registers(definition):
+    x0, y0, width, height = definition["region"]
+    values = {name: 0 for name, _, _, _ in model.REGISTERS}
+    values.update(REGION_X0=x0, REGION_Y0=y0, REGION_W=width, REGION_H=height,
+                  DEM_ROWS=len(definition["heights"]))
+    values.update(definition["values"])
+    return values
+
+
+def estimated_cycles(trace):
+    """Setup takes two cycles a triangle, the walk one cycle a visited quad."""
+    return sum(max(2, record["visited"]) for record in trace["triangle"])
+
+
+def reverse_equivalent(definition, values, mask):
+    """Forward sweep of the row-flipped terrain with the sun on the same side."""
+    heights = definition["heights"][::-1]
+    albedos = definition["albedos"][::-1]
+    x0, y0, width, height = definition["region"]
+    flipped = dict(values, SWEEP_DIR=0, REGION_Y0=len(heights) - y0 - height)
+    parameters = model.Parameters(flipped)
+    posts = model.region_posts(post_stream(heights, albedos), parameters, False)
+    return model.sweep(posts, parameters)[::-1] == mask
+
+
+def generate(name, definition):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    values = registers(definition)
+    frame_row_start = definition.get("frame_row_start", True)
+    reserved_seed   = definition.get("reserved_seed")
+
+    # Stimulus files
+    render_stream = post_stream(definition["heights"], definition["albedos"],
+                                frame_row_start=frame_row_start, reserved_seed=reserved_seed)
+    sweep_stream  = post_stream(definition["heights"], definition["albedos"],
+                                reverse=values["SWEEP_DIR"] == 1,
+                                frame_row_start=frame_row_start, reserved_seed=reserved_seed)
+    write_regs(os.path.join(folder, "regs.hex"), values)
+    write_stream(os.path.join(folder, "dem.hex"), render_stream)
+    write_stream(os.path.join(folder, "dem_sweep.hex"), sweep_stream)
+
+    # Expected results from the files as written
+    trace = {kind: [] for kind in model.KINDS}
+    window, statistics, mask = model.run_case(folder, trace)
+    write_lines(os.path.join(folder, "window.hex"), ["%03X" % shade for shade in window])
+    write_lines(os.path.join(folder, "meta.hex"),
+                ["%08X" % word for word in model.meta_words(statistics)])
+    height = values["REGION_H"]
+    write_lines(os.path.join(folder, "mask.hex"),
+                ["%08X" % word for word in model.mask_words(mask)[:4 * height]])
+
+    # Figures for case.txt
+    parameters = model.Parameters(values)
+    hazards, lost = unforwarded_sweep(sweep_stream, parameters)
+    written = {(f["px"], f["py"]) for f in trace["fragment"] if f["passed"]}
+    valid = [record["vertex"] for record in trace["vertex"] if record["vertex"]["valid"]]
+    xs = [v["x"] for v in valid]
+    ys = [v["y"] for v in valid]
+    W, H = values["REGION_W"], values["REGION_H"]
+    cell = Fraction(max(max(xs) - min(xs), max(ys) - min(ys)), 16 * max(W - 1, H - 1, 1)) \
+        if valid else Fraction(0)
+    cycles = estimated_cycles(trace)
+    posts  = statistics["region_posts"]
+    figures = dict(hazards=hazards, lost=lost, covered=len(written), cell=cell,
+                   cycles=cycles, cycles_per_post=Fraction(cycles, posts),
+                   invalid=len(trace["vertex"]) - len(valid))
+
+    checks = []
+    if name == "reverse":
+        checks.append(("reverse sweep equals the forward sweep of the flipped terrain",
+                       reverse_equivalent(definition, values, mask)))
+    write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start)
+    return statistics, figures, checks
+
+
+def write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start):
+    x0, y0, width, height = definition["region"]
+    columns, rows = statistics["columns"], statistics["rows"]
+    lines = [
+        "Generated by model/make_cases.py; do not edit.",
+        "",
+        f"Case {name}. {definition['purpose']}",
+        "",
+        "Model                 %d columns x %d rows" % (columns, rows),
+        "Region                %d x %d posts at (%d, %d)" % (width, height, x0, y0),
+        "Sweep direction       %s" % ("descending rows (SWEEP_DIR=1)" if values["SWEEP_DIR"]
+                                      else "ascending rows"),
+        "First post flags      %s" % ("FRAME_START and ROW_START" if frame_row_start
+                                      else "FRAME_START only"),
+        "Reserved post bits    %s" % ("pseudo-random" if definition.get("reserved_seed") is not None
+                                      else "0"),
+        "",
+        "Registers:",
+    ]
+    for register, address, _, _ in model.REGISTERS:
+        lines.append("  %-10s 0x%03X  %d" % (register, address, values[register]))
+    lines += [
+        "",
+        "Results:",
+    ]
+    lines += ["  " + line for line in model.summary_lines(statistics)]
+    lines += [
+        "  pixels written        %d of 4096" % figures["covered"],
+        "  invalid vertices      %d" % figures["invalid"],
+        "  mean cell size        %.2f pixels" % float(figures["cell"]),
+        "  sweep hazards         %d posts read a column written fewer than %d beats before"
+        % (figures["hazards"], FORWARD_BEATS),
+        "  mask without forward  %d bits differ" % figures["lost"],
+        "  render estimate       %d cycles, %.2f cycles per region post"
+        % (figures["cycles"], float(figures["cycles_per_post"])),
+        "",
+        "The sweep figures assume posts at one per cycle and a write three beats",
+        "after its read. The render estimate counts two cycles per triangle or one",
+        "per visited quad, whichever is more, and no z-buffer stalls.",
+    ]
+    for text, passed in checks:
+        lines.append("Check: %s: %s" % (text, "yes" if passed else "NO"))
+    lines += [
+        "",
+        "Files: regs.hex, dem.hex, dem_sweep.hex, window.hex, meta.hex, and mask.hex",
+        "(shadow mask words 0 to 4*REGION_H-1, bit i%32 of word 4j+i/32).",
+    ]
+    write_lines(os.path.join(folder, "case.txt"), lines)
+
+
+# ======================================================================
+# Purpose of each case
+# ======================================================================
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit(f"make_cases: {message}")
+
+
+def check_purpose(name, statistics, figures, checks):
+    for text, passed in checks:
+        require(passed, f"{name}: {text} fails")
+    if name == "workload":
+        require(figures["covered"] >= 3 * 4096 // 4, "workload: region covers too little")
+        require(figures["cell"] < 1, "workload: cells are not below one pixel")
+        require(statistics["shadowed"] > 0, "workload: no shadows")
+    if name == "quads":
+        for distance in (1, 2, 3):
+            require(statistics[f"repeat_{distance}"] > 0, f"quads: no repeat at {distance}")
+    if name == "peak":
+        require(statistics["full_quads"] > 0, "peak: no full quad")
+        require(figures["cell"] >= 12, "peak: cells too small")
+    if name == "overrun":
+        require(figures["cycles_per_post"] > 4, "overrun: render not slower than 4 cycles a post")
+    if name.startswith("narrow") or name in ("small", "reverse"):
+        require(statistics["shadowed"] > 0, f"{name}: no shadows")
+
+
+def main():
+    start = time.time()
+    os.makedirs(CASES, exist_ok=True)
+    for function in CASES_LIST:
+        name = function.__name__
+        statistics, figures, checks = generate(name, function())
+        check_purpose(name, statistics, figures, checks)
+        print("%-9s posts %5d  triangles %5d  culled %5d  fragments %5d  passed %5d  "
+              "shadowed %4d  repeats %d/%d/%d  full quads %d"
+              % (name, statistics["region_posts"], statistics["triangles"],
+                 statistics["triangles"] - statistics["drawn"], statistics["fragments"],
+                 statistics["passed"], statistics["shadowed"], statistics["repeat_1"],
+                 statistics["repeat_2"], statistics["repeat_3"], statistics["full_quads"]))
+    print("generated %d cases in %.1f s" % (len(CASES_LIST), time.time() - start))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# test_model.py    Self-checks of the reference model
+# ----------------------------------------------------------------------
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pir_model as model                                   # noqa: E402
+import make_cases                                           # noqa: E402
+
+# One Newton step squares the table's error of at most 1/64.
+RECIP_LIMIT = 3.0e-4
+
+# The 8-bit mantissa of rsqrt truncates by at most 1/64, halved by the root.
+RSQRT_LIMIT = 1.0 / 128
+
+
+# ======================================================================
+# Helpers
+# ======================================================================
+
+def samples(count, low, high, seed):
+    random = make_cases.Random(seed)
+    return [low + random.below(high - low) for _ in range(count)]
+
+
+def recip_worst():
+    worst = 0.0
+    values = list(range(1, 1 << 17)) + samples(20000, 1 << 17, 1 << 32, seed=1)
+    for d in values:
+        r, n = model.recip(d)
+        worst = max(worst, abs(r * d / 2.0 ** (15 + n) - 1.0))
+    return worst
+
+
+def rsqrt_worst():
+    worst = 0.0
+    values = list(range(1 << 18, (1 << 18) + 4096)) + samples(20000, 1 << 18, 1 << 36, seed=2)
+    for v in values:
+        r, e = model.rsqrt(v)
+        worst = max(worst, abs(r / 2.0 ** e * v ** 0.5 - 1.0))
+    return worst
+
+
+def point(x, y):
+    return dict(valid=True, x=x, y=y, z=1000, nx=0, ny=0, nz=256, q=200)
+
+
+def coverage(triangle):
+    t = model.setup(triangle)
+    assert t is not None
+    sun = (0, 0, 1 << 14)
+    return {(px, py) for px in range(8) for py in range(8)
+            if t["box"][0] <= px <= t["box"][1] and t["box"][2] <= py <= t["box"][3]
+            and model.fragment(t, px, py, sun) is not None}
+
+
+# ======================================================================
+# Arithmetic
+# ======================================================================
+
+def test_rnd_ties_away_from_zero():
+    cases = [((3, 1), 2), ((-3, 1), -2), ((2, 2), 1), ((-2, 2), -1), ((6, 2), 2),
+             ((-6, 2), -2), ((5, 2), 1), ((-5, 2), -1), ((1, 2), 0), ((-1, 2), 0),
+             ((7, 0), 7), ((-7, 0), -7)]
+    for (x, s), expected in cases:
+        assert model.rnd(x, s) == expected, (x, s, model.rnd(x, s))
+
+
+def test_recip_accuracy():
+    worst = recip_worst()
+    assert worst < RECIP_LIMIT, worst
+
+
+def test_rsqrt_accuracy():
+    worst = rsqrt_worst()
+    assert worst < RSQRT_LIMIT, worst
+
+
+def test_recip_check_detects_altered_table():
+    original = model.RECIP_TABLE[37]
+    model.RECIP_TABLE[37] = original * 103 // 100
+    try:
+        failed = False
+        try:
+            test_recip_accuracy()
+        except AssertionError:
+            failed = True
+    finally:
+        model.RECIP_TABLE[37] = original
+    assert failed, "an altered reciprocal table passed the accuracy check"
+
+
+# ======================================================================
+# Coverage
+# ======================================================================
+
+def test_top_left_on_shared_edge():
+    # Cell of 4x4 pixels with every corner on a pixel centre. The diagonal
+    # b-c passes through the centres of (3,1), (2,2) and (1,3).
+    a = point(8, 8)
+    b = point(8 + 64, 8)
+    c = point(8, 8 + 64)
+    d = point(8 + 64, 8 + 64)
+    upper = coverage((a, b, c))
+    lower = coverage((b, d, c))
+    assert upper == {(x, y) for x in range(4) for y in range(4) if x + y <= 3}, sorted(upper)
+    assert lower == {(x, y) for x in range(4) for y in range(4) if x + y >= 4}, sorted(lower)
+    for pixel in [(3, 1), (2, 2), (1, 3)]:
+        assert (pixel in upper) != (pixel in lower), pixel
+
+
+# ======================================================================
+# Streams and sweep
+# ======================================================================
+
+def test_region_select_and_flags():
+    heights = [[100 * j + i for i in range(6)] for j in range(5)]
+    albedos = [[10 + i for i in range(6)] for j in range(5)]
+    stream = make_cases.post_stream(heights, albedos, frame_row_start=False, reserved_seed=5)
+    values = {name: 0 for name, _, _, _ in model.REGISTERS}
+    values.update(REGION_X0=2, REGION_Y0=1, REGION_W=3, REGION_H=2, DEM_ROWS=5)
+    posts = model.region_posts(stream, model.Parameters(values), False)
+    assert posts == [(i, j, 100 * (j + 1) + i + 2, 12 + i) for j in range(2) for i in range(3)]
+
+
+def test_reverse_sweep_matches_flipped_forward_sweep():
+    heights = make_cases.steps(5, 9, seed=3, base=5000, rise=0, spread=2000)
+    albedos = [[100] * 5 for _ in range(9)]
+    values = {name: 0 for name, _, _, _ in model.REGISTERS}
+    values.update(REGION_X0=1, REGION_Y0=2, REGION_W=3, REGION_H=6, DEM_ROWS=9,
+                  SWEEP_DIR=1, SUN_TAN=20000)
+    stream = make_cases.post_stream(heights, albedos, reverse=True)
+    parameters = model.Parameters(values)
+    mask = model.sweep(model.region_posts(stream, parameters, True), parameters)
+
+    flipped = dict(values, SWEEP_DIR=0, REGION_Y0=9 - 2 - 6)
+    forward = model.Parameters(flipped)
+    stream = make_cases.post_stream(heights[::-1], albedos[::-1])
+    expected = model.sweep(model.region_posts(stream, forward, False), forward)[::-1]
+    assert mask == expected
+    assert 0 < sum(map(sum, mask)) < 18
+
+
+def test_generated_cases_match():
+    folders = sorted(os.listdir(make_cases.CASES))
+    assert folders, "no generated cases"
+    for name in folders:
+        folder = os.path.join(make_cases.CASES, name)
+        window, statistics, _ = model.run_case(folder)
+        assert window == model.read_hex(os.path.join(folder, "window.hex")), name
+        assert model.meta_words(statistics) == model.read_hex(os.path.join(folder, "meta.hex")), name
+
+
+# ======================================================================
+# Runner without pytest
+# ======================================================================
+
+def main():
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print("PASS", name)
+            except AssertionError as error:
+                failures += 1
+                print("FAIL", name, error)
+    print("%d failed" % failures)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
