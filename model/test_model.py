@@ -131,7 +131,7 @@ def test_reverse_sweep_matches_flipped_forward_sweep():
     albedos = [[100] * 5 for _ in range(9)]
     values = {name: 0 for name, _, _, _ in model.REGISTERS}
     values.update(REGION_X0=1, REGION_Y0=2, REGION_W=3, REGION_H=6, DEM_ROWS=9,
-                  SWEEP_DIR=1, SUN_TAN=20000)
+                  SWEEP_DIR=1, SUN_TAN=80)
     stream = make_cases.post_stream(heights, albedos, reverse=True)
     parameters = model.Parameters(values)
     mask = model.sweep(model.region_posts(stream, parameters, True), parameters)
