@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# tools.mk    Tool commands of the implementation flow
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Commands
+# ======================================================================
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr -exit
+EQUIVALENCE := $(PYTHON) tools/equivalence.py
+VIEWER      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+
+# ======================================================================
+# Recipes
+# ======================================================================
+
+# Synthesis, failing on an SDC line that it could not run
+define run_synthesis
+	mkdir -p $(FLOW)/synth
+	rm -rf $(FLOW)/synth/stages
+	$(SYNTHESIS) tools/synth.tcl > $(FLOW)/synth/synth.log 2>&1 \
+	  || { tail -n 30 $(FLOW)/synth/synth.log; false; }
+	! grep -E 'SDC-00[0-9].*constraints/' $(FLOW)/synth/synth.log
+	$(SYNTHESIS) counts $(addprefix --lib ,$(SLOW_LIBS)) --top $(TOP) \
+	  -o $(FLOW)/synth/cell_counts.txt $(NETLIST) > /dev/null 2>&1
+	$(PYTHON) tools/cell_summary.py $(FLOW)/synth/cell_counts.txt > $(FLOW)/synth/summary.txt
+	cat $(FLOW)/synth/summary.txt
+endef
+
+# One layout stage: $(call run_layout,STAGE,LOG,VARIABLES)
+define run_layout
+	mkdir -p $(FLOW)/reports
+	$(3) $(LAYOUT) flow/$(1).tcl > $(FLOW)/$(2).log 2>&1 \
+	  || { tail -n 30 $(FLOW)/$(2).log; false; }
+endef
+
+# The timer's warnings for a constraint whose object list is empty
+define check_unmatched
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+endef
+
+# eqcheck of the last layout netlist against the RTL, scan held off
+define run_equivalence
+	$(EQUIVALENCE) --top $(TOP) --netlist $(FLOW)/place.v --stages $(FLOW)/synth/stages \
+	  --work $(FLOW)/eqcheck $(addprefix --lib ,$(SLOW_LIBS)) --clock clk --clock cfg_clk \
+	  --hold scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1200 \
+	  $(RTL_FILES) > $(FLOW)/eqcheck.log 2>&1 || { tail -n 30 $(FLOW)/eqcheck.log; false; }
+	tail -n 1 $(FLOW)/eqcheck.log
+endef
