@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# place.tcl    Global placement with stitched scan chains
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
+set_thread_count $threads
+
+foreach lib [dict get $corner_libs slow] {
+  read_liberty $lib
+}
+read_db $build/scan_stitch.odb
+read_sdc $sdc_func
+source $rc_file
+
+# Scan enable buffers join the grid's nets before they are placed.
+connect_supplies
+check_supplies
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Nets that synthesis left for layout to buffer, and slew and load
+# limits, are repaired on the placed wires.
+estimate_parasitics -placement
+repair_design
+
+# Legal rows keep the halos clear for the floorplan check and sign-off.
+detailed_placement
+check_placement
+
+connect_supplies
+check_supplies
+
+write_db      $build/place.odb
+write_def     $build/place.def
+write_verilog $build/place.v
