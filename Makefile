@@ -101,7 +101,7 @@ test-check-floorplan:
 
 # Constraints and taps of the placed block before routing
 early: $(FLOW)/place.odb
-	signoff run $(SIGNOFF) --early $(FLOW)/place.def
+	signoff run $(SIGNOFF) --early $(FLOW)/place.def -j $(THREADS) --out build/signoff/early
 
 equivalence: $(FLOW)/place.odb
 	$(run_equivalence)
@@ -110,3 +110,69 @@ ci-flow: synth place timing check-floorplan test-check-floorplan equivalence pic
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# ======================================================================
+# Model, bench and continuous integration
+# ======================================================================
+
+.PHONY: model-test cases bench ci
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Regenerates tests/cases; the files must not change.
+cases:
+	$(PYTHON) model/make_cases.py
+	git diff --exit-code -- tests/cases
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+
+ci: model-test cases bench ci-flow early
+
+# ======================================================================
+# Clock tree, routing and final views
+# ======================================================================
+
+BACKEND_THREADS := 8
+FINAL           := $(FLOW)/final/$(TOP)
+BACKEND_COMMON  := $(LAYOUT_COMMON) flow/corners.tcl tools/layout_hooks.tcl
+ROUTE_TIMING    := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/reports/route_timing_$(mode)_$(corner).txt))
+
+.PHONY: cts route gds final
+
+$(FLOW)/cts.odb: $(FLOW)/place.odb flow/cts.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+	$(call run_layout,cts,cts,THREADS=$(BACKEND_THREADS))
+	$(call check_unmatched,$(FLOW)/cts.log)
+	cat $(FLOW)/reports/cts_clocks.txt
+
+$(FLOW)/global_route.odb: $(FLOW)/cts.odb flow/global_route.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+	$(call run_layout,global_route,global_route,THREADS=$(BACKEND_THREADS))
+	$(call check_unmatched,$(FLOW)/global_route.log)
+
+$(FLOW)/route.odb: $(FLOW)/global_route.odb flow/detailed_route.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+	$(call run_layout,detailed_route,detailed_route,THREADS=$(BACKEND_THREADS))
+
+# Fill, supplies and the final database, DEF and netlist
+$(FLOW)/final.odb: $(FLOW)/route.odb flow/finish.tcl flow/supplies.tcl $(LAYOUT_COMMON)
+	$(call run_layout,finish,finish,THREADS=$(BACKEND_THREADS))
+
+$(FINAL).gds: $(FLOW)/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py $(FINAL).def $@ --top $(TOP)
+
+$(FINAL).png: $(FINAL).gds flow/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds_file=$< -rd png_file=$@
+
+# Extracted timing of the routed block, one mode and corner to a session
+$(FLOW)/reports/route_timing_%.txt: $(FLOW)/final.odb flow/route_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON)
+	$(call run_layout,route_timing,route_timing_$*,THREADS=$(BACKEND_THREADS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+	$(call check_unmatched,$(FLOW)/route_timing_$*.log)
+	@echo "$*: $$(tr '\n' ' ' < $@)"
+
+cts: $(FLOW)/cts.odb
+
+route: $(FLOW)/route.odb
+
+gds: $(FINAL).gds
+
+final: $(FINAL).gds $(FINAL).png $(ROUTE_TIMING)

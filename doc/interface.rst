@@ -361,12 +361,19 @@ in reset, or while its east neighbour holds ``tready`` low.
 6.3 Configuration port in reset
 -------------------------------
 
-``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low while either reset
-input is low, while either distributed reset is asserted, and in the first
-``cfg_clk`` cycle after both are released. A command that was written but not
-yet taken by the ``clk`` side when ``rst_n`` is asserted is cancelled. A write
-response or read response in progress when ``cfg_rst_n`` is asserted is
-dropped.
+``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are registered. They are
+cleared at the first ``cfg_clk`` edge that samples either reset input low, and
+stay low while either reset input is low, while either distributed reset is
+asserted, and in the first ``cfg_clk`` cycle after both are released. A request
+accepted at the edge that first samples a reset low is discarded, as a chain
+beat is in section 6.2. It has no effect and gets no response. A command that
+was written but not yet taken by the ``clk`` side when ``rst_n`` is asserted is
+cancelled. A write response or read response in progress when ``cfg_rst_n`` is
+asserted is dropped.
+
+Because ``cfg_clk`` samples ``rst_n`` only on its own edges, a ``clk`` reset
+that starts between two ``cfg_clk`` edges is first seen at the next one. The
+minimum length of ``rst_n`` covers that edge.
 
 7. Interrupt and status timing
 ==============================

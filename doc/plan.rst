@@ -389,3 +389,97 @@ read port feeds a register at its pins. Hold on data and mask inputs is
 1.05 ns at the slow corner and 0.41 ns at the fast one, and 0.85 and 0.34 ns
 on the address. SRAM clock pins may be placed early within the skew window to
 ease that hold.
+
+8. Sizing
+=========
+
+``LANES`` was set from the first synthesis of the whole block at the slow
+corner, with registers kept by name and clock gating inferred. Every value
+lies far above the estimate of about 32,000 cells, so the smallest, which is
+nearest to it, was chosen. The counts below exclude buffers and ties, as the
+sign-off size check does, and come from the synthesis of commit b07f14a with
+the fixes of section 4 (run record ``runs/002-sizing.rst``).
+
+=======  ===========  ===================  =========================
+LANES    Logic cells  Cell area (um2)      Peak fragments per cycle
+=======  ===========  ===================  =========================
+2        88,565       1,306,968            2
+3        91,498       1,348,616            3
+4        94,540       1,372,715            4
+=======  ===========  ===================  =========================
+
+The block is nearly three times the estimate. Setup (about 39,000 cells) and
+the rasterizer (about 19,000) carry the exact plane arithmetic of section 5:
+five attributes with 32-bit gradients, evaluated for four pixels in every
+cycle and formed for one triangle every two cycles. Narrower gradients for
+the normal and albedo planes are the largest saving left, and they would
+change the model.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core is sized for 53% utilization of standard cells and macros at the
+start of placement, with a height 1.5 times its width. The cell area is the
+synthesized area plus the growth of each flop into its scan twin, plus one
+scan-enable buffer for every seven sinks. For commit 013a634 this gives a core
+of 1,738.56 um by 2,608.20 um inside a die of 1,748.16 um by 2,623.32 um, and
+53.0% at the start of placement.
+
+9.2 Bands
+---------
+
+Every SRAM has its signal pins on one long edge, and macros are placed R0 or
+MX only, so they stand in rows whose pin edges face horizontal channels. The
+bands from south to north are listed below.
+
+================  ===========  ==================================================================
+Band              Height (um)  Contents
+================  ===========  ==================================================================
+South strip       120          Clock entry at the centre, reset registers, register file, scan ports
+Front end         about 490    Horizon and height-row macros, then previous-row and mask macros,
+                               pin edges facing one 160 um channel with sweep, normal and vertex
+Middle            remainder    Chained ports on both edges, chains, post filter, setup, rasterizer
+North             about 1,065  The four z-banks against the east edge in mirrored pairs facing
+                               two 130 um lane channels, shading logic west of the stack
+================  ===========  ==================================================================
+
+Macros carry a 20 um halo. The chained ports stand on Metal3 in the middle
+band, every east output at the offset of the west input that it continues.
+The south edge holds the clocks, resets, AXI4-Lite and scan ports on Metal2.
+
+9.3 Power grid
+--------------
+
+The grid has Metal1 rails along the rows, Metal5 straps 2.2 um wide at a
+25.2 um pitch over the SRAMs, which cross every Metal4 supply pin of each
+macro, and TopMetal1 straps 8 um wide at a 75.6 um pitch, which are the
+block's supply pins. TopMetal2 belongs to the chip and is not used. At the
+technology LEF's 15 mA/um, one 8 um TopMetal1 strap carries 120 mA, more
+than the whole block draws. The static drop limit is 3% per rail, taken at
+the points where the chip's TopMetal2 straps cross the TopMetal1 pins. The
+chip's own drop comes on top of the block's, so the chip must hold its share
+below the chip budget less 3%.
+
+10. Verification
+================
+
+The reference model in ``model/`` implements section 5 literally and writes
+each test case's stimulus and expected window. The top-level testbench in
+``tb/`` is written from the Interface Specification and checks only the
+ports. Its runs and the review findings that each covers are listed in the
+design review table. The workload run prints the two throughput figures and
+gives the activity for power.
+
+11. Sign-off
+============
+
+The block is one level, ``arawana_pir``, signed off flat by the sign-off
+command at the kit's three corners in both modes. Flat timing across a
+hierarchy does not apply to a single level. The project's own scripts cover
+the scan flush through every chain, the four-state reset simulation, clock
+insertion delay and skew, the idle-to-load power ratio, starting utilization
+and aspect ratio, pin offsets and layers, strap current density, and the
+agreement of the Liberty views with the routed netlist.
