@@ -366,7 +366,8 @@ cleared at the first ``cfg_clk`` edge that samples either reset input low, and
 stay low while either reset input is low, while either distributed reset is
 asserted, and in the first ``cfg_clk`` cycle after both are released. A request
 accepted at the edge that first samples a reset low is discarded, as a chain
-beat is in section 6.2. It has no effect and gets no response. A command that
+beat is in section 6.2. It has no effect and gets no response, and the half
+of a write that was taken before that edge is discarded with it. A command that
 was written but not yet taken by the ``clk`` side when ``rst_n`` is asserted is
 cancelled. A write response or read response in progress when ``cfg_rst_n`` is
 asserted is dropped.

@@ -90,6 +90,7 @@ module pir_cfg (
   localparam logic [9:0] ADDR_FRAG_PEAK   = 10'd39;
 
   logic        port_clear;
+  logic        reset_edge;
   logic        port_open;
   logic        write_address_held;
   logic [9:0]  write_address;
@@ -107,7 +108,11 @@ module pir_cfg (
   logic        irq_status_write;
   logic [31:0] read_value;
 
-  // A response in flight is dropped at the first edge of either reset.
+  // The readies are registered, so a request can still complete its
+  // handshake at the first edge of either reset. It is discarded there, with
+  // the other half of a write already held. A configuration reset also drops
+  // held requests and responses in flight.
+  assign reset_edge = ~cfg_rst_n | ~core_rst_n;
   assign port_clear = ~cfg_rst_n | rst;
 
   // Ports open one cycle after every reset has released. The core reset is
@@ -130,6 +135,11 @@ module pir_cfg (
     end else if (write_now) begin
       write_address_held <= 1'b0;
       write_data_held    <= 1'b0;
+    end else if (reset_edge) begin
+      if (wvalid & wready)
+        write_address_held <= 1'b0;
+      if (awvalid & awready)
+        write_data_held <= 1'b0;
     end else begin
       if (awvalid & awready)
         write_address_held <= 1'b1;
@@ -163,7 +173,7 @@ module pir_cfg (
   always_ff @(posedge clk) begin
     if (port_clear)
       read_address_held <= 1'b0;
-    else if (arvalid & arready)
+    else if (arvalid & arready & ~reset_edge)
       read_address_held <= 1'b1;
     else
       read_address_held <= 1'b0;
