@@ -11,6 +11,9 @@ LAYOUT      := laypnr -exit
 EQUIVALENCE := $(PYTHON) tools/equivalence.py
 VIEWER      := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 
+# The layout tool's own commands, which layout stages call at hooks
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # ======================================================================
 # Recipes
 # ======================================================================
@@ -48,3 +51,21 @@ define run_equivalence
 	  $(RTL_FILES) > $(FLOW)/eqcheck.log 2>&1 || { tail -n 30 $(FLOW)/eqcheck.log; false; }
 	tail -n 1 $(FLOW)/eqcheck.log
 endef
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+SIMULATOR := poppy
+
+# Four-state simulation, in which registers, latches and memories start
+# unknown. The kit's cell library is read for the cells a design uses,
+# with its timing blocks off, and the SRAM models in their functional form.
+FOUR_STATE = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify -DFUNCTIONAL --threads $(THREADS) \
+             -v $(CELL_MODELS)
+
+# Reset simulation of the RTL: $(call run_xcheck,SOURCES,LOG,PLUSARGS)
+run_xcheck = $(FOUR_STATE) --top reset_xcheck_tb $(1) $(3) > $(2) 2>&1
+
+# Scan shift through a netlist: $(call run_scan_flush,SOURCES,LOG,PLUSARGS)
+run_scan_flush = $(FOUR_STATE) --top scan_flush_tb $(1) $(3) > $(2) 2>&1
