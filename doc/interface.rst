@@ -99,7 +99,9 @@ cfg_irq        1      out   Interrupt, active high, level
 --------------
 
 Scan chains are inserted in the layout. The RTL declares the ports and ties
-``scan_out`` low.
+``scan_out`` low. In the layout each ``scan_out`` is the last flop of its
+chain, so outside shift mode it shows that flop and may be unknown after
+reset. It is defined only while ``scan_en`` is high.
 
 ==========  =====  ====  ====================================================
 Port        Width  Dir   Description
@@ -344,7 +346,9 @@ rst_n       4 clk cycles     Passes, render pipeline, readout, chains, counters,
 cfg_rst_n   2 cfg_clk cycles Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
 ==========  ===============  =============================================================
 
-A reset of ``clk`` alone keeps the register file. A reset of ``cfg_clk`` alone
+At power-up both resets must be asserted together, overlapping for at least
+one ``cfg_clk`` edge, since each domain's reset assumes that the other domain
+has a known state. A reset of ``clk`` alone keeps the register file. A reset of ``cfg_clk`` alone
 lets a running pass, readout or clear finish on the ``clk`` copies of its
 parameters, and its DONE event is lost if it arrives during the reset.
 
