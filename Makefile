@@ -176,3 +176,88 @@ route: $(FLOW)/route.odb
 gds: $(FINAL).gds
 
 final: $(FINAL).gds $(FINAL).png $(ROUTE_TIMING)
+
+# ======================================================================
+# Own checks
+# ======================================================================
+
+CHECKS       := build/checks
+CELL_MODELS  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(sram)_c2_bm_bist.v) \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+XCHECK_BENCH := checks/reset_xcheck_tb.sv
+XCHECK_CASES := $(sort $(wildcard tests/cases/reset_xcheck/*.args))
+XCHECK_BUG   := tests/cases/reset_xcheck/dem_out_tvalid_without_reset.patch
+XCHECK_BAD   := $(CHECKS)/xcheck_bad
+
+# The netlist under the scan flush, the placed one by default. The stitch
+# step's report gives the chain lengths that every netlist must keep.
+SCAN_NETLIST ?= $(FLOW)/place.v
+SCAN_REPORT  ?= $(FLOW)/reports/scan_chains.txt
+SCAN_BENCH   := checks/scan_flush_tb.sv
+SCAN_WORK    := $(CHECKS)/scan_flush_$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_BAD     := $(CHECKS)/scan_flush_bad
+SCAN_SWAP    := 1:800 2:760
+
+.PHONY: xcheck xcheck-bad scan-flush scan-flush-bad
+
+$(FLOW)/place.v: $(FLOW)/place.odb ;
+
+$(FLOW)/final.v: $(FLOW)/final.odb ;
+
+$(FLOW)/reports/scan_chains.txt: $(FLOW)/scan_stitch.odb ;
+
+# Four-state reset simulation of the RTL, one run for each reset case
+xcheck:
+	rm -rf $(CHECKS)/xcheck
+	mkdir -p $(CHECKS)/xcheck
+	test -n "$(XCHECK_CASES)"
+	for case in $(XCHECK_CASES); do \
+	  name=$$(basename $$case .args); \
+	  log=$(CHECKS)/xcheck/$$name.log; \
+	  $(call run_xcheck,$(RTL_FILES) $(KIT_MODELS) $(XCHECK_BENCH),$$log,$$(grep -v '^#' $$case)) \
+	    || { grep -m 20 -A 1 'XCHECK' $$log; tail -n 3 $$log; exit 1; }; \
+	  grep -q '^XCHECK PASS' $$log || { tail -n 20 $$log; exit 1; }; \
+	  echo "$$name: $$(grep '^XCHECK PASS' $$log)"; \
+	done
+
+# The check must fail on RTL whose dem_out_tvalid register has no reset.
+xcheck-bad:
+	rm -rf $(XCHECK_BAD)
+	mkdir -p $(XCHECK_BAD)
+	cp -r rtl $(XCHECK_BAD)/rtl
+	patch -s -p1 -d $(XCHECK_BAD) < $(XCHECK_BUG)
+	! $(call run_xcheck,$(addprefix $(XCHECK_BAD)/,$(RTL_FILES)) $(KIT_MODELS) $(XCHECK_BENCH),$(XCHECK_BAD)/together.log,$$(grep -v '^#' tests/cases/reset_xcheck/together.args))
+	grep -m 1 'XCHECK FAIL .*dem_out_tvalid unknown' $(XCHECK_BAD)/together.log
+	grep '^XCHECK FAIL' $(XCHECK_BAD)/together.log
+
+# Scan shift through every chain of a layout netlist, traced and simulated.
+# SCAN_NETLIST=build/flow/final.v takes the routed netlist.
+scan-flush: $(SCAN_NETLIST) $(SCAN_REPORT)
+	rm -rf $(SCAN_WORK)
+	mkdir -p $(SCAN_WORK)
+	$(PYTHON) checks/scan_chains.py $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	  --plusargs $(SCAN_WORK)/chains.args > $(SCAN_WORK)/chains.txt
+	cat $(SCAN_WORK)/chains.txt
+	$(call run_scan_flush,$(SCAN_NETLIST) $(KIT_MODELS) $(SCAN_BENCH),$(SCAN_WORK)/flush.log,$$(cat $(SCAN_WORK)/chains.args)) \
+	  || { grep -A 1 'SCAN FLUSH' $(SCAN_WORK)/flush.log; tail -n 3 $(SCAN_WORK)/flush.log; false; }
+	grep '^SCAN FLUSH' $(SCAN_WORK)/flush.log
+	grep -q '^chains traced' $(SCAN_WORK)/chains.txt
+	grep -q '^SCAN FLUSH PASS' $(SCAN_WORK)/flush.log
+
+# The check must fail on a netlist whose chains 1 and 2 cross.
+scan-flush-bad: $(SCAN_NETLIST) $(SCAN_REPORT)
+	rm -rf $(SCAN_BAD)
+	mkdir -p $(SCAN_BAD)
+	$(PYTHON) checks/scan_break.py $(SCAN_NETLIST) $(SCAN_BAD)/crossed.v --swap $(SCAN_SWAP)
+	$(PYTHON) checks/scan_chains.py $(SCAN_BAD)/crossed.v --report $(SCAN_REPORT) \
+	  --plusargs $(SCAN_BAD)/chains.args > $(SCAN_BAD)/chains.txt
+	! grep -q '^chains traced' $(SCAN_BAD)/chains.txt
+	! $(call run_scan_flush,$(SCAN_BAD)/crossed.v $(KIT_MODELS) $(SCAN_BENCH),$(SCAN_BAD)/flush.log,$$(cat $(SCAN_BAD)/chains.args))
+	grep 'SCAN FLUSH FAIL  chain 1 .*stream of scan_in\[2\]' $(SCAN_BAD)/flush.log
+	grep 'SCAN FLUSH FAIL  chain 2 .*stream of scan_in\[1\]' $(SCAN_BAD)/flush.log
+
+ci: xcheck xcheck-bad scan-flush scan-flush-bad
