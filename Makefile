@@ -123,7 +123,7 @@ model-test:
 # Regenerates tests/cases; the files must not change.
 cases:
 	$(PYTHON) model/make_cases.py
-	git diff --exit-code -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; false; }
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
@@ -261,3 +261,139 @@ scan-flush-bad: $(SCAN_NETLIST) $(SCAN_REPORT)
 	grep 'SCAN FLUSH FAIL  chain 2 .*stream of scan_in\[1\]' $(SCAN_BAD)/flush.log
 
 ci: xcheck xcheck-bad scan-flush scan-flush-bad
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+VIEWS        := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_COMMON  := $(LAYOUT_COMMON) flow/corners.tcl flow/view_setup.tcl
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SDCS    := $(foreach mode,$(MODES),$(VIEWS)/$(TOP).$(mode).sdc)
+
+export VIEWS_BUILD := $(VIEWS)
+
+.PHONY: views check-views check-views-bad check-clocks check-clocks-bad \
+        check-cells check-cells-bad check-current check-current-bad signoff-ir
+
+# The routed block is taken as it stands; a missing one is built first.
+$(FLOW)/final.def:
+	$(MAKE) $(FLOW)/final.odb
+
+# Copy of the routed DEF, so that every view of one build comes from the
+# same layout
+$(VIEWS)/$(TOP).def: $(FLOW)/final.def
+	mkdir -p $(VIEWS)/logs
+	cp $< $@.copy
+	mv $@.copy $@
+
+# Abstract LEF, netlist, the SDC of each mode and the views' SDC
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).views.sdc $(VIEW_SDCS) &: \
+    $(VIEWS)/$(TOP).def flow/view_abstract.tcl $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_COMMON)
+	$(call run_view,view_abstract,abstract)
+
+# SPEF and Liberty, one corner to a session
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).views.sdc flow/views.tcl $(VIEW_COMMON)
+	$(call run_view,views,views_$*,CORNER=$*)
+
+# Pin order along each edge, from the routed DEF
+doc/pins.rst: $(VIEWS)/$(TOP).def checks/pin_order.py
+	$(PYTHON) checks/pin_order.py $< -o $@
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_LIBS) doc/pins.rst
+	ls -l $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_LIBS:.lib=.spef)
+
+# ======================================================================
+# Liberty against the routed netlist
+# ======================================================================
+
+VIEW_COMPARE := $(VIEWS)/compare
+VIEW_BAD     := $(VIEWS)/bad
+VIEW_FIGURES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_COMPARE)/$(corner).netlist.csv $(VIEW_COMPARE)/$(corner).model.csv)
+
+# Port figures of the netlist with its SPEF, and of the model alone
+$(VIEW_COMPARE)/%.netlist.csv: $(VIEWS)/$(TOP)_%.spef $(VIEWS)/$(TOP).v flow/view_compare.tcl $(VIEW_COMMON)
+	$(call run_view,view_compare,compare_$*_netlist,CORNER=$* SOURCE=netlist FIGURES=$@)
+
+$(VIEW_COMPARE)/%.model.csv: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).v flow/view_compare.tcl $(VIEW_COMMON)
+	$(call run_view,view_compare,compare_$*_model,CORNER=$* SOURCE=model MODEL=$< FIGURES=$@)
+
+check-views: $(VIEW_FIGURES) checks/check_views.py
+	$(PYTHON) checks/check_views.py \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_COMPARE)/$(corner).netlist.csv $(VIEW_COMPARE)/$(corner).model.csv) \
+	  > $(VIEWS)/check_views.txt || { cat $(VIEWS)/check_views.txt; false; }
+	cat $(VIEWS)/check_views.txt
+
+# The check must fail on a slow model whose clock to output at
+# dem_out_tdata[5] is 80 ps late.
+check-views-bad: $(VIEW_COMPARE)/slow.netlist.csv $(VIEWS)/$(TOP)_slow.lib checks/check_views.py checks/shift_arc.py
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)
+	$(PYTHON) checks/shift_arc.py $(VIEWS)/$(TOP)_slow.lib $(VIEW_BAD)/$(TOP)_slow.lib \
+	  --pin 'dem_out_tdata[5]' --shift 0.080
+	$(call run_view,view_compare,compare_slow_bad,CORNER=slow SOURCE=model MODEL=$(VIEW_BAD)/$(TOP)_slow.lib FIGURES=$(VIEW_BAD)/slow.model.csv)
+	! $(PYTHON) checks/check_views.py --corner slow $(VIEW_COMPARE)/slow.netlist.csv $(VIEW_BAD)/slow.model.csv \
+	  > $(VIEW_BAD)/check_views.txt
+	cat $(VIEW_BAD)/check_views.txt
+	grep -q 'FAIL  slow .*dem_out_tdata\[5\] .*output_max' $(VIEW_BAD)/check_views.txt
+
+# ======================================================================
+# Clock insertion delay and skew
+# ======================================================================
+
+CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clocks_$(corner).txt)
+
+$(VIEWS)/clocks_%.txt: $(VIEWS)/$(TOP)_%.spef flow/clock_report.tcl $(SDC_FUNC) $(VIEW_COMMON)
+	$(call run_view,clock_report,clocks_$*,CORNER=$*)
+
+check-clocks: $(CLOCK_REPORTS) checks/check_clocks.py
+	$(PYTHON) checks/check_clocks.py $(CLOCK_REPORTS)
+
+# The check must fail on a saved slow-corner report with 2.9 ns of insertion.
+check-clocks-bad: checks/check_clocks.py
+	mkdir -p $(VIEWS)
+	! $(PYTHON) checks/check_clocks.py tests/cases/clocks/clocks_slow.txt > $(VIEWS)/check_clocks_bad.txt
+	cat $(VIEWS)/check_clocks_bad.txt
+	grep -q 'FAIL  clk .*insertion' $(VIEWS)/check_clocks_bad.txt
+
+# ======================================================================
+# Cell count
+# ======================================================================
+
+$(FLOW)/synth/summary.txt:
+	$(MAKE) synth
+
+check-cells: $(FLOW)/synth/summary.txt checks/check_cells.py
+	$(PYTHON) checks/check_cells.py $<
+
+# The check must fail on a count above the sign-off bar.
+check-cells-bad: checks/check_cells.py
+	mkdir -p $(VIEWS)
+	! $(PYTHON) checks/check_cells.py tests/cases/cells/summary.txt > $(VIEWS)/check_cells_bad.txt
+	cat $(VIEWS)/check_cells_bad.txt
+	grep -q 'FAIL  logic cells' $(VIEWS)/check_cells_bad.txt
+
+# ======================================================================
+# Strap current density
+# ======================================================================
+
+IR_RUN  := build/signoff/ir
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Power and static drop of the routed block, which write the current of
+# every supply segment
+signoff-ir:
+	signoff run $(SIGNOFF) --only power,ir -j $(THREADS) --out $(IR_RUN)
+
+check-current: checks/check_current_density.py
+	$(PYTHON) checks/check_current_density.py --lef $(TECH_LEF) --def $(FLOW)/final.def \
+	  $(IR_RUN)/ir/VDD.current.csv $(IR_RUN)/ir/VSS.current.csv
+
+# The check must fail on a Metal5 strap segment that carries 10 mA.
+check-current-bad: checks/check_current_density.py
+	mkdir -p $(VIEWS)
+	! $(PYTHON) checks/check_current_density.py --lef $(TECH_LEF) \
+	  tests/cases/current/VDD.current.csv > $(VIEWS)/check_current_bad.txt
+	cat $(VIEWS)/check_current_bad.txt
+	grep -q 'FAIL  VDD Metal5' $(VIEWS)/check_current_bad.txt

@@ -169,9 +169,11 @@ def write_stream(path, stream):
     write_lines(path, ["%09X" % word for word in words] + ["%09X" % model.DEM_END])
 
 
-def write_regs(path, values):
+def write_regs(path, values, names=None):
     lines = []
     for name, _, _, _ in model.REGISTERS:
+        if names is not None and name not in names:
+            continue
         address, field = model.encode_field(name, values[name])
         lines.append("%03X%08X" % (address, field))
     write_lines(path, lines + ["%011X" % model.REGS_END])
@@ -181,8 +183,8 @@ def write_regs(path, values):
 # Purpose checks
 # ======================================================================
 
-def unforwarded_sweep(stream, parameters):
-    """Hazards and changed mask bits if reads miss writes under FORWARD_BEATS beats old."""
+def unforwarded_sweep(stream, parameters, missed=range(1, FORWARD_BEATS)):
+    """Hazards, changed mask bits and the mask if reads miss writes the given beats old."""
     posts = model.region_posts(stream, parameters, parameters.reverse)
 
     # Beat of each region post at one post per cycle
@@ -203,21 +205,25 @@ def unforwarded_sweep(stream, parameters):
             if total == len(posts):
                 break
 
-    committed = [None] * parameters.width
-    pending   = []
-    hazards   = 0
-    changed   = 0
-    exact     = model.sweep(posts, parameters)
+    # A read takes the newest state of its column that it does not miss
+    history = [[] for _ in range(parameters.width)]
+    hazards = 0
+    changed = 0
+    exact   = model.sweep(posts, parameters)
+    mask    = [[0] * parameters.width for _ in range(parameters.height)]
     for (i, j, h, _), beat in zip(posts, beat_of):
-        for item in [p for p in pending if p[0] <= beat - FORWARD_BEATS]:
-            committed[item[1]] = item[2]
-            pending.remove(item)
-        if any(p[1] == i for p in pending):
+        if any(beat - written < FORWARD_BEATS for written, _ in history[i][-FORWARD_BEATS:]):
             hazards += 1
-        shadow, state = model.sweep_post(committed[i], h, parameters.sun_tan)
+        read = None
+        for written, state in reversed(history[i]):
+            if beat - written not in missed:
+                read = state
+                break
+        shadow, state = model.sweep_post(read, h, parameters.sun_tan)
+        mask[j][i] = shadow
         changed += shadow != exact[j][i]
-        pending.append((beat, i, state))
-    return hazards, changed
+        history[i].append((beat, state))
+    return hazards, changed, mask
 
 
 # ======================================================================
@@ -285,14 +291,19 @@ def small():
                 heights=heights, albedos=albedos, region=region, values=values)
 
 
+def narrow_registers(heights, width):
+    region = (0, 2, width, 20)
+    values = pose_registers(heights, region, heading=(1, 0), pitch=(1, 8), roll=(1, 0),
+                            distance=60000, span_pixels=58, znear=256)
+    values.update(sun_registers(2, 1, toward_north=True))
+    return region, values
+
+
 def narrow(width):
     columns, rows = width, 24
     heights = steps(columns, rows, seed=30 + width, base=12000, rise=400, spread=1200)
     albedos = albedo_map(columns, rows, seed=40 + width, tile=2)
-    region  = (0, 2, width, 20)
-    values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 8), roll=(1, 0),
-                             distance=60000, span_pixels=58, znear=256)
-    values.update(sun_registers(2, 1, toward_north=True))
+    region, values = narrow_registers(heights, width)
     return dict(purpose=f"Sweep of a region {width} post{'s' if width > 1 else ''} wide with a "
                         "horizon that changes on every row.",
                 heights=heights, albedos=albedos, region=region, values=values)
@@ -300,7 +311,21 @@ def narrow(width):
 
 @case
 def narrow1():
-    return narrow(1)
+    # A region one post wide forms no cell, so the render that shows its mask
+    # is three posts wide at the same origin, on the same terrain with two
+    # more columns. The sweep streams column 0 alone, which keeps its region
+    # posts back to back.
+    definition = narrow(1)
+    rows = len(definition["heights"])
+    more_heights = steps(2, rows, seed=36, base=12000, rise=400, spread=1200)
+    more_albedos = albedo_map(2, rows, seed=46, tile=2)
+    heights = [row + more for row, more in zip(definition["heights"], more_heights)]
+    albedos = [row + more for row, more in zip(definition["albedos"], more_albedos)]
+    region, values = narrow_registers(heights, 3)
+    definition["purpose"] += (" The render, three posts wide, shows the sweep's mask"
+                              " of column 0.")
+    definition["render"] = dict(heights=heights, albedos=albedos, region=region, values=values)
+    return definition
 
 
 @case
@@ -336,7 +361,7 @@ def peak():
     albedos = albedo_map(columns, rows, seed=62, tile=1)
     region  = (0, 0, 5, 5)
     values  = pose_registers(heights, region, heading=(1, 0), pitch=(1, 9), roll=(9, 1),
-                             distance=6000, span_pixels=66, znear=256)
+                             distance=6000, span_pixels=76, znear=256)
     values.update(sun_registers(3, 2, toward_north=True))
     return dict(purpose="Large triangles whose quads are fully covered (peak fragment rate).",
                 heights=heights, albedos=albedos, region=region, values=values,
@@ -403,6 +428,28 @@ def reverse_equivalent(definition, values, mask):
     return model.sweep(posts, parameters)[::-1] == mask
 
 
+def mask_dependence(render_values, render_stream, mask, window, sweep_stream, parameters):
+    """Window pixels that change when the render gets a corrupted mask."""
+    def changed_pixels(corrupted):
+        other = model.render_frame(render_values, render_stream, corrupted,
+                                   model.new_statistics())
+        return sum(a != b for a, b in zip(window, other))
+
+    # Each bit of column 0 flipped alone
+    flips = []
+    for j in range(len(mask)):
+        corrupted = [row[:] for row in mask]
+        corrupted[j][0] ^= 1
+        flips.append(changed_pixels(corrupted))
+
+    # Masks of sweeps whose reads miss recent writes
+    stale = []
+    for missed in ((1,), (1, 2)):
+        _, lost, stale_mask = unforwarded_sweep(sweep_stream, parameters, missed)
+        stale.append((missed, lost, changed_pixels(stale_mask)))
+    return dict(flips=flips, stale=stale)
+
+
 def generate(name, definition):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -410,13 +457,25 @@ def generate(name, definition):
     frame_row_start = definition.get("frame_row_start", True)
     reserved_seed   = definition.get("reserved_seed")
 
+    # Render registers and terrain, where they differ from the sweep's
+    render = definition.get("render")
+    render_definition = render if render else definition
+    render_values = registers(render) if render else values
+    render_writes = [register for register, _, _, _ in model.REGISTERS
+                     if render_values[register] != values[register]]
+
     # Stimulus files
-    render_stream = post_stream(definition["heights"], definition["albedos"],
+    render_stream = post_stream(render_definition["heights"], render_definition["albedos"],
                                 frame_row_start=frame_row_start, reserved_seed=reserved_seed)
     sweep_stream  = post_stream(definition["heights"], definition["albedos"],
                                 reverse=values["SWEEP_DIR"] == 1,
                                 frame_row_start=frame_row_start, reserved_seed=reserved_seed)
     write_regs(os.path.join(folder, "regs.hex"), values)
+    render_path = os.path.join(folder, "regs_render.hex")
+    if render:
+        write_regs(render_path, render_values, render_writes)
+    elif os.path.exists(render_path):
+        os.remove(render_path)
     write_stream(os.path.join(folder, "dem.hex"), render_stream)
     write_stream(os.path.join(folder, "dem_sweep.hex"), sweep_stream)
 
@@ -432,12 +491,12 @@ def generate(name, definition):
 
     # Figures for case.txt
     parameters = model.Parameters(values)
-    hazards, lost = unforwarded_sweep(sweep_stream, parameters)
+    hazards, lost, _ = unforwarded_sweep(sweep_stream, parameters)
     written = {(f["px"], f["py"]) for f in trace["fragment"] if f["passed"]}
     valid = [record["vertex"] for record in trace["vertex"] if record["vertex"]["valid"]]
     xs = [v["x"] for v in valid]
     ys = [v["y"] for v in valid]
-    W, H = values["REGION_W"], values["REGION_H"]
+    W, H = render_values["REGION_W"], render_values["REGION_H"]
     cell = Fraction(max(max(xs) - min(xs), max(ys) - min(ys)), 16 * max(W - 1, H - 1, 1)) \
         if valid else Fraction(0)
     cycles = estimated_cycles(trace)
@@ -450,11 +509,24 @@ def generate(name, definition):
     if name == "reverse":
         checks.append(("reverse sweep equals the forward sweep of the flipped terrain",
                        reverse_equivalent(definition, values, mask)))
-    write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start)
+    if render:
+        dependence = mask_dependence(render_values, render_stream, mask, window,
+                                     sweep_stream, parameters)
+        figures["dependence"] = dependence
+        checks.append(("every mask bit of column 0 changes the window when flipped alone",
+                       all(dependence["flips"])))
+        checks.append(("the window changes when sweep reads miss the write one beat before",
+                       dependence["stale"][0][2] > 0))
+        wide_posts = model.region_posts(render_stream, parameters, parameters.reverse)
+        checks.append(("a sweep of the render's stream gives the same mask",
+                       model.sweep(wide_posts, parameters) == mask))
+    write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start,
+                  render_values, render_writes)
     return statistics, figures, checks
 
 
-def write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start):
+def write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start,
+                  render_values, render_writes):
     x0, y0, width, height = definition["region"]
     columns, rows = statistics["columns"], statistics["rows"]
     lines = [
@@ -463,7 +535,20 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
         f"Case {name}. {definition['purpose']}",
         "",
         "Model                 %d columns x %d rows" % (columns, rows),
+    ]
+    if render_writes:
+        sweep_columns = len(definition["heights"][0])
+        lines.append("Sweep model           %d column%s x %d rows (dem_sweep.hex)"
+                     % (sweep_columns, "s" if sweep_columns > 1 else "",
+                        len(definition["heights"])))
+    lines += [
         "Region                %d x %d posts at (%d, %d)" % (width, height, x0, y0),
+    ]
+    if render_writes:
+        lines.append("Render region         %d x %d posts at (%d, %d)"
+                     % (render_values["REGION_W"], render_values["REGION_H"],
+                        render_values["REGION_X0"], render_values["REGION_Y0"]))
+    lines += [
         "Sweep direction       %s" % ("descending rows (SWEEP_DIR=1)" if values["SWEEP_DIR"]
                                       else "ascending rows"),
         "First post flags      %s" % ("FRAME_START and ROW_START" if frame_row_start
@@ -475,6 +560,14 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
     ]
     for register, address, _, _ in model.REGISTERS:
         lines.append("  %-10s 0x%03X  %d" % (register, address, values[register]))
+    if render_writes:
+        lines += [
+            "",
+            "Registers written after the sweep and before ZCLEAR and RENDER:",
+        ]
+        for register, address, _, _ in model.REGISTERS:
+            if register in render_writes:
+                lines.append("  %-10s 0x%03X  %d" % (register, address, render_values[register]))
     lines += [
         "",
         "Results:",
@@ -489,18 +582,42 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
         "  mask without forward  %d bits differ" % figures["lost"],
         "  render estimate       %d cycles, %.2f cycles per region post"
         % (figures["cycles"], float(figures["cycles_per_post"])),
+    ]
+    if "dependence" in figures:
+        flips = figures["dependence"]["flips"]
+        lines.append("  mask column 0 flips   %d of %d bits change the window alone, %d to %d pixels"
+                     % (sum(1 for count in flips if count), len(flips), min(flips), max(flips)))
+        for missed, lost, pixels in figures["dependence"]["stale"]:
+            label = "miss at %s beat%s" % (", ".join("%d" % beats for beats in missed),
+                                           "s" if missed != (1,) else "")
+            lines.append("  %-20s  %d mask bits, %d window pixels differ" % (label, lost, pixels))
+    lines += [
         "",
         "The sweep figures assume posts at one per cycle and a write three beats",
         "after its read. The render estimate counts two cycles per triangle or one",
         "per visited quad, whichever is more, and no z-buffer stalls.",
     ]
+    if "dependence" in figures:
+        lines += [
+            "The sweep streams column 0 alone, a model one post wide, so that its",
+            "region posts arrive back to back. The render streams the same terrain",
+            "with two more columns. The mask figures render again with column 0's",
+            "bits flipped one at a time, and with the masks of sweeps whose reads",
+            "miss writes made 1, or 1 and 2, beats before.",
+        ]
     for text, passed in checks:
         lines.append("Check: %s: %s" % (text, "yes" if passed else "NO"))
+    files = "regs.hex, regs_render.hex" if render_writes else "regs.hex"
     lines += [
         "",
-        "Files: regs.hex, dem.hex, dem_sweep.hex, window.hex, meta.hex, and mask.hex",
+        "Files: %s, dem.hex, dem_sweep.hex, window.hex, meta.hex, and mask.hex" % files,
         "(shadow mask words 0 to 4*REGION_H-1, bit i%32 of word 4j+i/32).",
     ]
+    if render_writes:
+        lines += [
+            "regs_render.hex holds register writes made after SWEEP_DONE and before",
+            "ZCLEAR and RENDER, in the format of regs.hex. mask.hex is the sweep's.",
+        ]
     write_lines(os.path.join(folder, "case.txt"), lines)
 
 

@@ -163,9 +163,10 @@ def quad_walk(box):
 # Registers
 # ======================================================================
 
-WINDOW     = 64
-FAR_DEPTH  = 0xFFFFF
-MASK_WORDS = 512
+WINDOW       = 64
+FAR_DEPTH    = 0xFFFFF
+MASK_WORDS   = 512
+MASK_COLUMNS = 128
 
 # Name, byte address, field width, signed
 REGISTERS = [
@@ -210,8 +211,9 @@ def encode_field(name, value):
     return address, value & ((1 << width) - 1)
 
 
-def decode_writes(writes):
-    values = {name: 0 for name, _, _, _ in REGISTERS}
+def decode_writes(writes, values=None):
+    """Register values after the writes, from reset or from the given values."""
+    values = dict(values) if values is not None else {name: 0 for name, _, _, _ in REGISTERS}
     for address, data in writes:
         if address not in REGISTER_BY_ADDRESS:
             continue
@@ -312,6 +314,11 @@ def sweep(posts, parameters, trace=None):
             trace["sweep"].append(dict(i=i, j=j, h=height, state=before,
                                        shadow=mask[j][i], next=state[i]))
     return mask
+
+
+def mask_rows(mask):
+    """Mask rows as a sweep writes them, with the columns at or above REGION_W as 0."""
+    return [row + [0] * (MASK_COLUMNS - len(row)) for row in mask]
 
 
 def mask_words(mask):
@@ -464,8 +471,25 @@ def render(posts, mask, parameters, zbuffer, statistics, trace=None):
 # Frame
 # ======================================================================
 
-def run_frame(values, sweep_stream, render_stream, trace=None):
-    """SWEEP, ZCLEAR, RENDER on one register set; returns window, statistics, mask."""
+def render_frame(values, render_stream, mask, statistics, trace=None):
+    """ZCLEAR and RENDER on the mask of the last sweep; returns the window."""
+    parameters = Parameters(values)
+
+    # The render reads mask rows 0 to REGION_H-1 of the last sweep, and a row
+    # that the sweep did not write holds nothing the model can predict.
+    if parameters.height > len(mask):
+        raise ValueError(f"the render reads {parameters.height} mask rows, "
+                         f"the sweep wrote {len(mask)}")
+    zbuffer = new_zbuffer()
+    render_posts = region_posts(render_stream, parameters, False)
+    render(render_posts, mask_rows(mask), parameters, zbuffer, statistics, trace)
+
+    statistics["columns"], statistics["rows"] = model_size(render_stream)
+    return [zbuffer[y][x][1] for y in range(WINDOW) for x in range(WINDOW)]
+
+
+def run_frame(values, sweep_stream, render_stream, trace=None, render_values=None):
+    """SWEEP, then the render writes, ZCLEAR, RENDER; returns window, statistics, mask."""
     parameters = Parameters(values)
     statistics = new_statistics()
 
@@ -473,12 +497,8 @@ def run_frame(values, sweep_stream, render_stream, trace=None):
     mask = sweep(sweep_posts, parameters, trace)
     statistics["shadowed"] = sum(map(sum, mask))
 
-    zbuffer = new_zbuffer()
-    render_posts = region_posts(render_stream, parameters, False)
-    render(render_posts, mask, parameters, zbuffer, statistics, trace)
-
-    statistics["columns"], statistics["rows"] = model_size(render_stream)
-    window = [zbuffer[y][x][1] for y in range(WINDOW) for x in range(WINDOW)]
+    window = render_frame(values if render_values is None else render_values,
+                          render_stream, mask, statistics, trace)
     return window, statistics, mask
 
 
@@ -520,11 +540,17 @@ def read_stream(path):
 
 
 def run_case(folder, trace=None):
+    """Frame of a case folder. regs_render.hex, where present, holds register
+    writes made after the sweep has finished and before ZCLEAR and RENDER."""
     values = decode_writes(read_regs(os.path.join(folder, "regs.hex")))
     render_stream = read_stream(os.path.join(folder, "dem.hex"))
     sweep_path = os.path.join(folder, "dem_sweep.hex")
     sweep_stream = read_stream(sweep_path) if os.path.exists(sweep_path) else render_stream
-    return run_frame(values, sweep_stream, render_stream, trace)
+    render_path = os.path.join(folder, "regs_render.hex")
+    render_values = None
+    if os.path.exists(render_path):
+        render_values = decode_writes(read_regs(render_path), values)
+    return run_frame(values, sweep_stream, render_stream, trace, render_values)
 
 
 # ======================================================================

@@ -144,10 +144,42 @@ def test_reverse_sweep_matches_flipped_forward_sweep():
     assert 0 < sum(map(sum, mask)) < 18
 
 
+def test_render_after_narrower_sweep():
+    heights = make_cases.steps(3, 7, seed=4, base=5000, rise=300, spread=1500)
+    albedos = [[200] * 3 for _ in range(7)]
+    stream = make_cases.post_stream(heights, albedos)
+    values = {name: 0 for name, _, _, _ in model.REGISTERS}
+    values.update(make_cases.pose_registers(heights, (0, 0, 3, 6), heading=(1, 0), pitch=(1, 8),
+                                            roll=(1, 0), distance=20000, span_pixels=40,
+                                            znear=256))
+    values.update(make_cases.sun_registers(2, 1, toward_north=True))
+    values.update(REGION_W=1, REGION_H=6, DEM_ROWS=7)
+
+    # Writes after the sweep apply over the sweep's registers
+    render_values = model.decode_writes([(0x028, 3)], values)
+    assert render_values == dict(values, REGION_W=3)
+
+    # Columns the sweep did not cover render with mask bits 0
+    window, statistics, mask = model.run_frame(values, stream, stream, None, render_values)
+    assert [len(row) for row in mask] == [1] * 6 and sum(map(sum, mask)) > 0
+    assert statistics["triangles"] == 2 * 2 * 5
+    padded = [[row[0], 0, 0] for row in mask]
+    assert window == model.render_frame(render_values, stream, padded, model.new_statistics())
+    flipped = [[1 - row[0], 0, 0] for row in mask]
+    assert window != model.render_frame(render_values, stream, flipped, model.new_statistics())
+
+    # Rows the sweep did not write are not predicted
+    try:
+        model.run_frame(values, stream, stream, None, dict(render_values, REGION_H=7))
+        raised = False
+    except ValueError:
+        raised = True
+    assert raised, "a render below the swept rows was predicted"
+
+
 def test_generated_cases_match():
-    folders = sorted(os.listdir(make_cases.CASES))
-    assert folders, "no generated cases"
-    for name in folders:
+    names = [function.__name__ for function in make_cases.CASES_LIST]
+    for name in names:
         folder = os.path.join(make_cases.CASES, name)
         window, statistics, _ = model.run_case(folder)
         assert window == model.read_hex(os.path.join(folder, "window.hex")), name

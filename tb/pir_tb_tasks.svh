@@ -381,6 +381,7 @@
 
   string       case_name = "";
   logic [43:0] case_regs   [0:255];
+  logic [43:0] case_render [0:255];
   logic [35:0] case_dem    [0:MAX_POSTS-1];
   logic [35:0] case_sweep  [0:MAX_POSTS-1];
   logic [11:0] case_window [0:4095];
@@ -408,6 +409,7 @@
         end_run();
       end
     foreach (case_regs[i])   case_regs[i]   = REG_END;
+    foreach (case_render[i]) case_render[i] = REG_END;
     foreach (case_dem[i])    case_dem[i]    = POST_END;
     foreach (case_sweep[i])  case_sweep[i]  = POST_END;
     foreach (case_window[i]) case_window[i] = '0;
@@ -417,6 +419,8 @@
     $readmemh({dir, "dem_sweep.hex"}, case_sweep);
     $readmemh({dir, "window.hex"},    case_window);
     $readmemh({dir, "meta.hex"},      case_meta);
+    if (file_exists({dir, "regs_render.hex"}))
+      $readmemh({dir, "regs_render.hex"}, case_render);
     case_name = name;
 
     dem_posts = 0;
@@ -427,26 +431,44 @@
     // Parameters that the bench needs for pacing and checks
     region_x0 = 0; region_y0 = 0; region_w = 0; region_h = 0;
     dem_rows = 0; sweep_dir = 0;
-    for (int i = 0; i < 256 && case_regs[i] != REG_END; i++) begin
-      case (case_regs[i][43:32])
-        ADDR_REGION_X0: region_x0      = int'(case_regs[i][11:0]);
-        ADDR_REGION_Y0: region_y0      = int'(case_regs[i][11:0]);
-        ADDR_REGION_W:  region_w       = int'(case_regs[i][7:0]);
-        ADDR_REGION_H:  region_h       = int'(case_regs[i][7:0]);
-        ADDR_DEM_ROWS:  dem_rows       = int'(case_regs[i][12:0]);
-        ADDR_SWEEP_DIR: sweep_dir      = int'(case_regs[i][0]);
-        default: ;
-      endcase
-    end
+    for (int i = 0; i < 256 && case_regs[i] != REG_END; i++)
+      take_case_parameter(case_regs[i]);
     note($sformatf("case %s: %0d render posts, %0d sweep posts, region %0dx%0d at (%0d,%0d), %0d triangles",
                    name, dem_posts, sweep_posts, region_w, region_h, region_x0, region_y0, case_meta[1]));
     if (dem_posts == 0 || sweep_posts == 0)
       fail($sformatf("case %s has an empty post stream", name));
   endtask
 
+  function automatic void take_case_parameter(logic [43:0] write);
+    case (write[43:32])
+      ADDR_REGION_X0: region_x0 = int'(write[11:0]);
+      ADDR_REGION_Y0: region_y0 = int'(write[11:0]);
+      ADDR_REGION_W:  region_w  = int'(write[7:0]);
+      ADDR_REGION_H:  region_h  = int'(write[7:0]);
+      ADDR_DEM_ROWS:  dem_rows  = int'(write[12:0]);
+      ADDR_SWEEP_DIR: sweep_dir = int'(write[0]);
+      default: ;
+    endcase
+  endfunction
+
   task automatic write_case_regs();
     for (int i = 0; i < 256 && case_regs[i] != REG_END; i++)
       reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+  endtask
+
+  // Writes of regs_render.hex, made once the sweep has finished. The render
+  // uses them and the mask of that sweep (section 4.2).
+  task automatic write_case_render_regs();
+    int count;
+    count = 0;
+    for (int i = 0; i < 256 && case_render[i] != REG_END; i++) begin
+      reg_write(case_render[i][43:32], case_render[i][31:0]);
+      take_case_parameter(case_render[i]);
+      count++;
+    end
+    if (count != 0)
+      note($sformatf("case %s: %0d register writes after the sweep, render region %0dx%0d at (%0d,%0d)",
+                     case_name, count, region_w, region_h, region_x0, region_y0));
   endtask
 
   // ====================================================================
@@ -781,6 +803,7 @@
     reg_write(ADDR_CHAIN_POS, 32'h0);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
     do_sweep(1'b0);
+    write_case_render_regs();
     do_zclear();
     do_render(1'b0);
     do_readout(0, 1'b0, 1'b1);
