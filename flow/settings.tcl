@@ -140,3 +140,104 @@ set scan_enable_fanout 8
 set place_density    0.62
 set place_seed       1
 set report_paths     10
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# Extraction rules of the open flow's platform, which are nominal. From
+# the clock tree on, wire estimates follow them. The corners take the
+# spread of the kit's other rule sets on capacitance.
+set rcx_rules          $platform/IHP_rcx_patterns.rules
+set rc_spread          {slow 1.12 fast 0.88}
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# The four unit group gates are the cells of the gate wrappers. They
+# stand fixed in the rows just north of the clk entry, so that only the
+# root and the ungated registers' branch run while a group is idle.
+set unit_gate_cell     gate
+set unit_gate_count    4
+set unit_gate_row      2
+set unit_gate_pitch    9.6
+
+# Clock trunks, the nets that reach no register or SRAM, run on
+# Metal4 and above, out of the crowded lower layers, so that routing
+# neither lengthens nor detours them.
+set clock_trunk_layers Metal4-TopMetal1
+
+# IHP's fanout limit of 8 binds the leaves of the tree too. The skew
+# limit leaves room for routing and for the 5% derates, which spread a
+# 2.35 ns arrival by another 0.24 ns against the 0.6 ns budget.
+set cts_cluster_size   8
+set cts_max_skew       0.08
+
+# Each clock root gets buffers in series until the middle of its
+# arrival spread at the slow corner, derates included, reaches the
+# target, so that abutted copies balance. Once routed and extracted the
+# tree of clk reads about 0.2 ns later than its estimate here, so the
+# target lies that much under the middle of the 2.0 to 2.7 ns window.
+# Buffers keep the root delay in step with the tree over the corners.
+set latency_target     2.15
+set root_delay_cell    sg13g2_buf_2
+set root_delay_most    24
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+
+set timing_corners     {slow fast}
+set setup_margin       0.05
+set hold_margin        0.03
+
+# Share of each slew and capacitance limit, in percent, kept in hand
+# for what extraction adds to the estimates
+set design_margin      10
+
+# Repair rounds on the global routes, each followed by a new route of
+# the nets that it touched
+set route_repair_rounds 3
+
+# Hold uncertainty at the SRAM clock pins during repair: the SDC's
+# 0.05 ns and a margin of 0.1 ns.
+set sram_hold_uncertainty 0.15
+
+# ======================================================================
+# Global routing
+# ======================================================================
+
+# Signals start on Metal2, because Metal1 holds the rails and the cells'
+# pins.
+set route_bottom_layer Metal2
+
+# Capacity kept back on each layer. Metal2 is the cells' pin access
+# layer, and crowding it slows detailed routing most.
+set route_adjustments {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+
+# Antenna repair with the kit's diode, below the LEF's ratios by the
+# margin in percent
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# ======================================================================
+# Detailed routing
+# ======================================================================
+
+# A route that has not closed by then stops with its violations, for
+# its congestion and paths to be read.
+set route_time_limit   1800
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

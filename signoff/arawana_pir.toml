@@ -51,3 +51,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after the floorplan and chains are stitched after placement"
+
+# ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; they are left to the release run.
+[decks]
+extra_rules = false

@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------
+# cts.tcl    Clock trees, root delays and timing repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source $::env(LAYOUT_HOOKS)
+set_thread_count $threads
+
+read_corners $timing_corners
+read_db $build/place.odb
+read_sdc $sdc_func
+source $rc_file
+hook_estimates $rcx_rules
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ======================================================================
+# Port buffers
+# ======================================================================
+
+# Every port that switches gets a buffer of its own, which keeps the
+# outside load and drive off the block's logic. Clock ports get theirs
+# from the root delays below, and scan_en, held by the constraints,
+# already drives its buffer tree.
+buffer_ports
+
+# ======================================================================
+# Unit group gates at the clock entry
+# ======================================================================
+
+set unit_gates {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $clock_gate &&
+      [lindex [split [$inst getName] .] end] eq $unit_gate_cell} {
+    lappend unit_gates $inst
+  }
+}
+if {[llength $unit_gates] != $unit_gate_count} {
+  error "expected $unit_gate_count unit group gates on clk, found [llength $unit_gates]"
+}
+
+lassign [port_centre clk] clock_x
+set gate_y [expr {[$core yMin] + round($unit_gate_row * $row_height * $dbu)}]
+set index  0
+foreach name [lsort [lmap inst $unit_gates { $inst getName }]] {
+  set inst   [$block findInst $name]
+  set offset [expr {($index - ($unit_gate_count - 1) / 2.0) * $unit_gate_pitch}]
+  $inst setLocation [expr {round($clock_x + $offset * $dbu)}] $gate_y
+  incr index
+}
+
+# Legal first, then fixed, since the tree builder would move them to
+# the middle of their loads.
+detailed_placement
+foreach inst $unit_gates {
+  $inst setPlacementStatus FIRM
+}
+
+# ======================================================================
+# Clock trees
+# ======================================================================
+
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_trunk_layers
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ======================================================================
+# Root delays
+# ======================================================================
+
+# Buffers go in one at a time right behind the port, each stacked a row
+# above the last, until the middle of the slow corner spread is nearest
+# the target.
+proc spread_middle {port} {
+  expr {[tcl::mathop::+ {*}[clock_spread $port slow]] / 2.0}
+}
+
+proc delay_root {port} {
+  global latency_target root_delay_cell root_delay_most row_height dbu
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  lassign [port_centre $port] x y
+  set core_y [[[ord::get_db_block] getCoreArea] yMin]
+
+  set middle [spread_middle $port]
+  set added  {}
+  while {$middle < $latency_target} {
+    if {[llength $added] == $root_delay_most} {
+      error "$port: $root_delay_most root buffers reach only $middle ns"
+    }
+    set location [list [expr {double($x) / $dbu}] \
+                       [expr {double($core_y) / $dbu + ([llength $added] + 0.5) * $row_height}]]
+    lappend added [insert_buffer -buffer_cell $root_delay_cell -net [$net getName] -location $location \
+                     -buffer_name ${port}_root_delay -net_name ${port}_root_delay]
+    set before $middle
+    set middle [spread_middle $port]
+  }
+
+  # The last buffer stays only if it brought the middle nearer.
+  if {[llength $added] && $middle - $latency_target > $latency_target - $before} {
+    remove_buffers [lindex $added end]
+    set added [lrange $added 0 end-1]
+  }
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
+  llength $added
+}
+
+foreach port {clk cfg_clk} {
+  puts "root delay of $port: [delay_root $port] buffers"
+}
+
+# ======================================================================
+# Timing repair behind the tree
+# ======================================================================
+
+read_constraints $sdc_func 1
+estimate_parasitics -placement
+
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+
+# Setup repair may leave a weak cell on a long wire behind it.
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+detailed_placement
+check_placement
+
+connect_supplies
+check_supplies
+
+# ======================================================================
+# Results
+# ======================================================================
+
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+report_clock_trees   $build/reports/cts_clocks.txt $timing_corners
+report_slack_summary $build/reports/cts_timing     $timing_corners
+
+write_db  $build/cts.odb
+write_def $build/cts.def

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# route_timing.tcl    Extracted timing for one mode at one corner
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $threads
+
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set sdc    [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+set prefix $build/reports/route_timing_${mode}_$corner
+
+# ======================================================================
+# Routed block at one corner
+# ======================================================================
+
+# The block is read from its LEF views and DEF, so that vias keep the
+# resistance that the technology LEF gives them.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_corners [list $corner]
+read_def $build/final.def
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# The extraction is scaled to the corner in the SPEF's capacitance
+# unit.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $prefix.spef
+set file [open $prefix.spef]
+set text [read $file]
+close $file
+set scale [dict get $rc_spread $corner]
+set file [open $prefix.spef w]
+puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+close $file
+unset text
+read_spef $prefix.spef
+file delete $prefix.spef
+
+read_constraints $sdc
+
+# ======================================================================
+# Constraint coverage
+# ======================================================================
+
+check_setup -verbose > $prefix.check_setup.txt
+if {[file size $prefix.check_setup.txt] > 0} {
+  error "constraint check in $mode mode at $corner: see $prefix.check_setup.txt"
+}
+
+# ======================================================================
+# Slack, paths and clocks
+# ======================================================================
+
+report_worst_slack -max -digits 3 >  $prefix.txt
+report_wns         -max -digits 3 >> $prefix.txt
+report_tns         -max -digits 3 >> $prefix.txt
+report_worst_slack -min -digits 3 >> $prefix.txt
+report_wns         -min -digits 3 >> $prefix.txt
+report_tns         -min -digits 3 >> $prefix.txt
+
+foreach {side name} {max setup min hold} {
+  report_checks -path_delay $side -sort_by_slack -group_path_count $report_paths \
+    -endpoint_path_count 1 -digits 3 -fields {slew capacitance fanout} > $prefix.${name}_paths.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.limits.txt
+
+report_clock_trees $prefix.clocks.txt [list $corner]
