@@ -69,3 +69,10 @@ run_xcheck = $(FOUR_STATE) --top reset_xcheck_tb $(1) $(3) > $(2) 2>&1
 
 # Scan shift through a netlist: $(call run_scan_flush,SOURCES,LOG,PLUSARGS)
 run_scan_flush = $(FOUR_STATE) --top scan_flush_tb $(1) $(3) > $(2) 2>&1
+
+# One stage of the hand-off views: $(call run_view,STAGE,LOG,VARIABLES)
+define run_view
+	mkdir -p $(VIEWS)/logs
+	$(3) $(LAYOUT) flow/$(1).tcl > $(VIEWS)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/logs/$(2).log; false; }
+endef
