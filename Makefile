@@ -277,7 +277,8 @@ export VIEWS_BUILD := $(VIEWS)
 .PHONY: views check-views check-views-bad check-clocks check-clocks-bad \
         check-cells check-cells-bad check-current check-current-bad signoff-ir
 
-# The routed block is taken as it stands; a missing one is built first.
+# The routed block is taken as it stands, and built first only where it
+# is missing.
 $(FLOW)/final.def:
 	$(MAKE) $(FLOW)/final.odb
 
@@ -378,17 +379,21 @@ check-cells-bad: checks/check_cells.py
 # Strap current density
 # ======================================================================
 
-IR_RUN  := build/signoff/ir
-TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The layout reads the technology LEF of the open flow's platform, whose
+# DC limits equal the kit's.
+IR_RUN    := build/signoff/ir
+TECH_LEF   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(sram)_c2_bm_bist.lef)
 
 # Power and static drop of the routed block, which write the current of
 # every supply segment
 signoff-ir:
 	signoff run $(SIGNOFF) --only power,ir -j $(THREADS) --out $(IR_RUN)
 
+# Widths come from the supply wiring of the DEF that the analysis read.
 check-current: checks/check_current_density.py
-	$(PYTHON) checks/check_current_density.py --lef $(TECH_LEF) --def $(FLOW)/final.def \
-	  $(IR_RUN)/ir/VDD.current.csv $(IR_RUN)/ir/VSS.current.csv
+	$(PYTHON) checks/check_current_density.py --lef $(TECH_LEF) --def $(IR_RUN)/layout/final.def \
+	  $(addprefix --macro-lef ,$(SRAM_LEFS)) $(IR_RUN)/ir/VDD.current.csv $(IR_RUN)/ir/VSS.current.csv
 
 # The check must fail on a Metal5 strap segment that carries 10 mA.
 check-current-bad: checks/check_current_density.py
