@@ -39,33 +39,50 @@ export FLOW_BUILD := $(FLOW)
 
 include tools/tools.mk
 
+# ======================================================================
+# Content stamps
+# ======================================================================
+
+# A source's stamp is rewritten only when its content changes, so a stage
+# is redone for a changed file and not for a new date.
+STAMPS := build/stamps
+stamp   = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan place timing picture early equivalence check-floorplan \
         test-check-floorplan ci-flow clean-flow
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 	$(run_synthesis)
 
 # Layout stages, each leaving a database and a DEF
 LAYOUT_COMMON := flow/settings.tcl
 
-$(FLOW)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON)
+$(FLOW)/floorplan.odb: $(NETLIST) $(call stamp,flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON))
 	$(call run_layout,floorplan,floorplan)
 
-$(FLOW)/scan_replace.odb: $(FLOW)/floorplan.odb flow/scan_replace.tcl $(LAYOUT_COMMON)
+$(FLOW)/scan_replace.odb: $(FLOW)/floorplan.odb $(call stamp,flow/scan_replace.tcl $(LAYOUT_COMMON))
 	$(call run_layout,scan_replace,scan_replace)
 
-$(FLOW)/grid.odb: $(FLOW)/scan_replace.odb flow/grid.tcl flow/supplies.tcl $(LAYOUT_COMMON)
+$(FLOW)/grid.odb: $(FLOW)/scan_replace.odb $(call stamp,flow/grid.tcl flow/supplies.tcl $(LAYOUT_COMMON))
 	$(call run_layout,grid,grid)
 
-$(FLOW)/place_initial.odb: $(FLOW)/grid.odb flow/place_initial.tcl $(LAYOUT_COMMON)
+$(FLOW)/place_initial.odb: $(FLOW)/grid.odb $(call stamp,flow/place_initial.tcl $(LAYOUT_COMMON))
 	$(call run_layout,place_initial,place_initial)
 
-$(FLOW)/scan_stitch.odb: $(FLOW)/place_initial.odb flow/scan_stitch.tcl $(LAYOUT_COMMON)
+$(FLOW)/scan_stitch.odb: $(FLOW)/place_initial.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
 	$(call run_layout,scan_stitch,scan_stitch)
 
-$(FLOW)/place.odb: $(FLOW)/scan_stitch.odb flow/place.tcl flow/supplies.tcl $(SDC_FUNC) $(LAYOUT_COMMON)
+$(FLOW)/place.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place.tcl flow/supplies.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
 	$(call run_layout,place,place)
 	$(call check_unmatched,$(FLOW)/place.log)
 
@@ -76,14 +93,14 @@ place: $(FLOW)/place.odb
 # Placement timing, one mode and corner to a session
 timing: $(TIMING)
 
-$(FLOW)/reports/timing_%.txt: $(FLOW)/place.odb flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(FLOW)/reports/timing_%.txt: $(FLOW)/place.odb $(call stamp,flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT))
 	$(call run_layout,timing,timing_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 	$(call check_unmatched,$(FLOW)/timing_$*.log)
 	@echo "$*: $$(tr '\n' ' ' < $@)"
 
 picture: $(FLOW)/place.png
 
-$(FLOW)/place.png: $(FLOW)/place.odb flow/picture.py
+$(FLOW)/place.png: $(FLOW)/place.odb $(call stamp,flow/picture.py)
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW)/place.def -rd png_file=$@
 
 # Floorplan and scan targets on the placed design
@@ -141,30 +158,30 @@ ROUTE_TIMING    := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/r
 
 .PHONY: cts route gds final
 
-$(FLOW)/cts.odb: $(FLOW)/place.odb flow/cts.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+$(FLOW)/cts.odb: $(FLOW)/place.odb $(call stamp,flow/cts.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON))
 	$(call run_layout,cts,cts,THREADS=$(BACKEND_THREADS))
 	$(call check_unmatched,$(FLOW)/cts.log)
 	cat $(FLOW)/reports/cts_clocks.txt
 
-$(FLOW)/global_route.odb: $(FLOW)/cts.odb flow/global_route.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+$(FLOW)/global_route.odb: $(FLOW)/cts.odb $(call stamp,flow/global_route.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON))
 	$(call run_layout,global_route,global_route,THREADS=$(BACKEND_THREADS))
 	$(call check_unmatched,$(FLOW)/global_route.log)
 
-$(FLOW)/route.odb: $(FLOW)/global_route.odb flow/detailed_route.tcl $(SDC_FUNC) $(BACKEND_COMMON)
+$(FLOW)/route.odb: $(FLOW)/global_route.odb $(call stamp,flow/detailed_route.tcl $(SDC_FUNC) $(BACKEND_COMMON))
 	$(call run_layout,detailed_route,detailed_route,THREADS=$(BACKEND_THREADS))
 
 # Fill, supplies and the final database, DEF and netlist
-$(FLOW)/final.odb: $(FLOW)/route.odb flow/finish.tcl flow/supplies.tcl $(LAYOUT_COMMON)
+$(FLOW)/final.odb: $(FLOW)/route.odb $(call stamp,flow/finish.tcl flow/supplies.tcl $(LAYOUT_COMMON))
 	$(call run_layout,finish,finish,THREADS=$(BACKEND_THREADS))
 
-$(FINAL).gds: $(FLOW)/final.odb flow/gds.py
+$(FINAL).gds: $(FLOW)/final.odb $(call stamp,flow/gds.py)
 	$(PYTHON) flow/gds.py $(FINAL).def $@ --top $(TOP)
 
-$(FINAL).png: $(FINAL).gds flow/layout_picture.py
+$(FINAL).png: $(FINAL).gds $(call stamp,flow/layout_picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds_file=$< -rd png_file=$@
 
 # Extracted timing of the routed block, one mode and corner to a session
-$(FLOW)/reports/route_timing_%.txt: $(FLOW)/final.odb flow/route_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON)
+$(FLOW)/reports/route_timing_%.txt: $(FLOW)/final.odb $(call stamp,flow/route_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON))
 	$(call run_layout,route_timing,route_timing_$*,THREADS=$(BACKEND_THREADS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
 	$(call check_unmatched,$(FLOW)/route_timing_$*.log)
 	@echo "$*: $$(tr '\n' ' ' < $@)"
@@ -295,7 +312,7 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).views.sdc $(VIEW_SDCS) &: 
 	$(call run_view,view_abstract,abstract)
 
 # SPEF and Liberty, one corner to a session
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).views.sdc flow/views.tcl $(VIEW_COMMON)
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP).views.sdc $(call stamp,flow/views.tcl $(VIEW_COMMON))
 	$(call run_view,views,views_$*,CORNER=$*)
 
 # Pin order along each edge, from the routed DEF
@@ -345,7 +362,7 @@ check-views-bad: $(VIEW_COMPARE)/slow.netlist.csv $(VIEWS)/$(TOP)_slow.lib check
 
 CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clocks_$(corner).txt)
 
-$(VIEWS)/clocks_%.txt: $(VIEWS)/$(TOP)_%.spef flow/clock_report.tcl $(SDC_FUNC) $(VIEW_COMMON)
+$(VIEWS)/clocks_%.txt: $(VIEWS)/$(TOP)_%.spef $(call stamp,flow/clock_report.tcl $(SDC_FUNC) $(VIEW_COMMON))
 	$(call run_view,clock_report,clocks_$*,CORNER=$*)
 
 check-clocks: $(CLOCK_REPORTS) checks/check_clocks.py
@@ -402,3 +419,22 @@ check-current-bad: checks/check_current_density.py
 	  tests/cases/current/VDD.current.csv > $(VIEWS)/check_current_bad.txt
 	cat $(VIEWS)/check_current_bad.txt
 	grep -q 'FAIL  VDD Metal5' $(VIEWS)/check_current_bad.txt
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+SIGNOFF_RUN := build/signoff/$(TOP)
+
+.PHONY: signoff own-checks
+
+# The whole design from the sources to GDS and views, the sign-off command,
+# then the project's own checks, of which the strap current reads the
+# sign-off run's supply currents.
+signoff: final views
+	signoff run $(SIGNOFF) -j 8 --out $(SIGNOFF_RUN)
+	$(MAKE) own-checks IR_RUN=$(SIGNOFF_RUN)
+
+own-checks:
+	$(MAKE) check-floorplan xcheck check-views check-clocks check-cells check-current
+	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v

@@ -424,9 +424,9 @@ change the model.
 The core is sized for 53% utilization of standard cells and macros at the
 start of placement, with a height 1.5 times its width. The cell area is the
 synthesized area plus the growth of each flop into its scan twin, plus one
-scan-enable buffer for every seven sinks. For commit 013a634 this gives a core
-of 1,738.56 um by 2,608.20 um inside a die of 1,748.16 um by 2,623.32 um, and
-53.0% at the start of placement.
+scan-enable buffer for every seven sinks. For the frozen RTL (section 12)
+this gives a core of 1,739.04 um by 2,608.20 um inside a die of 1,748.64 um
+by 2,623.32 um, and 53.0% at the start of placement.
 
 9.2 Bands
 ---------
@@ -483,3 +483,25 @@ the scan flush through every chain, the four-state reset simulation, clock
 insertion delay and skew, the idle-to-load power ratio, starting utilization
 and aspect ratio, pin offsets and layers, strap current density, and the
 agreement of the Liberty views with the routed netlist.
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit fa9fea7, the last change to ``rtl/``. Its
+synthesis at the slow corner gives 88,323 logic cells (90,498 with buffers
+and ties), 10,417 flops, 1,716 clock gates and 1,307,987 um2 of cell area,
+beside 919,065 um2 of macros. With 53% utilization and an aspect of 1.5 the
+die is 1,748.64 um by 2,623.32 um. From here on an RTL change needs a reason
+from a report, a review finding or a failing test.
+
+13. Clock trees
+===============
+
+The four unit-group clock gates are placed in the rows just north of the
+clock entry at the south edge centre and fixed there, so that the ungated
+trunk stays short. The tree builder works with clusters of at most eight
+sinks, because of the kit's fanout limit, and with its trunks on Metal4 to
+TopMetal1. Buffers in series behind each clock port centre the insertion
+delay in its 2.0 to 2.7 ns window. After the tree the constraints are read
+again, so that the port budgets follow the tree, and setup and hold are
+repaired at both corners with 0.1 ns of hold margin at the SRAM clock pins.
