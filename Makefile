@@ -143,7 +143,7 @@ cases:
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; false; }
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/bench
 
 ci: model-test cases bench ci-flow early
 
@@ -438,3 +438,56 @@ signoff: final views
 own-checks:
 	$(MAKE) check-floorplan xcheck check-views check-clocks check-cells check-current
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# Standard-cell power of the routed block in the workload's full-load
+# and idle windows, from a gate-level run of the bench on the routed
+# netlist. The netlist is written with the DEF, which stands for both.
+POWER         := build/power
+POWER_CORNERS := typical slow
+POWER_REPORTS := $(foreach window,load idle,$(foreach corner,$(POWER_CORNERS),$(FLOW)/reports/power_$(window)_$(corner).txt))
+POWER_BENCH   := tb/arawana_pir_tb.sv $(wildcard tb/*.svh)
+POWER_SOURCES := $(FLOW)/final.v $(KIT_MODELS) tb/arawana_pir_tb.sv
+
+.PHONY: power-ratio power-ratio-bad
+
+# Window times from a four-state run of the workload
+$(POWER)/windows.txt: $(FLOW)/final.def $(POWER_BENCH)
+	mkdir -p $(POWER)
+	$(call run_gate_workload,$(POWER_SOURCES),$(POWER)/workload.log) \
+	  || { tail -n 30 $(POWER)/workload.log; false; }
+	grep -q '^BENCH PASS' $(POWER)/workload.log
+	grep '^FIGURE' $(POWER)/workload.log > $@
+
+$(POWER)/bench/bench: $(FLOW)/final.def $(POWER_BENCH) checks/power_dump_tb.sv
+	$(call build_power_dump,$(POWER_SOURCES) checks/power_dump_tb.sv,$(POWER)/bench)
+
+# The compiled run dumps from 10 ns before the load window, whose bounds
+# are printed rounded to the ns, and must print the same windows.
+$(POWER)/workload.vcd: $(POWER)/bench/bench $(POWER)/windows.txt
+	$(call run_power_dump,$(POWER)/bench,$(POWER)/dump.log,$$(awk '$$2 == "load_start_ns" { print $$3 - 10 }' $(POWER)/windows.txt),$@.part) \
+	  || { tail -n 30 $(POWER)/dump.log; false; }
+	grep -q '^BENCH PASS' $(POWER)/dump.log
+	grep '^FIGURE' $(POWER)/dump.log | diff $(POWER)/windows.txt -
+	mv $@.part $@
+
+# One session a window, each with both corners and two threads
+$(FLOW)/reports/power_%_typical.txt $(FLOW)/reports/power_%_slow.txt: $(POWER)/workload.vcd flow/power.tcl \
+    $(SDC_FUNC) $(LAYOUT_COMMON) flow/corners.tcl
+	$(call run_power,$*,$(POWER)/power_$*.log,THREADS=2 DUMP=$(POWER)/workload.vcd BENCH_LOG=$(POWER)/dump.log)
+	$(call check_unmatched,$(POWER)/power_$*.log)
+
+power-ratio: $(POWER_REPORTS) checks/check_power_ratio.py
+	$(PYTHON) checks/check_power_ratio.py $(FLOW)/reports --corners $(POWER_CORNERS) \
+	  > $(POWER)/power_ratio.txt || { cat $(POWER)/power_ratio.txt; false; }
+	cat $(POWER)/power_ratio.txt
+
+# The check must fail on a report pair whose idle power is 20% of load.
+power-ratio-bad: checks/check_power_ratio.py
+	mkdir -p $(POWER)
+	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
+	cat $(POWER)/power_ratio_bad.txt
+	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt

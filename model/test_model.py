@@ -191,16 +191,18 @@ def test_generated_cases_match():
 # ======================================================================
 
 def main():
+    passes = 0
     failures = 0
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):
             try:
                 function()
+                passes += 1
                 print("PASS", name)
             except AssertionError as error:
                 failures += 1
                 print("FAIL", name, error)
-    print("%d failed" % failures)
+    print("%d passed, %d failed" % (passes, failures))
     sys.exit(1 if failures else 0)
 
 
