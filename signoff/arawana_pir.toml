@@ -2,7 +2,7 @@
 # arawana_pir.toml    Sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include = "signoff/arawana_pir.limits.toml"
+include = ["signoff/arawana_pir.limits.toml", "signoff/arawana_pir.sources.toml"]
 design  = "design.json"
 patience = 3
 

@@ -8,58 +8,77 @@ west to east through every instance in exactly three cycles, while each
 instance sweeps a shadow mask, renders its region into a z-buffer and appends
 its window to the readout chain.
 
-<img src="doc/layout.png" width="240" alt="Placed layout of arawana_pir">
+<img src="doc/layout.png" width="240" alt="Routed layout of arawana_pir">
 
-The picture is the placed block of commit 013a634: the four z-banks against
-the east edge, the front-end SRAMs in the south, logic in the channels.
+The picture is the routed block of commit 004be3d: the four z-banks against
+the east edge, the front-end SRAMs in the south, TopMetal1 supply straps
+running north to south.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place, and the clock tree, routing and the whole
-sign-off run are the next work. The figures below come from commit 013a634
-(placement run 002 and bench run of `signoff run --only lock,design,bench`).
+`signoff run signoff/arawana_pir.toml` gives **SIGNOFF PASS** (29 checks
+passed, none open) on the routed block of commit 004be3d with the sign-off
+configuration of commit dfd7d2c; its figures are in `runs/signoff.csv`. The
+block is not yet handed off, because two of the specification's targets that
+the sign-off command does not measure are still open (idle power, cell count
+against the estimate), as listed below.
 
-| Target (the specification's) | Limit | Measured | State |
+| Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Sweep throughput | at least 990 posts per 1,000 cycles | 999 | met (bench) |
-| Render throughput | at least 490 triangles per 1,000 cycles | 499 | met (bench) |
-| West-to-east latency | exactly 3 cycles | 3 on every beat checked | met (bench) |
-| Core clock, setup at slow corner | 8.333 ns, 0.25 ns uncertainty, 5% OCV | WNS +0.399 ns at placement | met before clock tree |
-| Hold, slow and fast | 0.05 ns uncertainty | -0.465 and -0.195 ns at placement | open, SRAM inputs, repaired after tree |
-| Starting utilization | 53% | 53.0% (54.03% after placement repair) | met |
-| Aspect ratio | 1.5 | 1.500 (1,738.56 x 2,608.20 um core) | met |
-| Cells | about 32,000 (estimate), 64,000 in the limits | 88,565 logic cells at LANES = 2 | over the estimate |
-| Clock insertion delay and skew | 2.0 to 2.7 ns, 0.6 ns | not measured yet | open |
-| Idle standard-cell power | at most 15% of full load | not measured yet | open |
-| Static IR drop | 3% per rail | not measured yet | open |
-| DRC, LVS | clean | no GDS yet | open |
-| Liberty against routed netlist | within 50 ps | no views yet | open |
+| Sweep throughput | at least 990 posts per 1,000 cycles | 999 | bench workload |
+| Render throughput | at least 490 triangles per 1,000 cycles | 499 | bench workload |
+| West-to-east latency | exactly 3 cycles | 3 on every beat | bench chains, workload |
+| Setup, 8.333 ns, 0.25 ns uncertainty, 5% OCV | slack at least 0 | +0.681 ns slow, +2.058 typical, +2.695 fast | sign-off |
+| Hold, 0.05 ns uncertainty | slack at least 0 | +0.242 ns slow, +0.076 fast | sign-off |
+| Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.149 to 2.699, cfg_clk 2.238 to 2.606 | `make check-clocks` |
+| Clock skew, slow corner | at most 0.6 ns | clk 0.550, cfg_clk 0.368 | `make check-clocks` |
+| Starting utilization | 53% | 53.0% (55.4% routed) | floorplan check, sign-off |
+| Aspect ratio | 1.5 | 1.500 (core 1,739.04 x 2,608.20 um) | floorplan check |
+| Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | sign-off routing |
+| Static IR drop | 3% per rail | 0.039% (0.47 mV) at assumed TopMetal2 crossings | sign-off ir |
+| Strap current density | technology LEF DC limits | at most 0.38 of 15 mA/um (TopMetal1) | `make check-current` |
+| Liberty against routed netlist | within 50 ps | worst 32.8 ps (slow) | `make check-views` |
+| DRC, LVS | clean | 0 and clean (kit's extra rules not run) | sign-off |
+| Cells | about 32,000 (estimate) | 88,323 logic cells at LANES = 2 | `make check-cells` |
+| Idle standard-cell power | at most 15% of full load | being measured, see `runs/` | `make power-ratio` |
 
 ## What is closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-table (`doc/design_review.rst`), the reference model and its cases, the whole
-RTL at full size, the testbench, constraints for `func` and `shift`, the
-floorplan, power grid, scan replacement and stitching, placement, and the
-floorplan check.
+table (`doc/design_review.rst`), integration notes and pin order, the
+reference model and its cases, the RTL (frozen at commit fa9fea7), the
+testbench with all twelve runs passing, coverage (99.0% of lines, 98.1% of
+branches), mutants (26 of 30, and 18 of 20 in control logic), constraints for
+`func` and `shift`, floorplan, grid, scan, clock trees, routing, GDS, the
+hand-off views, and the whole sign-off run.
 
-Open items stand in `tb/pending` and `signoff/pending` with their figures.
-The main ones are the AXI4-Lite ready edge at the start of a reset (bench runs
-`reset_core`, `reset_cfg`, `reset_both`, `chains`), the size of the block
-against the 32,000-cell estimate (see `doc/plan.rst`, section 8), and
-everything from the clock tree onwards.
+Open:
+- The block has 88,323 logic cells, 2.76 times the estimate of about 32,000,
+  though within the sign-off size bar. The exact plane arithmetic of setup and
+  the rasterizer sets the size (`doc/plan.rst`, section 8).
+- The idle-to-load power ratio from the workload's activity.
+- The kit's extra DRC rules are left out of the regular run (`[decks]` in the
+  configuration) and are run only at release.
+- The drop is taken at feed points where TopMetal2 straps, assumed every
+  200 um, cross the TopMetal1 pins (`signoff/arawana_pir.sources.toml`); the
+  chip's real strap pitch must be confirmed at integration.
+- Six mutants survive; their causes are in `runs/` and none has a port-level
+  test (redundant mask rewrites, the SRAM read register, a clock gate's test
+  pin, the z-buffer's empty flag, a reciprocal stall case).
+- The insertion delay of `clk` is 1 ps inside its ceiling.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, regenerates the test cases and compares them, runs the sign-off
-command on the bench (`lock,design,bench,mutants`), the flow through
-placement with its timing, floorplan check and equivalence proof, and the
-early sign-off run on the placed design.
+command on the bench (`lock,design,bench,coverage,mutants,goals`), the flow
+through placement with its timing, floorplan check and equivalence proof,
+the reset simulation, the scan flush, and the early sign-off run on the
+placed design.
 
-Other targets: `make synth`, `make place`, `make timing`, `make cts`,
-`make route`, `make final`, `make bench`, `make early`.
+`make signoff` builds the whole design from its sources to GDS and views,
+runs the sign-off command and then the own checks. Other targets:
+`make synth`, `make place`, `make final`, `make views`, `make bench`.
 
 The project needs the installed `signoff` command, the IHP SG13G2 kit under
 `$PDK_ROOT`, the open flow's platform under `$FLOW_HOME`, KLayout, and the
