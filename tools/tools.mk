@@ -76,3 +76,35 @@ define run_view
 	$(3) $(LAYOUT) flow/$(1).tcl > $(VIEWS)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/logs/$(2).log; false; }
 endef
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# The workload on a netlist in four states: $(call run_gate_workload,SOURCES,LOG)
+run_gate_workload = $(FOUR_STATE) --top arawana_pir_tb -Itb $(1) +test=workload > $(2) 2>&1
+
+# The workload compiled with a dump of the block: $(call build_power_dump,SOURCES,DIR)
+# In compiled form the simulator ignores the level of $dumpvars and
+# $dumpoff, so the depth is given here (harness, bench, block) and the
+# dump runs to the end. Its SAIF counts the time before the dump opens,
+# so activity is taken from the VCD. Nets named with a leading
+# underscore are kept.
+define build_power_dump
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal \
+	  --trace-vcd --trace-underscore --trace-depth 3 --top-module power_dump_tb \
+	  -Itb -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
+	  || { tail -n 30 $(2)/build.log; false; }
+endef
+
+# $(call run_power_dump,DIR,LOG,FROM_NS,VCD)
+run_power_dump = $(1)/bench +test=workload +dump_from_ns=$(3) +dump_file=$(4) > $(2) 2>&1
+
+# One window of the power analysis: $(call run_power,WINDOW,LOG,VARIABLES)
+define run_power
+	mkdir -p $(FLOW)/reports
+	$(3) WINDOW=$(1) $(LAYOUT) flow/power.tcl > $(2) 2>&1 \
+	  || { tail -n 30 $(2); false; }
+endef
