@@ -436,7 +436,7 @@ signoff: final views
 	$(MAKE) own-checks IR_RUN=$(SIGNOFF_RUN)
 
 own-checks:
-	$(MAKE) check-floorplan xcheck check-views check-clocks check-cells check-current
+	$(MAKE) check-floorplan xcheck check-views check-clocks check-cells check-current power-ratio
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v
 
 # ======================================================================

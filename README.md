@@ -19,9 +19,9 @@ running north to south.
 `signoff run signoff/arawana_pir.toml` gives **SIGNOFF PASS** (29 checks
 passed, none open) on the routed block of commit 004be3d with the sign-off
 configuration of commit dfd7d2c; its figures are in `runs/signoff.csv`. The
-block is not yet handed off, because two of the specification's targets that
-the sign-off command does not measure are still open (idle power, cell count
-against the estimate), as listed below.
+targets that the sign-off command does not measure are met by the project's
+own checks, except the cell count, which is far above the estimate, as listed
+below.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,7 +40,7 @@ against the estimate), as listed below.
 | Liberty against routed netlist | within 50 ps | worst 32.8 ps (slow) | `make check-views` |
 | DRC, LVS | clean | 0 and clean (kit's extra rules not run) | sign-off |
 | Cells | about 32,000 (estimate) | 88,323 logic cells at LANES = 2 | `make check-cells` |
-| Idle standard-cell power | at most 15% of full load | being measured, see `runs/` | `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load | 6.6% at typical (3.93 of 59.40 mW) and slow (3.21 of 48.82 mW) | `make power-ratio` |
 
 ## What is closed and open
 
@@ -50,13 +50,13 @@ reference model and its cases, the RTL (frozen at commit fa9fea7), the
 testbench with all twelve runs passing, coverage (99.0% of lines, 98.1% of
 branches), mutants (26 of 30, and 18 of 20 in control logic), constraints for
 `func` and `shift`, floorplan, grid, scan, clock trees, routing, GDS, the
-hand-off views, and the whole sign-off run.
+hand-off views, the whole sign-off run, and the own checks (reset
+simulation, scan flush, clocks, views, cells, strap current, idle power).
 
 Open:
 - The block has 88,323 logic cells, 2.76 times the estimate of about 32,000,
   though within the sign-off size bar. The exact plane arithmetic of setup and
   the rasterizer sets the size (`doc/plan.rst`, section 8).
-- The idle-to-load power ratio from the workload's activity.
 - The kit's extra DRC rules are left out of the regular run (`[decks]` in the
   configuration) and are run only at release.
 - The drop is taken at feed points where TopMetal2 straps, assumed every
