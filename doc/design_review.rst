@@ -124,3 +124,24 @@ flow step that covers it. Runs are those of the top-level testbench.
      - SWEEP_DIR with DEM_ROWS makes the row counter count down, so the mask
        is addressed by model row. The render pass takes ascending rows only.
      - reverse
+   * - S6
+     - Two resets released apart at power-up leave one domain in an unknown
+       state: IRQ_STATUS stays unknown, or the core takes an unknown command.
+     - serious
+     - The interface specification requires both resets together at
+       power-up, overlapping for at least one ``cfg_clk`` edge.
+     - Own reset simulation (``make xcheck``), three alignments
+   * - S7
+     - With registered readies, an AXI4-Lite request completes its handshake
+       at the edge that first samples a reset and was carried out.
+     - serious
+     - Such a request is discarded with the half of a write already held,
+       and requests taken before still get their response.
+     - reset_both, reset_core, reset_cfg
+   * - S8
+     - In the layout each ``scan_out`` is the last flop of its chain, which
+       can be unknown after reset in functional mode.
+     - minor
+     - ``scan_out`` is defined only while ``scan_en`` is high, as the
+       interface specification states.
+     - Scan flush on the routed netlist (``make scan-flush``)

@@ -19,4 +19,5 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 002   013a634   placement       +0.399  0       -0.465       -0.195       --        --     1,306,968  001-placement
 003   004be3d   routed, GDS     +0.681  0       +0.242       +0.076       0         0      1,581,800  004-route
 004   004be3d   sign-off PASS   +0.681  0       +0.242       +0.076       0         0      1,595,210  005-signoff
+005   004be3d   power windows   --      --      --           --           --        --     --         006-power
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
