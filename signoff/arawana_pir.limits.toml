@@ -74,3 +74,11 @@ min    = 990
 [[goal]]
 figure = "bench_render_triangles_per_kcycle"
 min    = 490
+
+# ----------------------------------------------------------------------
+# Outline, from 53% starting utilization of the frozen RTL
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4600000
