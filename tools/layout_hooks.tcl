@@ -6,3 +6,9 @@
 proc hook_estimates {rules} {
   set_extraction_rules_file $rules
 }
+
+# Clock trees evened out on the global routes, judged by the data
+# paths' slack as well as by skew
+proc hook_even_clock_trees {} {
+  repair_clock_tree
+}
