@@ -41,6 +41,8 @@ def read_reports(paths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="clock reports, one a corner")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="distance in ns that every figure keeps inside its bound")
     args = parser.parse_args()
     rows = read_reports(args.reports)
 
@@ -48,6 +50,9 @@ def main():
     print("SDC's derates: min is the earliest early arrival, max the latest late")
     print("one, mean the mean of both, and skew their spread.")
     print()
+    if args.margin:
+        print("Every figure must keep %.0f ps inside its bound." % (args.margin * 1000))
+        print()
     print("%-8s %-8s %6s %6s %8s %8s %8s %8s" % COLUMNS)
     for row in rows:
         print("%-8s %-8s %6d %6d %8.3f %8.3f %8.3f %8.3f" % tuple(row[column] for column in COLUMNS))
@@ -61,14 +66,17 @@ def main():
             failures += 1
             continue
         row = found[0]
-        inside = INSERTION_LEAST <= row["min_ns"] and row["max_ns"] <= INSERTION_MOST
-        print("%s  %-8s insertion %.3f to %.3f ns at %s, target %.1f to %.1f ns"
+        early = row["min_ns"] - INSERTION_LEAST
+        late = INSERTION_MOST - row["max_ns"]
+        inside = min(early, late) >= args.margin
+        print("%s  %-8s insertion %.3f to %.3f ns at %s, target %.1f to %.1f ns, %.0f and %.0f ps inside"
               % ("PASS" if inside else "FAIL", clock, row["min_ns"], row["max_ns"], TARGET_CORNER,
-                 INSERTION_LEAST, INSERTION_MOST))
+                 INSERTION_LEAST, INSERTION_MOST, early * 1000, late * 1000))
         failures += not inside
-        balanced = row["skew_ns"] <= SKEW_MOST
-        print("%s  %-8s skew %.3f ns at %s, target at most %.1f ns"
-              % ("PASS" if balanced else "FAIL", clock, row["skew_ns"], TARGET_CORNER, SKEW_MOST))
+        spare = SKEW_MOST - row["skew_ns"]
+        balanced = spare >= args.margin
+        print("%s  %-8s skew %.3f ns at %s, target at most %.1f ns, %.0f ps inside"
+              % ("PASS" if balanced else "FAIL", clock, row["skew_ns"], TARGET_CORNER, SKEW_MOST, spare * 1000))
         failures += not balanced
         if row["srams"] == 0 and clock == "clk":
             print("FAIL  %-8s no SRAM clock pin among the sinks" % clock)

@@ -71,7 +71,7 @@ foreach inst $unit_gates {
 # ======================================================================
 
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_trunk_layers
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -87,7 +87,7 @@ proc spread_middle {port} {
 }
 
 proc delay_root {port} {
-  global latency_target root_delay_cell root_delay_most row_height dbu
+  global latency_target root_delay_cell root_delay_sizes root_delay_most row_height dbu
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   lassign [port_centre $port] x y
   set core_y [[[ord::get_db_block] getCoreArea] yMin]
@@ -106,10 +106,27 @@ proc delay_root {port} {
     set middle [spread_middle $port]
   }
 
-  # The last buffer stays only if it brought the middle nearer.
-  if {[llength $added] && $middle - $latency_target > $latency_target - $before} {
-    remove_buffers [lindex $added end]
-    set added [lrange $added 0 end-1]
+  # The last buffer sets the step. Each of its sizes is tried, and the
+  # one that brings the middle nearest the target stays, or none if
+  # the middle was nearest without it.
+  if {[llength $added]} {
+    set last  [lindex $added end]
+    set best  $root_delay_cell
+    set error [expr {abs($middle - $latency_target)}]
+    foreach size $root_delay_sizes {
+      replace_cell $last $size
+      set trial [expr {abs([spread_middle $port] - $latency_target)}]
+      puts [format "root delay of %s: last buffer %s gives %.4f ns from the target" $port $size $trial]
+      if {$trial < $error} {
+        set best  $size
+        set error $trial
+      }
+    }
+    replace_cell $last $best
+    if {abs($before - $latency_target) < $error} {
+      remove_buffers $last
+      set added [lrange $added 0 end-1]
+    }
   }
   foreach buffer $added {
     set_dont_touch $buffer

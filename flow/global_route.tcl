@@ -26,12 +26,26 @@ dict for {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
 
 # ======================================================================
+# Clock trees on their global routes
+# ======================================================================
+
+# Routed clock wires run longer than the tree builder's estimates, most
+# on the branches behind the synthesized clock gates, so the trees are
+# evened out again before repair.
+estimate_parasitics -global_routing
+global_route -start_incremental
+hook_even_clock_trees
+detailed_placement
+global_route -end_incremental
+
+# ======================================================================
 # Repair on the global routes
 # ======================================================================
 
 # Each round is legalized inside an incremental route, so only the nets
 # that it touched are routed again, and the next round sees their new
-# routes.
+# routes. Antenna diodes go in with every round, because their new
+# routes can lengthen a net that the round had repaired.
 proc slack_of {side} {
   with_output_to_variable text { report_worst_slack -$side -digits 4 }
   lindex $text end
@@ -47,23 +61,20 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {$round > 1 && [slack_of max] >= 0 && [slack_of min] >= 0 && [slew_violations] == 0} {
     break
   }
+  puts [format "repair round %d: setup %.4f ns, hold %.4f ns, %d slew and load violations" \
+    $round [slack_of max] [slack_of min] [slew_violations]]
   global_route -start_incremental
   repair_design -slew_margin $design_margin -cap_margin $design_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold  -hold_margin  $hold_margin
   repair_design -slew_margin $design_margin -cap_margin $design_margin
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
   global_route -end_incremental
 }
-
-# ======================================================================
-# Antenna diodes
-# ======================================================================
-
-global_route -start_incremental
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_placement
-global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "after repair: setup %.4f ns, hold %.4f ns, %d slew and load violations" \
+  [slack_of max] [slack_of min] [slew_violations]]
 check_placement
 
 connect_supplies

@@ -174,14 +174,22 @@ set clock_trunk_layers Metal4-TopMetal1
 set cts_cluster_size   8
 set cts_max_skew       0.08
 
+# The tree is built of buffers of size 4 and up. With the smaller ones
+# allowed, the branches behind the synthesized clock gates started with
+# a size 2 buffer on wires of up to 180 um, and these branches made
+# both ends of the routed spread.
+set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Each clock root gets buffers in series until the middle of its
 # arrival spread at the slow corner, derates included, reaches the
-# target, so that abutted copies balance. Once routed and extracted the
-# tree of clk reads about 0.2 ns later than its estimate here, so the
-# target lies that much under the middle of the 2.0 to 2.7 ns window.
-# Buffers keep the root delay in step with the tree over the corners.
-set latency_target     2.15
+# target, so that abutted copies balance. The last one is sized for a
+# finer step. The target comes from the routed tree rather than from
+# the estimates here, which read the earliest sink 0.13 ns and the
+# latest 0.24 ns early. A middle of 2.14 ns puts the routed spread
+# inside 2.05 to 2.65 ns, 50 ps within the specification's window.
+set latency_target     2.14
 set root_delay_cell    sg13g2_buf_2
+set root_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_most    24
 
 # ======================================================================
