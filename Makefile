@@ -147,6 +147,9 @@ bench:
 
 ci: model-test cases bench ci-flow early
 
+# The own checks of later stages, each on its bad input
+ci: check-clocks-bad check-cells-bad check-current-bad check-abstract-bad power-ratio-bad
+
 # ======================================================================
 # Clock tree, routing and final views
 # ======================================================================
@@ -179,6 +182,10 @@ $(FINAL).gds: $(FLOW)/final.odb $(call stamp,flow/gds.py)
 
 $(FINAL).png: $(FINAL).gds $(call stamp,flow/layout_picture.py)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds_file=$< -rd png_file=$@
+
+# Placement picture for the README, from the routed DEF
+doc/placement.png: $(FLOW)/final.def $(call stamp,flow/placement_picture.py)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/placement_picture.py -rd def_file=$< -rd png_file=$@
 
 # Extracted timing of the routed block, one mode and corner to a session
 $(FLOW)/reports/route_timing_%.txt: $(FLOW)/final.odb $(call stamp,flow/route_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON))
@@ -287,11 +294,12 @@ VIEWS        := build/views
 VIEW_CORNERS := slow typical fast
 VIEW_COMMON  := $(LAYOUT_COMMON) flow/corners.tcl flow/view_setup.tcl
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_SPEFS   := $(VIEW_LIBS:.lib=.spef)
 VIEW_SDCS    := $(foreach mode,$(MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 
 export VIEWS_BUILD := $(VIEWS)
 
-.PHONY: views check-views check-views-bad check-clocks check-clocks-bad \
+.PHONY: views check-views check-views-bad check-clocks check-clocks-bad clock-sinks \
         check-cells check-cells-bad check-current check-current-bad signoff-ir
 
 # The routed block is taken as it stands, and built first only where it
@@ -319,8 +327,40 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).def $(VIEWS)/$(TOP
 doc/pins.rst: $(VIEWS)/$(TOP).def checks/pin_order.py
 	$(PYTHON) checks/pin_order.py $< -o $@
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_LIBS) doc/pins.rst
-	ls -l $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_LIBS:.lib=.spef)
+# GDS of the block with the kit's cells merged
+$(VIEWS)/$(TOP).gds: $(FINAL).gds
+	mkdir -p $(VIEWS)
+	cp $< $@.copy
+	mv $@.copy $@
+
+# The SPEF files are kept, though other views are made from them.
+.SECONDARY: $(VIEW_SPEFS)
+
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS) doc/pins.rst
+	ls -l $^
+
+# ======================================================================
+# Abstract LEF
+# ======================================================================
+
+.PHONY: check-abstract check-abstract-bad
+
+# The unread inputs are read from the block's unread_input allowances.
+check-abstract: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def checks/check_abstract.py
+	$(PYTHON) checks/check_abstract.py $(VIEWS)/$(TOP).lef --def $(VIEWS)/$(TOP).def \
+	  --block signoff/$(TOP).block.toml > $(VIEWS)/check_abstract.txt || { cat $(VIEWS)/check_abstract.txt; false; }
+	cat $(VIEWS)/check_abstract.txt
+
+# The check must fail on an abstract with an input without gate area, a
+# TopMetal2 shape and no Metal5 obstruction.
+check-abstract-bad: checks/check_abstract.py
+	mkdir -p $(VIEWS)
+	! $(PYTHON) checks/check_abstract.py tests/cases/abstract/bad_abstract.lef --unread 'cfg_awaddr[0]' \
+	  > $(VIEWS)/check_abstract_bad.txt
+	cat $(VIEWS)/check_abstract_bad.txt
+	grep -q 'FAIL  gate area .*dem_in_tdata\[1\]' $(VIEWS)/check_abstract_bad.txt
+	grep -q 'FAIL  OBS on .*missing Metal5' $(VIEWS)/check_abstract_bad.txt
+	grep -q 'FAIL  nothing on TopMetal2 .*dem_out_tdata\[0\]' $(VIEWS)/check_abstract_bad.txt
 
 # ======================================================================
 # Liberty against the routed netlist
@@ -365,8 +405,15 @@ CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clocks_$(corner).txt)
 $(VIEWS)/clocks_%.txt: $(VIEWS)/$(TOP)_%.spef $(call stamp,flow/clock_report.tcl $(SDC_FUNC) $(VIEW_COMMON))
 	$(call run_view,clock_report,clocks_$*,CORNER=$*)
 
+# Every figure keeps 50 ps inside the specification's bounds at the slow
+# corner, so that a metal change cannot break them.
 check-clocks: $(CLOCK_REPORTS) checks/check_clocks.py
-	$(PYTHON) checks/check_clocks.py $(CLOCK_REPORTS)
+	$(PYTHON) checks/check_clocks.py --margin 0.05 $(CLOCK_REPORTS)
+
+# Latest and earliest sinks with their paths through the tree, for diagnosis
+clock-sinks: $(VIEWS)/$(TOP)_slow.spef flow/clock_sinks.tcl
+	$(call run_view,clock_sinks,clock_sinks_slow,CORNER=slow)
+	head -n 8 $(VIEWS)/clock_sinks_slow.txt
 
 # The check must fail on a saved slow-corner report with 2.9 ns of insertion.
 check-clocks-bad: checks/check_clocks.py
@@ -426,18 +473,27 @@ check-current-bad: checks/check_current_density.py
 
 SIGNOFF_RUN := build/signoff/$(TOP)
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks signoff-release drc-extra
 
 # The whole design from the sources to GDS and views, the sign-off command,
 # then the project's own checks, of which the strap current reads the
 # sign-off run's supply currents.
-signoff: final views
+signoff: final views doc/placement.png
 	signoff run $(SIGNOFF) -j 8 --out $(SIGNOFF_RUN)
 	$(MAKE) own-checks IR_RUN=$(SIGNOFF_RUN)
 
 own-checks:
-	$(MAKE) check-floorplan xcheck check-views check-clocks check-cells check-current power-ratio
+	$(MAKE) check-floorplan xcheck check-views check-clocks check-abstract check-cells check-current power-ratio
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v
+
+# The release bars on the same build, which leave nothing open
+signoff-release:
+	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release
+
+# The kit's extra DRC rules on the routed block. They run on one core for
+# over an hour, so they stay out of CI and of the whole run above.
+drc-extra:
+	signoff run signoff/$(TOP).drc.toml --only drc -j 8 --out build/signoff/drc_extra
 
 # ======================================================================
 # Power
