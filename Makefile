@@ -493,7 +493,7 @@ signoff-release:
 # The kit's extra DRC rules on the routed block. They run on one core for
 # over an hour, so they stay out of CI and of the whole run above.
 drc-extra:
-	signoff run signoff/$(TOP).drc.toml --only drc -j 8 --out build/signoff/drc_extra
+	signoff run signoff/$(TOP).drc.toml --only drc -j 4 --out build/signoff/drc_extra
 
 # ======================================================================
 # Power

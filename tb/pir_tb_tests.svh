@@ -173,6 +173,7 @@
   task automatic test_reset_core();
     longint      first_low;
     longint      accept_edge;
+    longint      start_count;
     logic [31:0] value;
 
     init_reset();
@@ -282,6 +283,32 @@
 
     // A clean frame
     run_frame("small");
+
+    // The same sweep again, cut by rst_n in the last row. The reset comes
+    // when about five posts of that row are packed, and the clean frame's
+    // mask has shadowed posts in columns 8 to 15 there. A sweep must not
+    // touch the mask bits of posts it never took, so the window of the
+    // clean frame comes back unchanged.
+    phase = "rst_n in the last row of a repeated sweep";
+    clear_irq(IRQ_ALL);
+    command(CMD_SWEEP);
+    wait_clk(8);
+    clk_align();
+    start_count = dem_accept_count;
+    push_stream(1'b1, 0, sweep_posts, -1);
+    wait_dem_accepted(start_count + sweep_posts - 7, 2000, phase);
+    fork
+      pulse_core_reset(4, 1'b0);
+    join_none
+    wait_clk(2);
+    stop_dem_stream();
+    wait_dem_drained(1000, phase);
+    wait_clk(100);
+    expect_irq_clear(IRQ_ALL, "the repeated sweep cut by rst_n ends without DONE");
+    expect_status(32'h0, STATUS_BUSY_MASK | STATUS_ERROR_MASK, "STATUS after the repeated sweep cut by rst_n");
+    do_zclear();
+    do_render(1'b0);
+    do_readout(0, 1'b0, 1'b1);
   endtask
 
   // ====================================================================
