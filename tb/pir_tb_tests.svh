@@ -284,11 +284,9 @@
     // A clean frame
     run_frame("small");
 
-    // The same sweep again, cut by rst_n in the last row. The reset comes
-    // when about five posts of that row are packed, and the clean frame's
-    // mask has shadowed posts in columns 8 to 15 there. A sweep must not
-    // touch the mask bits of posts it never took, so the window of the
-    // clean frame comes back unchanged.
+    // Same sweep again, cut by rst_n about five posts into the last row,
+    // where columns 8 to 15 are shadowed. A cut sweep keeps the mask bits
+    // of the posts it never took, and the clean frame's window must return.
     phase = "rst_n in the last row of a repeated sweep";
     clear_irq(IRQ_ALL);
     command(CMD_SWEEP);
@@ -296,7 +294,7 @@
     clk_align();
     start_count = dem_accept_count;
     push_stream(1'b1, 0, sweep_posts, -1);
-    wait_dem_accepted(start_count + sweep_posts - 7, 2000, phase);
+    wait_dem_accepted(start_count + (region_h - 1) * region_w + 9, 2000, phase);
     fork
       pulse_core_reset(4, 1'b0);
     join_none
