@@ -299,7 +299,7 @@ VIEW_SDCS    := $(foreach mode,$(MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 
 export VIEWS_BUILD := $(VIEWS)
 
-.PHONY: views check-views check-views-bad check-clocks check-clocks-bad clock-sinks \
+.PHONY: views check-views check-views-bad check-clocks check-clocks-bad clock-sinks ir-pitches \
         check-cells check-cells-bad check-current check-current-bad signoff-ir
 
 # The routed block is taken as it stands, and built first only where it
@@ -454,6 +454,25 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(sram)_c
 signoff-ir:
 	signoff run $(SIGNOFF) --only power,ir -j $(THREADS) --out $(IR_RUN)
 
+# Drop with the chip's TopMetal2 straps at other pitches, for integration.
+# Each pitch gets a configuration of its own in the build folder.
+IR_PITCHES := 400 800
+IR_STUDY   := build/ir_pitch
+
+ir-pitches: $(FLOW)/final.def signoff/power_sources.py
+	mkdir -p $(IR_STUDY)
+	for pitch in $(IR_PITCHES); do \
+	  $(PYTHON) signoff/power_sources.py $(FLOW)/final.def $(IR_STUDY)/sources_$$pitch.toml --pitch $$pitch || exit 1; \
+	  printf 'include = ["signoff/$(TOP).block.toml", "$(IR_STUDY)/sources_%s.toml"]\n\n[decks]\nextra_rules = false\n' \
+	    $$pitch > $(IR_STUDY)/pitch_$$pitch.toml; \
+	  signoff run $(IR_STUDY)/pitch_$$pitch.toml --only power,ir -j $(THREADS) --out build/signoff/ir_$$pitch \
+	    > $(IR_STUDY)/pitch_$$pitch.log 2>&1; \
+	  $(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("pitch %s um: drop %.3f%% (%.2f mV)" % (sys.argv[2], figures["ir_drop_pct"], figures["ir_drop_mv"]))' \
+	    build/signoff/ir_$$pitch/report.json $$pitch || { tail -n 20 $(IR_STUDY)/pitch_$$pitch.log; exit 1; }; \
+	done > $(IR_STUDY)/drop.txt || { cat $(IR_STUDY)/drop.txt; false; }
+	cat $(IR_STUDY)/drop.txt
+
 # Widths come from the supply wiring of the DEF that the analysis read.
 check-current: checks/check_current_density.py
 	$(PYTHON) checks/check_current_density.py --lef $(TECH_LEF) --def $(IR_RUN)/layout/final.def \
@@ -503,7 +522,7 @@ drc-extra:
 # and idle windows, from a gate-level run of the bench on the routed
 # netlist. The netlist is written with the DEF, which stands for both.
 POWER         := build/power
-POWER_CORNERS := typical slow
+POWER_CORNERS := typical slow fast
 POWER_REPORTS := $(foreach window,load idle,$(foreach corner,$(POWER_CORNERS),$(FLOW)/reports/power_$(window)_$(corner).txt))
 POWER_BENCH   := tb/arawana_pir_tb.sv $(wildcard tb/*.svh)
 POWER_SOURCES := $(FLOW)/final.v $(KIT_MODELS) tb/arawana_pir_tb.sv
@@ -530,8 +549,8 @@ $(POWER)/workload.vcd: $(POWER)/bench/bench $(POWER)/windows.txt
 	grep '^FIGURE' $(POWER)/dump.log | diff $(POWER)/windows.txt -
 	mv $@.part $@
 
-# One session a window, each with both corners and two threads
-$(FLOW)/reports/power_%_typical.txt $(FLOW)/reports/power_%_slow.txt: $(POWER)/workload.vcd flow/power.tcl \
+# One session a window, each with every corner and two threads
+$(FLOW)/reports/power_%_typical.txt $(FLOW)/reports/power_%_slow.txt $(FLOW)/reports/power_%_fast.txt: $(POWER)/workload.vcd flow/power.tcl \
     $(SDC_FUNC) $(LAYOUT_COMMON) flow/corners.tcl
 	$(call run_power,$*,$(POWER)/power_$*.log,THREADS=2 DUMP=$(POWER)/workload.vcd BENCH_LOG=$(POWER)/dump.log)
 	$(call check_unmatched,$(POWER)/power_$*.log)

@@ -9,7 +9,7 @@ set_thread_count $threads
 set window        $::env(WINDOW)
 set dump          $::env(DUMP)
 set bench_log     $::env(BENCH_LOG)
-set power_corners {typical slow}
+set power_corners {typical slow fast}
 set prefix        $build/reports/power_$window
 
 # ======================================================================

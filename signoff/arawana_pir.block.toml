@@ -2,7 +2,7 @@
 # arawana_pir.block.toml    Sign-off settings shared by every run
 # ----------------------------------------------------------------------
 
-include = ["signoff/arawana_pir.limits.toml", "signoff/arawana_pir.sources.toml"]
+include = ["signoff/arawana_pir.limits.toml"]
 design  = "design.json"
 patience = 3
 
