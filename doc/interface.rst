@@ -194,6 +194,12 @@ never slows the chain. For each region column it keeps the current horizon
 height and distance, decides the post's shadow bit and writes the mask by model
 row. The mask of the last sweep is used by every later render pass.
 
+The sweep writes every 32-column mask word of each region row, with the bits
+of columns at or above ``REGION_W`` cleared, and no other word. A render pass
+must therefore read only what the last sweep wrote: its ``REGION_H`` must not
+exceed the sweep's, and its ``REGION_W`` must not reach past the sweep's last
+mask word. Other mask bits are undefined.
+
 4.3 Render pass
 ---------------
 
@@ -262,6 +268,7 @@ IRQ_STATUS bit cleared as its event arrives        The bit stays set
 Chain beat during rst_n                            Discarded (section 6.2)
 cfg_rst_n alone during a pass or readout           The pass or readout finishes on the clk copies
 rst_n alone during a pass                          The pass ends without DONE, the register file is kept
+rst_n alone during a sweep                         Mask words that the sweep had not finished keep their values
 Region post when the post queue is full            Dropped, OVERRUN, render pass ends
 West beat while the own window is being sent       West beat passed first, CHAIN_ERR set
 =================================================  ===========================================================

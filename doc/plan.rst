@@ -200,8 +200,11 @@ The first region row that arrives has no horizon.
        return shadow, state
 
 The shadow bit of post (i, j) is stored at mask row j, which is the model row
-less ``REGION_Y0`` in either sweep direction. Mask bits of columns at or above
-``REGION_W`` are written as 0.
+less ``REGION_Y0`` in either sweep direction. A mask word is written when its
+last region post is packed, so in the last word of a row the bits of columns
+at or above ``REGION_W`` are written as 0, and words wholly above it are not
+written. A sweep cut by ``rst_n`` leaves every word that it had not finished
+as it was.
 
 5.5 Normal
 ----------
@@ -501,7 +504,14 @@ The four unit-group clock gates are placed in the rows just north of the
 clock entry at the south edge centre and fixed there, so that the ungated
 trunk stays short. The tree builder works with clusters of at most eight
 sinks, because of the kit's fanout limit, and with its trunks on Metal4 to
-TopMetal1. Buffers in series behind each clock port centre the insertion
-delay in its 2.0 to 2.7 ns window. After the tree the constraints are read
-again, so that the port budgets follow the tree, and setup and hold are
-repaired at both corners with 0.1 ns of hold margin at the SRAM clock pins.
+TopMetal1, and it uses buffers of size 4 and up, because size 2 buffers on
+the long wires behind the synthesized gates made both ends of the routed
+spread. The trees are evened out again on their global routes. Buffers in
+series behind each clock port, the last one sized for a finer step, centre
+the routed insertion delay in its 2.0 to 2.7 ns window. Their target of
+2.14 ns for the middle of the spread after the tree comes from the routed
+figures, which read the earliest sink 0.13 ns and the latest 0.24 ns later
+than the estimates there. The routed trees keep at least 50 ps inside every
+bound of section 6.1. After the tree the constraints are read again, so that
+the port budgets follow the tree, and setup and hold are repaired at both
+corners with 0.1 ns of hold margin at the SRAM clock pins.

@@ -167,6 +167,7 @@ WINDOW       = 64
 FAR_DEPTH    = 0xFFFFF
 MASK_WORDS   = 512
 MASK_COLUMNS = 128
+MASK_WORD    = 32
 
 # Name, byte address, field width, signed
 REGISTERS = [
@@ -475,11 +476,17 @@ def render_frame(values, render_stream, mask, statistics, trace=None):
     """ZCLEAR and RENDER on the mask of the last sweep; returns the window."""
     parameters = Parameters(values)
 
-    # The render reads mask rows 0 to REGION_H-1 of the last sweep, and a row
-    # that the sweep did not write holds nothing the model can predict.
+    # The render reads mask rows 0 to REGION_H-1 and columns 0 to REGION_W-1
+    # of the last sweep. A row or mask word that the sweep did not write
+    # holds nothing the model can predict. The sweep writes each word that
+    # holds a region column, with zeros above its last column.
     if parameters.height > len(mask):
         raise ValueError(f"the render reads {parameters.height} mask rows, "
                          f"the sweep wrote {len(mask)}")
+    written = -(-len(mask[0]) // MASK_WORD) * MASK_WORD if mask else 0
+    if parameters.width > written:
+        raise ValueError(f"the render reads {parameters.width} mask columns, "
+                         f"the sweep wrote words up to column {written - 1}")
     zbuffer = new_zbuffer()
     render_posts = region_posts(render_stream, parameters, False)
     render(render_posts, mask_rows(mask), parameters, zbuffer, statistics, trace)

@@ -176,6 +176,17 @@ def test_render_after_narrower_sweep():
         raised = True
     assert raised, "a render below the swept rows was predicted"
 
+    # Nor are columns beyond the mask words that the sweep wrote
+    wide = make_cases.steps(40, 7, seed=4, base=5000, rise=300, spread=1500)
+    wide_stream = make_cases.post_stream(wide, [[200] * 40 for _ in range(7)])
+    try:
+        model.run_frame(values, wide_stream, wide_stream, None,
+                        dict(render_values, REGION_W=33))
+        raised = False
+    except ValueError as error:
+        raised = "mask columns" in str(error)
+    assert raised, "a render beyond the swept mask words was predicted"
+
 
 def test_generated_cases_match():
     names = [function.__name__ for function in make_cases.CASES_LIST]
