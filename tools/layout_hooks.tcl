@@ -12,3 +12,11 @@ proc hook_estimates {rules} {
 proc hook_even_clock_trees {} {
   repair_clock_tree
 }
+
+# Timing and limits repaired on the routed block, each round routed and
+# extracted again and undone if it loses. Late nets that go round a
+# macro are routed again on faster layers or shortened.
+proc hook_repair_routed {setup_margin hold_margin rules route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args -all_gains
+}
