@@ -173,8 +173,13 @@ $(FLOW)/global_route.odb: $(FLOW)/cts.odb $(call stamp,flow/global_route.tcl flo
 $(FLOW)/route.odb: $(FLOW)/global_route.odb $(call stamp,flow/detailed_route.tcl $(SDC_FUNC) $(BACKEND_COMMON))
 	$(call run_layout,detailed_route,detailed_route,THREADS=$(BACKEND_THREADS))
 
+# Last repair on the extracted routed block, an ECO of the routed database
+$(FLOW)/route_repair.odb: $(FLOW)/route.odb $(call stamp,flow/route_repair.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON))
+	$(call run_layout,route_repair,route_repair,THREADS=$(BACKEND_THREADS))
+	$(call check_unmatched,$(FLOW)/route_repair.log)
+
 # Fill, supplies and the final database, DEF and netlist
-$(FLOW)/final.odb: $(FLOW)/route.odb $(call stamp,flow/finish.tcl flow/supplies.tcl $(LAYOUT_COMMON))
+$(FLOW)/final.odb: $(FLOW)/route_repair.odb $(call stamp,flow/finish.tcl flow/supplies.tcl $(LAYOUT_COMMON))
 	$(call run_layout,finish,finish,THREADS=$(BACKEND_THREADS))
 
 $(FINAL).gds: $(FLOW)/final.odb $(call stamp,flow/gds.py)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
 set_thread_count $threads
 
-read_db $build/route.odb
+read_db $build/route_repair.odb
 
 # ======================================================================
 # Fill and supplies

@@ -244,6 +244,16 @@ set antenna_margin     10
 set route_time_limit   1800
 
 # ======================================================================
+# Repair on the routed block
+# ======================================================================
+
+# The last repair's own extraction reads setup slack at the slow corner
+# 0.25 to 0.45 ns better than the flow's extracted reports, which scale
+# capacitance by 1.12, and close to the sign-off figure. It aims at
+# 0.4 ns, so that the reports stay met too.
+set routed_setup_margin 0.4
+
+# ======================================================================
 # Finish
 # ======================================================================
 
