@@ -142,8 +142,9 @@ cases:
 	$(PYTHON) model/make_cases.py
 	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; false; }
 
+# The goals wait for the whole run, since the outline goal needs a layout.
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 ci: model-test cases bench ci-flow early
 
