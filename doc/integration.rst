@@ -6,65 +6,192 @@
 Arawana-PIR Integration Notes
 =================================
 
-1. Views
-========
+Arawana-PIR is placed four times in a row, each instance abutting its
+neighbours, with the chained post and readout streams passing straight from
+one instance to the next. The figures below come from the release build named
+in the README (section Release 1.0), unless a row names another run.
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/``. They are listed below.
+1. Hand-off Views
+=================
 
-=============================  ==================================================
+``make views`` writes the views of the routed block into ``build/views/``
+from one copy of the routed DEF, so that every view describes the same
+layout. They are listed below.
+
+=============================  ==========================================================
 File                           Contents
-=============================  ==================================================
-arawana_pir.lef                Abstract with pins and obstructions, Metal1 to TopMetal1
-arawana_pir.v                  Routed netlist
+=============================  ==========================================================
+arawana_pir.gds                Layout with the kit's cells and SRAMs merged
+arawana_pir.lef                Abstract: outline, pins, supply straps, obstructions,
+                               antenna data
+arawana_pir.v                  Routed netlist, fill cells removed
 arawana_pir_slow.lib           Timing model at slow_1p08V_125C
-arawana_pir_typ.lib            Timing model at typ_1p20V_25C
+arawana_pir_typical.lib        Timing model at typ_1p20V_25C
 arawana_pir_fast.lib           Timing model at fast_1p32V_m40C
-arawana_pir_*.spef             Parasitics at each corner
+arawana_pir_{slow,typical,fast}.spef
+                               Parasitics of each corner's extraction
 arawana_pir.func.sdc           Constraints of the functional mode
 arawana_pir.shift.sdc          Constraints of the shift mode
-build/flow/final/*.gds         Layout
-=============================  ==================================================
+=============================  ==========================================================
 
-Each timing model is written in a session with only its own corner loaded.
-Its port timing agrees with the routed netlist with parasitics within 50 ps
-at every corner, as ``make check-views`` shows. Its setup and hold arcs
-include the block's 5% derates, and its clock-to-output arcs do not, so the
-chip's own derate applies to those.
+Each timing model and SPEF is written in a session that has only its own
+corner loaded, so no corner's delays leak into another's model. The models
+are written from the functional constraints without their driving cells, so
+the chip's own drivers count once. ``make check-views`` compares every
+port's arcs of each model with the routed netlist and its SPEF at the same
+corner. The worst differences, all on the setup arc of ``rst_n``, are
+25.8 ps at slow, 16.1 ps at typical and 11.0 ps at fast, against 50 ps.
 
-2. Placement and abutment
-=========================
+The abstract obstructs Metal1 to TopMetal1 over the whole block and uses no
+TopMetal2. Every input that reaches a gate carries its gate area, every
+output its diffusion area, and every connected pin the partial metal and
+cut areas of its wiring inside the block, so the chip's antenna check sees
+the block's share of each net. The 13 inputs that the block does not read
+(``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``, ``cfg_wdata[31:24]`` and
+``cfg_wstrb[3]``) are bare pins without antenna data. ``make
+check-abstract`` checks these properties.
 
-The block is 1,748.64 um wide and 2,623.32 um tall and is placed R0. The
-pin order, layers and offsets are given in the Arawana-PIR Pin Order
-document. Every east pin of a chain sits at the offset and on the layer
-(Metal3) of the west pin that it continues, so four abutted copies join
-with straight routes. The south edge carries the clocks, resets, AXI4-Lite
-and scan ports on Metal2. Nothing of the block lies on TopMetal2.
+2. Outline and Abutment
+=======================
 
-3. Clocks
+The block measures 1,748.64 um by 2,623.32 um and is placed R0, with
+instances side by side along the x axis at a pitch of 1,748.64 um. Signal
+pins lie on three edges, as the table below shows. The exact order and
+offsets are in the Arawana-PIR Pin Order document.
+
+=====  ====  ======  ====================================================
+Edge   Pins  Layer   Ports
+=====  ====  ======  ====================================================
+West   54    Metal3  ``dem_in_*`` and ``ro_in_*``, and the west ``tready``
+East   54    Metal3  ``dem_out_*`` and ``ro_out_*``, and the east ``tready``
+South  128   Metal2  Clocks, resets, AXI4-Lite, ``irq``, scan
+North  0     --      --
+=====  ====  ======  ====================================================
+
+Every east pin sits at the same offset and on the same layer as the west pin
+that it continues, so neighbours join by straight Metal3 wires of zero
+length at abutment. Every chained input is registered at the west edge and
+every chained output comes straight from a register at the east edge, with
+2.9 ns outside the block at each end (Arawana-PIR Implementation
+Specification, section 7).
+The west pins of the
+first instance and the east pins of the last one are driven and loaded by
+the chip.
+
+3. Supply
 =========
 
-``clk`` and ``cfg_clk`` must come from one source, with every rising edge of
-``cfg_clk`` on a rising edge of ``clk``. The block's trees insert 2.15 to
-2.70 ns on ``clk`` and 2.24 to 2.61 ns on ``cfg_clk`` at the slow corner, so
-four copies fed by equal chip wires balance within the block's own skew.
+The supply pins are 23 ``VDD`` and 23 ``VSS`` straps on TopMetal1, 8 um
+wide, alternating every 37.8 um, so each net repeats every 75.6 um. The
+first ``VDD`` strap is centred 18.9 um from the west edge of the core. They
+run the full height of the core. The chip feeds them from TopMetal2 straps
+that run east to west, with TopVia2 at each crossing.
 
-4. Power
+The static drop analysis of sign-off takes one feed point at every crossing
+of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
+every 200 um, the first 100 um above the south edge. The chip's real pitch
+must be confirmed at integration. The drop of the block alone at other
+pitches, from ``make ir-pitches``, is given below. The chip's own drop to
+the feed points comes on top.
+
+==================  ==================  ========================
+TopMetal2 pitch     Worst static drop   Run
+==================  ==================  ========================
+200 um              @IR_200@            Release sign-off
+400 um              @IR_400@            ``make ir-pitches``
+800 um              @IR_800@            ``make ir-pitches``
+==================  ==================  ========================
+
+The current density of the block's own grid was checked against the DC
+limits of the technology LEF by ``make check-current``, from the supply
+currents of the release sign-off run. It covers the Metal1 rails, the
+Metal2 to Metal4 stubs at the SRAM supply pins, the Metal5 and TopMetal1
+straps, and every via array from Via1 to TopVia1. The worst segment is a
+Metal1 rail at 0.179 mA/um, 18% of its 1 mA/um limit. A TopMetal1 strap
+reaches 0.38 mA/um, 2.5% of its limit, even with all its current taken at
+one end. TopVia2 and the chip's TopMetal2 are not covered.
+
+4. Clocks
+=========
+
+``clk`` and ``cfg_clk`` must come from one source, with every rising edge
+of ``cfg_clk`` on a rising edge of ``clk``. Both enter on the south edge
+near its middle. The insertion delays below run from the clock pin to every
+register and SRAM clock pin, with the specification's 5% derates. Four
+instances fed by equal chip wires balance within the block's own skew.
+
+===========  ========  ===========  ===========  ===========  ===========
+Clock        Corner    Earliest     Latest       Mean         Spread
+===========  ========  ===========  ===========  ===========  ===========
+``clk``      slow      2.115 ns     2.610 ns     2.344 ns     0.495 ns
+``cfg_clk``  slow      2.227 ns     2.558 ns     2.388 ns     0.331 ns
+``clk``      typical   1.315 ns     1.670 ns     1.479 ns     0.355 ns
+``cfg_clk``  typical   1.363 ns     1.575 ns     1.466 ns     0.212 ns
+``clk``      fast      0.877 ns     1.128 ns     0.989 ns     0.251 ns
+``cfg_clk``  fast      0.884 ns     1.030 ns     0.957 ns     0.145 ns
+===========  ========  ===========  ===========  ===========  ===========
+
+5. Resets
+=========
+
+Both resets are synchronous and active low, and each is registered once at
+the south edge. ``rst_n`` must be held for at least 4 ``clk`` cycles and
+``cfg_rst_n`` for at least 2 ``cfg_clk`` cycles. At power-up both must be
+asserted together, overlapping for at least one ``cfg_clk`` edge
+(Interface Specification, section 6.1). A reset of ``clk`` alone keeps the
+register file and cancels a command that the ``clk`` side has not yet
+taken. The four instances may share both resets.
+
+6. Chain Position and Pacing
+============================
+
+Each instance must be given its position in the chain in ``CHAIN_POS``
+(0x014) before its first readout, 0 for the westmost instance. The
+processor must pace the two streams as follows.
+
+- A region row of a render pass is sent only while ``STATUS.ROOM`` is set
+  in every instance that receives that row. A post that finds the queue
+  full is dropped and ends the pass with ``OVERRUN``.
+- Rows of a render pass arrive in ascending model order. A sweep may run in
+  either order, as ``SWEEP_DIR`` states.
+- A new readout round starts only after the last instance's window has
+  left the east edge. Each instance appends its window once it has counted
+  ``CHAIN_POS`` windows from the west.
+
+7. Power
 ========
 
-The supply pins are TopMetal1 straps 8 um wide at a 75.6 um pitch, running
-north to south over the whole block. The chip feeds them from TopMetal2
-straps that run east to west. The static drop analysis assumed TopMetal2
-straps every 200 um, the first 100 um above the south edge, and took one feed
-point at every crossing. The block's drop at those points counts against the
-3% per rail of the specification, and the chip's own drop to the points comes
-on top.
+The standard-cell power below comes from the testbench's workload on the
+routed netlist, in its full-load window (render pass) and its idle window,
+from ``make power-ratio``. The SRAMs are listed apart and are not part of the
+ratio.
 
-5. Resets and test
-==================
+========  ===============  ===============  ============  ====================
+Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
+========  ===============  ===============  ============  ====================
+typical   59.36            3.65             6.2%          6.48
+slow      48.78            2.99             6.1%          5.35
+fast      72.12            4.48             6.2%          8.69
+========  ===============  ===============  ============  ====================
 
-Both resets must be asserted together at power-up (Interface Specification,
-section 6.1). ``scan_out`` is defined only while ``scan_en`` is high. Scan
-shifts at 25 MHz on both clocks, with every clock gate transparent while
-``scan_en`` is high.
+Of the idle power, about 65% is the ungated part of the clock tree and most
+of the rest the registers on it. The sign-off command's own estimate of the
+whole block over the workload, SRAMs included, is 54.1 mW at its default
+corner.
+
+8. What Was Not Checked
+=======================
+
+The following were not checked inside the block and remain with chip
+integration.
+
+- The antenna check of chip nets into the block. The abstract carries the
+  data for it, and inside the block the router's antenna repair and the
+  kit's DRC rules pass.
+- The drop from the chip's bumps to the TopMetal2 feed points, and the real
+  TopMetal2 pitch.
+- Timing across abutment with the neighbours' real views. Port budgets
+  follow the specification.
+- Hold across instances when the chip's clock wires to the four instances
+  differ by more than the block's own spread.
+- Scan at speed. Shift was timed at 25 MHz only.

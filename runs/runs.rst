@@ -7,10 +7,13 @@ Arawana-PIR Run Table
 =====================
 
 Each row is one run of the flow from a committed state. Slack is in ns at
-the slow corner in the ``func`` mode unless a column says otherwise; hold is
-the worst hold slack with ideal clocks before tree build. Area is the
+the slow corner in the ``func`` mode. Before the tree, hold is the worst
+hold slack with ideal clocks. Routed figures are the sign-off command's,
+except in rows marked "flow", which give the flow's own extracted timing.
+Overflow counts global-route edges short of tracks. Area is the
 standard-cell area in um2 without macros. A dash marks a figure that the
-stage reached does not have.
+stage reached does not have. Run 008 is a trial from commit 1752a78 with
+TopMetal1 at full capacity in global routing, before the routed repair.
 
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
 Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overflow  DRC    Area       Record
@@ -20,4 +23,10 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 003   004be3d   routed, GDS     +0.681  0       +0.242       +0.076       0         0      1,581,800  004-route
 004   004be3d   sign-off PASS   +0.681  0       +0.242       +0.076       0         0      1,595,210  005-signoff
 005   004be3d   power windows   --      --      --           --           --        --     --         006-power
+006   1752a78   routed, flow    +0.279  0       +0.158       +0.035       0         0      1,598,552  007-clock-tree
+007   2860411   bench, mutants  --      --      --           --           --        --     --         008-mutants
+008   1752a78   trial, flow     -0.632  -9.407  +0.132       +0.020       0         0      --         009-route-repair
+009   a2e19d7   sign-off PASS   +0.517  0       +0.209       +0.063       0         0      1,598,552  010-release
+010   9afddc3   release PASS    +0.517  0       +0.209       +0.063       0         0      1,598,552  010-release
+011   a2e19d7   extra DRC       --      --      --           --           --        0      --         011-drc-extra
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
