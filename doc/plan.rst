@@ -515,3 +515,18 @@ than the estimates there. The routed trees keep at least 50 ps inside every
 bound of section 6.1. After the tree the constraints are read again, so that
 the port budgets follow the tree, and setup and hold are repaired at both
 corners with 0.1 ns of hold margin at the SRAM clock pins.
+
+14. Routing and repair
+======================
+
+Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of the layers
+above in hand for detailed routing, with clock trunks on Metal4 to
+TopMetal1. Three rounds of repair on the global routes follow, each with its
+antenna diodes, so that a round that lengthens a net is seen by the next.
+Nets of the vertex unit that cross the previous-row SRAM at the west edge
+climb to TopMetal1 or go round the macro, which makes these rounds swing.
+After detailed routing a last repair on the extracted block, an ECO of the
+routed database, buffers or reroutes any net that still misses, aiming at
+0.4 ns of setup in its own extraction, which reads close to the sign-off
+command and 0.25 to 0.45 ns better than the flow's own extracted report.
+Fill cells and the supply connections then complete the block.

@@ -95,15 +95,20 @@ the same held with ``scan_en`` toggled at random.
 Results
 -------
 
+The new figures come from the release build (commit 9afddc3, whose bench
+equals that of commit 892b541, where the step was added).
+
 =============================  ==============  ==============
-Figure                         Commit 004be3d  Commit 2860411
+Figure                         Commit 004be3d  Commit 9afddc3
 =============================  ==============  ==============
 Caught, all draw               26 of 30        27 of 30
 Caught, control draw           18 of 20        19 of 20
 reset_core cycles              19,416          27,690
-Twelve runs, RTL, together     1.6 s           1.3 s
+Twelve runs on the RTL         1.6 s           1.3 s
 Gate-level runs (gatesim)      24 of 24 pass   24 of 24 pass
 =============================  ==============  ==============
+
+The run times are the simulator's own wall times, summed over the runs.
 
 Three of the draw were proved equivalent by sign-off itself (mutants 2, 6
 and 7) and replaced. Reading the RTL for this work also showed that a sweep
