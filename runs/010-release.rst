@@ -55,7 +55,7 @@ Placement picture                   5 s
 Sign-off command, whole             20 min 25 s
 Own checks                          28 min
 Sign-off command, ``--release``     23 min 20 s
-Drop at 400 and 800 um pitches      @PITCH_TIME@
+Drop at 400 and 800 um pitches      27 min 35 s
 ==================================  ==========
 
 The sign-off command ended::
@@ -110,6 +110,10 @@ The commit 004be3d column comes from runs 003 to 005, which rested on
 separate runs of that layout. The flow's own extracted report reads setup
 +0.279 ns and hold +0.035 ns at fast for this layout, more pessimistic
 than the sign-off command.
+
+``make ir-pitches`` on the same build gave a drop of 0.041% (0.49 mV) with
+the chip's TopMetal2 straps every 400 um and 0.090% (1.08 mV) every 800 um,
+against 0.035% at the assumed 200 um.
 
 Not run here: the density rules (no configuration turns them on), and a
 check of the chip's nets into the block for antennas, which belongs to the
