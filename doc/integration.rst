@@ -51,6 +51,13 @@ the block's share of each net. The 13 inputs that the block does not read
 ``cfg_wstrb[3]``) are bare pins without antenna data. ``make
 check-abstract`` checks these properties.
 
+Two inputs, ``scan_in[6]`` and ``dem_in_tdata[8]``, carry a repair diode
+inside the block, which their diffusion area shows. Without a diode the
+highest cumulative ratio inside the block is 133.7 on ``dem_in_tdata[1]``,
+against the technology LEF's 200, so a long chip wire to that pin may need
+a diode of its own. Abutted neighbours join by zero-length wires and add
+nothing.
+
 2. Outline and Abutment
 =======================
 
