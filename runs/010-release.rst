@@ -115,6 +115,11 @@ than the sign-off command.
 the chip's TopMetal2 straps every 400 um and 0.090% (1.08 mV) every 800 um,
 against 0.035% at the assumed 200 um.
 
+A third whole run on the same build, with ``--record``, wrote the main
+figures into ``runs/signoff.csv`` (``SIGNOFF PASS arawana_pir: 28 passed``,
+the record check not applying to a recording run), so that later runs are
+held to this layout.
+
 Not run here: the density rules (no configuration turns them on), and a
 check of the chip's nets into the block for antennas, which belongs to the
 chip.
