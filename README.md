@@ -73,7 +73,9 @@ Open:
   edge can be routed round its east end, 1.2 mm, and the rounds swing
   between -2.1 and -0.1 ns before routing settles at a positive slack
   (`runs/007-clock-tree.rst`). A change of the tree or the repair can bring
-  such a net back; the floorplan would need a channel through that band to
+  such a net back. The repair stage on the routed block then mends it, as a
+  trial showed (-0.632 to +0.032 ns in the flow's report,
+  `runs/009-route-repair.rst`), but only a channel through that band would
   remove the cause.
 - The drop is taken at feed points where TopMetal2 straps, assumed every
   200 um, cross the TopMetal1 pins. The chip's real pitch must be
@@ -110,9 +112,10 @@ that the flow makes.
 
 Release 1.0 is the tag `v1.0`. Its build ran on a fresh clone of commit
 9afddc3. The commits after it up to the tag change only documents, run
-records, the recorded sign-off figures and the list of checks of the CI
-bench run, none of which a step of `make signoff` reads. The release build took 74 minutes from an empty
-build folder to the end of the release run (`runs/010-release.rst`).
+records, the list of checks of the CI bench run, and `runs/signoff.csv`,
+which now holds this build's own figures for the sign-off record check. The
+release build took 74 minutes from an empty build folder to the end of the
+release run (`runs/010-release.rst`).
 
 To rebuild it, clone the repository, check out `v1.0` and run
 `make signoff`, then `make signoff-release`. The hand-off files are then:
