@@ -70,6 +70,21 @@ run_xcheck = $(FOUR_STATE) --top reset_xcheck_tb $(1) $(3) > $(2) 2>&1
 # Scan shift through a netlist: $(call run_scan_flush,SOURCES,LOG,PLUSARGS)
 run_scan_flush = $(FOUR_STATE) --top scan_flush_tb $(1) $(3) > $(2) 2>&1
 
+# Bench compiled with the port recorder: $(call build_port_bench,SOURCES,DIR)
+# Registers start random, with the seed of the sign-off bench run.
+define build_port_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module arawana_pir_tb \
+	  -Itb -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
+	  || { tail -n 30 $(2)/build.log; false; }
+endef
+
+# One run with its port record: $(call run_port_bench,DIR,PLUSARGS,RECORD,LOG)
+# The time limit ends a run that hangs without advancing its cycles.
+run_port_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) +port_record=$(3) > $(4) 2>&1
+
 # One stage of the hand-off views: $(call run_view,STAGE,LOG,VARIABLES)
 define run_view
 	mkdir -p $(VIEWS)/logs
