@@ -293,6 +293,62 @@ scan-flush-bad: $(SCAN_NETLIST) $(SCAN_REPORT)
 ci: xcheck xcheck-bad scan-flush scan-flush-bad
 
 # ======================================================================
+# Port comparison with the release RTL
+# ======================================================================
+
+# Every run of the bench is repeated on the release RTL and on the RTL
+# under test with a recorder bound to the block's ports. The runs and the
+# clock period are those of the sign-off bench run.
+RELEASE        := 9afddc3
+COMPARE        := build/compare
+COMPARE_BENCH  := tb/arawana_pir_tb.sv checks/port_recorder.sv
+COMPARE_RUNS   := $(shell $(PYTHON) -c 'import json; print(" ".join(entry.removeprefix("+test=") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+COMPARE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+COMPARE_BUG    := tests/cases/compare/shade_rounding.patch
+
+.PHONY: compare-release compare-release-bad
+
+# Build and every run of one RTL version: $(call compare_version,RTL_FILES,DIR)
+define compare_version
+	$(call build_port_bench,$(KIT_MODELS) $(1) $(COMPARE_BENCH),$(2)/bench)
+	rm -rf $(2)/runs
+	mkdir -p $(2)/runs
+	for run in $(COMPARE_RUNS); do \
+	  $(call run_port_bench,$(2)/bench,+test=$$run +period_ns=$(COMPARE_PERIOD),$(2)/runs/$$run.rec,$(2)/runs/$$run.log) \
+	    || echo "exit status $$?" >> $(2)/runs/$$run.log; \
+	done
+endef
+
+# The release RTL is taken from its commit, so it needs the repository's
+# history.
+$(COMPARE)/release/runs.done: $(COMPARE_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+	rm -rf $(COMPARE)/release
+	mkdir -p $(COMPARE)/release
+	git archive $(RELEASE) rtl | tar -x -C $(COMPARE)/release
+	$(call compare_version,$$(ls $(COMPARE)/release/rtl/*.sv),$(COMPARE)/release)
+	touch $@
+
+compare-release: $(COMPARE)/release/runs.done checks/compare_ports.py
+	$(call compare_version,$(RTL_FILES),$(COMPARE)/current)
+	$(PYTHON) checks/compare_ports.py --runs "$(COMPARE_RUNS)" $(COMPARE)/release/runs $(COMPARE)/current/runs \
+	  > $(COMPARE)/current/compare.txt || { cat $(COMPARE)/current/compare.txt; false; }
+	cat $(COMPARE)/current/compare.txt
+
+# The comparison must fail on release RTL whose shading lanes round the
+# shade with a changed constant.
+compare-release-bad: $(COMPARE)/release/runs.done checks/compare_ports.py
+	rm -rf $(COMPARE)/bad
+	mkdir -p $(COMPARE)/bad
+	cp -r $(COMPARE)/release/rtl $(COMPARE)/bad/rtl
+	patch -s -p1 -d $(COMPARE)/bad < $(COMPARE_BUG)
+	$(call compare_version,$$(ls $(COMPARE)/bad/rtl/*.sv),$(COMPARE)/bad)
+	! $(PYTHON) checks/compare_ports.py --runs "$(COMPARE_RUNS)" $(COMPARE)/release/runs $(COMPARE)/bad/runs \
+	  > $(COMPARE)/bad/compare.txt
+	cat $(COMPARE)/bad/compare.txt
+	grep -q '^COMPARE FAIL' $(COMPARE)/bad/compare.txt
+	grep -q '^workload  *FAIL .*readout window 0: [0-9]* of 4096 words differ' $(COMPARE)/bad/compare.txt
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
