@@ -57,7 +57,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: synth floorplan place timing picture early equivalence check-floorplan \
-        test-check-floorplan ci-flow clean-flow
+        test-check-floorplan ci-flow clean-flow check-vertex-side check-vertex-side-bad
 
 synth: $(NETLIST)
 
@@ -76,13 +76,19 @@ $(FLOW)/scan_replace.odb: $(FLOW)/floorplan.odb $(call stamp,flow/scan_replace.t
 $(FLOW)/grid.odb: $(FLOW)/scan_replace.odb $(call stamp,flow/grid.tcl flow/supplies.tcl $(LAYOUT_COMMON))
 	$(call run_layout,grid,grid)
 
-$(FLOW)/place_initial.odb: $(FLOW)/grid.odb $(call stamp,flow/place_initial.tcl $(LAYOUT_COMMON))
+# Cells of the vertex unit and its pose parameters, for the placement fence
+VERTEX_GROUPS := vertex control.pose_r control.pose_t control.focal control.center_x control.center_y control.znear
+
+$(FLOW)/synth/vertex_cells.txt: $(NETLIST) $(call stamp,flow/area_breakdown.py)
+	$(PYTHON) flow/area_breakdown.py $(NETLIST) --cells-of $(VERTEX_GROUPS) > $@
+
+$(FLOW)/place_initial.odb: $(FLOW)/grid.odb $(FLOW)/synth/vertex_cells.txt $(call stamp,flow/place_initial.tcl flow/regions.tcl $(LAYOUT_COMMON))
 	$(call run_layout,place_initial,place_initial)
 
 $(FLOW)/scan_stitch.odb: $(FLOW)/place_initial.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
 	$(call run_layout,scan_stitch,scan_stitch)
 
-$(FLOW)/place.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place.tcl flow/supplies.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
+$(FLOW)/place.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place.tcl flow/supplies.tcl flow/regions.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
 	$(call run_layout,place,place)
 	$(call check_unmatched,$(FLOW)/place.log)
 
@@ -116,6 +122,18 @@ test-check-floorplan:
 	grep -q 'FAIL  east west partners' $(FLOW)/check_floorplan_bad.txt
 	grep -q 'FAIL  scan chain count' $(FLOW)/check_floorplan_bad.txt
 
+# The vertex unit on the previous-row macro's pin side
+check-vertex-side: $(FLOW)/place.odb flow/unit_side.py
+	$(PYTHON) flow/unit_side.py $(NETLIST) $(FLOW)/place.def --max-south 0 | tee $(FLOW)/reports/vertex_side.txt
+
+# The check must fail on a vertex register south of the macro.
+check-vertex-side-bad: flow/unit_side.py
+	mkdir -p $(FLOW)
+	! $(PYTHON) flow/unit_side.py tests/cases/unit_side/south.v tests/cases/unit_side/south.def --max-south 0 \
+	  > $(FLOW)/vertex_side_bad.txt
+	cat $(FLOW)/vertex_side_bad.txt
+	grep -q 'FAIL  2 vertex cells south' $(FLOW)/vertex_side_bad.txt
+
 # Constraints and taps of the placed block before routing
 early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF) --early $(FLOW)/place.def -j $(THREADS) --out build/signoff/early
@@ -123,7 +141,7 @@ early: $(FLOW)/place.odb
 equivalence: $(FLOW)/place.odb
 	$(run_equivalence)
 
-ci-flow: synth place timing check-floorplan test-check-floorplan equivalence picture
+ci-flow: synth place timing check-floorplan test-check-floorplan check-vertex-side check-vertex-side-bad equivalence picture
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -500,6 +518,9 @@ check-cells-bad: checks/check_cells.py
 	! $(PYTHON) checks/check_cells.py tests/cases/cells/summary.txt > $(VIEWS)/check_cells_bad.txt
 	cat $(VIEWS)/check_cells_bad.txt
 	grep -q 'FAIL  logic cells' $(VIEWS)/check_cells_bad.txt
+	! $(PYTHON) checks/check_cells.py tests/cases/cells/over_plan.txt > $(VIEWS)/check_cells_over_plan.txt
+	cat $(VIEWS)/check_cells_over_plan.txt
+	grep -q 'FAIL  logic cells .* above the planned size' $(VIEWS)/check_cells_over_plan.txt
 
 # ======================================================================
 # Strap current density
@@ -564,7 +585,7 @@ signoff: final views doc/placement.png
 	$(MAKE) own-checks IR_RUN=$(SIGNOFF_RUN)
 
 own-checks:
-	$(MAKE) check-floorplan xcheck check-views check-clocks check-abstract check-cells check-current power-ratio
+	$(MAKE) check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract check-cells check-current power-ratio
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v
 
 # The release bars on the same build, which leave nothing open

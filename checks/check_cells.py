@@ -58,6 +58,12 @@ def main():
         sys.exit(1)
     print("PASS  logic cells {:,} within the sign-off bar of {:,}, {:,} to spare".format(cells, int(bar), int(bar) - cells))
 
+    # The area target of release 1.1 is the planned size itself
+    if cells > planned:
+        print("FAIL  logic cells {:,} above the planned size of {:,}, {:,} over".format(cells, planned, cells - planned))
+        sys.exit(1)
+    print("PASS  logic cells {:,} within the planned size of {:,}".format(cells, planned))
+
 
 if __name__ == "__main__":
     main()
