@@ -12,7 +12,7 @@
 # register are charged to that register. Buffers and ties are left out,
 # as the logic cell count leaves them out.
 #
-# Usage: area_breakdown.py NETLIST [--groups N] [--units-only]
+# Usage: area_breakdown.py NETLIST [--groups N] [--cells-of UNIT]
 
 import argparse
 import collections
@@ -55,13 +55,8 @@ def unit_of(group):
     return group.split(".")[0] if "." in group else "(top)"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--groups", type=int, default=40, help="register groups to list")
-    args = parser.parse_args()
-
-    cells = read_netlist(args.netlist)
+def charge(cells):
+    """Register groups charged with each cell, as a list of group names."""
 
     # Drivers and readers of each net
     driver = {}
@@ -151,21 +146,53 @@ def main():
                         frontier.extend(outputs(reader))
             reach[index] = bits
 
+    charged = []
+    for index in range(len(cells)):
+        if sequential[index]:
+            charged.append([group_names[sink_group[index]]])
+        else:
+            bits = reach[index]
+            charged.append([g for g in range(len(group_names)) if bits >> g & 1] if bits else [])
+            charged[-1] = [group_names[g] for g in charged[-1]]
+    return charged
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--groups", type=int, default=40, help="register groups to list")
+    parser.add_argument("--cells-of", metavar="NAME", nargs="+",
+                        help="list the cells charged only to these units or register groups")
+    args = parser.parse_args()
+
+    cells = read_netlist(args.netlist)
+    charged = charge(cells)
+
+    if args.cells_of:
+        def selected(group):
+            return any(unit_of(group) == name or group == name for name in args.cells_of)
+
+        for (name, kind, _), groups in zip(cells, charged):
+            if MACRO.match(kind) or kind.startswith("sg13g2_tie") or not groups:
+                continue
+            if all(selected(g) for g in groups):
+                print(name)
+        return
+
     table = collections.defaultdict(lambda: [0.0, 0, 0.0])   # gates, flops, clock gates
     for index, (name, kind, _) in enumerate(cells):
         if ASIDE.match(kind) or MACRO.match(kind):
             continue
-        if sequential[index]:
-            table[group_names[sink_group[index]]][1] += 1
+        members = charged[index]
+        if FLOP.match(kind):
+            table[members[0]][1] += 1
             continue
-        bits = reach[index]
-        members = [g for g in range(len(group_names)) if bits >> g & 1] if bits else []
-        slot = 2 if gates[index] else 0
+        slot = 2 if GATE.match(kind) else 0
         if not members:
             table["(to ports)"][slot] += 1
             continue
         for g in members:
-            table[group_names[g]][slot] += 1.0 / len(members)
+            table[g][slot] += 1.0 / len(members)
 
     units = collections.defaultdict(lambda: [0.0, 0, 0.0])
     for g, row in table.items():

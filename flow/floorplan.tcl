@@ -130,8 +130,10 @@ set shadow  [one_macro RM_IHPSG13_1P_512x32_c2_bm_bist]
 # Front end band
 # ======================================================================
 
-# First row faces north (MX) and second row faces south (R0), so both
-# pin edges meet the channel that holds sweep, normal and vertex units.
+# The first row faces north (MX) and the shadow mask in the second row
+# faces south (R0), so these pin edges meet the channel that holds the
+# sweep and normal units. The previous-row macro faces north, towards
+# the vertex unit's fence and setup.
 lassign [macro_size $horizon] horizon_width horizon_height
 lassign [macro_size $heights] heights_width heights_height
 lassign [macro_size $vertex]  vertex_width  vertex_height
@@ -144,7 +146,7 @@ set front_top   [expr {$second_pins + max($vertex_height, $shadow_height)}]
 put_macro $horizon [on_grid $core_x0 up] [on_grid [expr {$first_pins - $horizon_height}] up] MX
 put_macro $heights [on_grid [expr {$core_x1 - $heights_width}] down] \
                    [on_grid [expr {$first_pins - $heights_height}] up] MX
-put_macro $vertex  [on_grid $core_x0 up] $second_pins R0
+put_macro $vertex  [on_grid $core_x0 up] $second_pins MX
 put_macro $shadow  [on_grid [expr {$core_x1 - $shadow_width}] down] $second_pins R0
 
 # ======================================================================

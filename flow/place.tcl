@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 set_thread_count $threads
 
 foreach lib [dict get $corner_libs slow] {
@@ -27,10 +28,12 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # limits, are repaired on the placed wires.
 estimate_parasitics -placement
 repair_design
+puts "vertex fence: [adopt_cells [[ord::get_db_block] findGroup vertex_cells]] repair buffers adopted"
 
 # Legal rows keep the halos clear for the floorplan check and sign-off.
 detailed_placement
 check_placement
+release_vertex_fence
 
 connect_supplies
 check_supplies

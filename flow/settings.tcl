@@ -66,6 +66,13 @@ set middle_least     300.0
 # Clock entry at the south edge centre, kept clear of macros
 set clock_keepout    60.0
 
+# The vertex unit is fenced over the previous-row macro's pin side for
+# placement, from the macro's west end and bottom edge. The fence holds
+# its cells at about 60% density.
+set vertex_cells        $build/synth/vertex_cells.txt
+set vertex_fence_width  1000.0
+set vertex_fence_depth  370.0
+
 # ======================================================================
 # Pins
 # ======================================================================
