@@ -167,7 +167,7 @@ bench:
 ci: model-test cases bench ci-flow early
 
 # The own checks of later stages, each on its bad input
-ci: check-clocks-bad check-cells-bad check-current-bad check-abstract-bad power-ratio-bad
+ci: check-clocks-bad check-cells-bad check-current-bad check-abstract-bad power-ratio-bad rc-correlation-bad
 
 # ======================================================================
 # Clock tree, routing and final views
@@ -568,6 +568,84 @@ check-current-bad: checks/check_current_density.py
 	  tests/cases/current/VDD.current.csv > $(VIEWS)/check_current_bad.txt
 	cat $(VIEWS)/check_current_bad.txt
 	grep -q 'FAIL  VDD Metal5' $(VIEWS)/check_current_bad.txt
+
+# ======================================================================
+# Extraction against sign-off's
+# ======================================================================
+
+RC           := build/rc
+RC_SIGNOFF   := build/signoff/rc
+RC_CORNERS   := slow typical fast
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# Sign-off's names of the corners
+SIGNOFF_CORNER_slow    := slow_1p08V_125C
+SIGNOFF_CORNER_typical := typ_1p20V_25C
+SIGNOFF_CORNER_fast    := fast_1p32V_m40C
+
+.PHONY: signoff-parasitics rc-correlation rc-timing rc-correlation-bad
+
+# The flow's extraction of the routed block at every corner, kept
+$(RC)/flow_slow.spef $(RC)/flow_typical.spef $(RC)/flow_fast.spef &: $(FLOW)/final.def \
+    $(call stamp,flow/rc_extract.tcl $(LAYOUT_COMMON))
+	$(call run_layout,rc_extract,rc_extract,RC_BUILD=$(RC))
+
+# Sign-off's parasitics of the same layout, with its timing of them
+signoff-parasitics: $(FLOW)/final.def
+	signoff run $(SIGNOFF) --only parasitics -j $(THREADS) --out $(RC_SIGNOFF)
+
+$(RC)/correlation_%.txt: $(RC)/flow_%.spef checks/rc_correlation.py
+	$(PYTHON) checks/rc_correlation.py $< $(RC_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef \
+	  --def $(FLOW)/final.def --json $(RC)/correlation_$*.json > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+	tail -n 4 $@
+
+rc-correlation: $(foreach corner,$(RC_CORNERS),$(RC)/correlation_$(corner).txt)
+
+# Libraries of the timing runs: the flow's, and the platform's cell
+# library that sign-off reads with the kit's SRAM views
+FAST_LIBS     := $(subst slow_1p08V_125C,fast_1p32V_m55C,$(subst stdcell_slow_1p08V_125C,stdcell_fast_1p32V_m40C,$(SLOW_LIBS)))
+PLATFORM_slow := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,99,$(SLOW_LIBS))
+PLATFORM_fast := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,99,$(FAST_LIBS))
+
+# One run, compared with sign-off's own timing:
+# $(call rc_timing_run,CORNER,NAME,SPEF,LIBERTY)
+define rc_timing_run
+	$(if $(4),LIBERTY="$(4)") MODE=func CORNER=$(1) SPEF=$(3) RC_PREFIX=$(RC)/timing_$(2) \
+	  $(LAYOUT) flow/rc_timing.tcl > $(RC)/timing_$(2).log 2>&1 || { tail -n 20 $(RC)/timing_$(2).log; false; }
+	$(PYTHON) checks/slack_compare.py $(RC)/timing_$(2).endpoints.tsv \
+	  $(RC_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_$(1))/sta.tsv --worst 5000 > $(RC)/timing_$(2).txt
+	@echo "timing_$(2)"; sed -n 6,8p $(RC)/timing_$(2).txt
+endef
+
+# Endpoint slack on either extraction with either library
+rc-timing: $(RC)/flow_slow.spef $(RC)/flow_fast.spef flow/rc_timing.tcl checks/slack_compare.py
+	$(call rc_timing_run,slow,slow_flow_flow,$(RC)/flow_slow.spef,)
+	$(call rc_timing_run,slow,slow_signoff_flow,$(RC_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef,)
+	$(call rc_timing_run,slow,slow_flow_platform,$(RC)/flow_slow.spef,$(PLATFORM_slow))
+	$(call rc_timing_run,slow,slow_signoff_platform,$(RC_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef,$(PLATFORM_slow))
+	$(call rc_timing_run,fast,fast_flow_flow,$(RC)/flow_fast.spef,)
+	$(call rc_timing_run,fast,fast_signoff_flow,$(RC_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_fast).spef,)
+	$(call rc_timing_run,fast,fast_flow_platform,$(RC)/flow_fast.spef,$(PLATFORM_fast))
+	$(call rc_timing_run,fast,fast_signoff_platform,$(RC_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_fast).spef,$(PLATFORM_fast))
+
+# The correlation must fail on a missing SPEF, on one cut inside a net,
+# on one without nets and on one whose nets have no partner, and the
+# slack comparison on an unparsed endpoint line.
+rc-correlation-bad: checks/rc_correlation.py checks/slack_compare.py
+	mkdir -p $(RC)
+	$(PYTHON) checks/rc_correlation.py tests/cases/rc/estimate.spef tests/cases/rc/reference.spef > $(RC)/bad_none.txt
+	! $(PYTHON) checks/rc_correlation.py tests/cases/rc/estimate.spef $(RC)/absent.spef > $(RC)/bad_absent.txt
+	grep -q 'FAIL  cannot read .*absent.spef' $(RC)/bad_absent.txt
+	! $(PYTHON) checks/rc_correlation.py tests/cases/rc/estimate.spef tests/cases/rc/truncated.spef > $(RC)/bad_truncated.txt
+	grep -q 'FAIL  .*truncated.spef:48: file ends inside a net' $(RC)/bad_truncated.txt
+	! $(PYTHON) checks/rc_correlation.py tests/cases/rc/estimate.spef tests/cases/rc/empty.spef > $(RC)/bad_empty.txt
+	grep -q 'FAIL  .*empty.spef holds no net' $(RC)/bad_empty.txt
+	! $(PYTHON) checks/rc_correlation.py tests/cases/rc/estimate.spef tests/cases/rc/unmatched.spef > $(RC)/bad_unmatched.txt
+	grep -q "FAIL  33.33% of the reference's nets have no partner" $(RC)/bad_unmatched.txt
+	! $(PYTHON) checks/slack_compare.py tests/cases/rc/bad_slack.tsv tests/cases/rc/bad_slack.tsv > $(RC)/bad_slack.txt
+	grep -q 'FAIL  .*bad_slack.tsv:1: unparsed endpoint line' $(RC)/bad_slack.txt
+	cat $(RC)/bad_absent.txt $(RC)/bad_truncated.txt $(RC)/bad_empty.txt $(RC)/bad_unmatched.txt $(RC)/bad_slack.txt
 
 # ======================================================================
 # Sign-off

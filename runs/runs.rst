@@ -14,6 +14,8 @@ Overflow counts global-route edges short of tracks. Area is the
 standard-cell area in um2 without macros. A dash marks a figure that the
 stage reached does not have. Run 008 is a trial from commit 1752a78 with
 TopMetal1 at full capacity in global routing, before the routed repair.
+Run 012 rebuilt the release layout, to the same routed DEF, to compare the
+flow's extraction with sign-off's.
 
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
 Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overflow  DRC    Area       Record
@@ -29,4 +31,5 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 009   a2e19d7   sign-off PASS   +0.517  0       +0.209       +0.063       0         0      1,598,552  010-release
 010   9afddc3   release PASS    +0.517  0       +0.209       +0.063       0         0      1,598,552  010-release
 011   a2e19d7   extra DRC       --      --      --           --           --        0      --         011-drc-extra
+012   9afddc3   routed, flow    +0.279  0       +0.158       +0.035       0         0      1,598,552  012-rc-correlation
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
