@@ -18,7 +18,7 @@ set prefix        $build/reports/power_$window
 
 # The flow repairs at slow and fast only. Power is also reported at the
 # kit's typical corner, with the extraction at its nominal value.
-dict set corner_libs typical [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+dict set corner_libs typical [concat $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
   [lmap sram $srams { string cat $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }]]
 dict set rc_spread typical 1.0
 

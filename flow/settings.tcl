@@ -27,11 +27,14 @@ set srams      {RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lefs  [lmap sram $srams { string cat $kit/sg13g2_sram/lef/$sram.lef }]
 
 # The SRAM views are characterised at -55 C for the fast corner, the
-# closest the kit offers to the cells' -40 C.
+# closest the kit offers to the cells' -40 C. The cell library is the
+# platform's copy, which sign-off reads: the kit's later revision read
+# 0.18 ns more setup delay on the worst path of the 1.0 layout.
+set cell_libs  $platform/lib
 set corner_libs [dict create \
-  slow [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  slow [concat $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
                [lmap sram $srams { string cat $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }]] \
-  fast [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  fast [concat $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
                [lmap sram $srams { string cat $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib }]]]
 
 # Wire values for estimates, from the open flow's platform

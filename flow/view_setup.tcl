@@ -11,7 +11,7 @@ set view_def $views/$top.def
 
 # The flow repairs at slow and fast only. The hand-off views add the
 # kit's typical corner, with the extraction at its nominal value.
-dict set corner_libs typical [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+dict set corner_libs typical [concat $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
   [lmap sram $srams { string cat $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }]]
 dict set rc_spread typical 1.0
 
