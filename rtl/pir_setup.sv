@@ -61,19 +61,35 @@ module pir_setup (
     vertex_t [2:0] corner;
   } triangle_t;
 
+  // Attributes of a corner less those of the origin
   typedef struct packed {
+    logic signed [8:0]  q;
+    logic signed [10:0] nz;
+    logic signed [10:0] ny;
+    logic signed [10:0] nx;
+    logic signed [20:0] z;
+  } offset_t;
+
+  // Origin, offsets and box of a triangle. The x offsets run from the
+  // corner to the origin (x0 - x1), as the y gradient takes them.
+  typedef struct packed {
+    logic [5:0]         box_x0;
+    logic [5:0]         box_x1;
+    logic [5:0]         box_y0;
+    logic [5:0]         box_y1;
+    logic signed [13:0] x1_to_x0;
+    logic signed [13:0] x2_to_x0;
+    logic signed [13:0] y0_to_y1;
+    logic signed [13:0] y0_to_y2;
+    offset_t [2:1]      corner;
     vertex_t            origin;
-    logic signed [13:0] x1;
-    logic signed [13:0] y1;
-    logic signed [13:0] x2;
-    logic signed [13:0] y2;
-  } corners_t;
+  } relative_t;
 
   // Attribute order z, nx, ny, nz, q
   localparam int ATTRIBUTES           = 5;
   localparam int DIFFERENCE_WIDTH [5] = '{21, 11, 11, 11, 9};
-  localparam int GRADIENT_WIDTH [5]   = '{35, 24, 24, 24, 23};
-  localparam int AREA_WIDTH           = 27;
+  localparam int GRADIENT_WIDTH [5]   = '{34, 24, 24, 24, 22};
+  localparam int AREA_WIDTH           = 26;
 
   function automatic logic signed [20:0] attribute(vertex_t v, int index);
     case (index)
@@ -85,21 +101,35 @@ module pir_setup (
     endcase
   endfunction
 
-  // Valid vertices lie within -4096 to 4095 in x and y, and every other
-  // triangle is culled, so coordinate differences are taken in 14 bits
-  // and coordinates enter products with 13 bits.
-  function automatic logic signed [13:0] difference(logic signed [13:0] a, logic signed [13:0] b);
-    difference = a - b;
+  function automatic offset_t offset(vertex_t corner, vertex_t origin);
+    offset.z  = 21'(attribute(corner, 0) - attribute(origin, 0));
+    offset.nx = 11'(attribute(corner, 1) - attribute(origin, 1));
+    offset.ny = 11'(attribute(corner, 2) - attribute(origin, 2));
+    offset.nz = 11'(attribute(corner, 3) - attribute(origin, 3));
+    offset.q  = 9'(attribute(corner, 4) - attribute(origin, 4));
   endfunction
 
+  function automatic logic signed [20:0] attribute_offset(offset_t corner, int index);
+    case (index)
+      0:       attribute_offset = corner.z;
+      1:       attribute_offset = 21'(corner.nx);
+      2:       attribute_offset = 21'(corner.ny);
+      3:       attribute_offset = 21'(corner.nz);
+      default: attribute_offset = 21'(corner.q);
+    endcase
+  endfunction
+
+  // Valid vertices lie within -4096 to 4095 in x and y, and every other
+  // triangle is culled, so offsets are kept in 14 bits and coordinates
+  // enter products with 13 bits.
   function automatic logic signed [12:0] trim(logic signed [13:0] coordinate);
     trim = coordinate[12:0];
   endfunction
 
   // Each triangle takes two cycles in every stage. The shared multipliers
   // form the x gradients in phase 0 and the y gradients in phase 1. The
-  // phase 0 half of a record waits in a staging register, and the whole
-  // record moves to the output in phase 1. Only a phase 1 cycle that
+  // x gradients wait in a staging register, and the whole record moves
+  // to the output in phase 1. Only a phase 1 cycle that
   // finds the output still held stalls the pipeline, so a raster that
   // takes a record one cycle after it appears costs no cycle. Section
   // titles give the cycles after issue that a stage spans, and register
@@ -178,15 +208,11 @@ module pir_setup (
   end
 
   // ====================================================================
-  // Triangle issue and area, cycles 0 and 1
+  // Triangle issue, edge constants and area, cycles 0 and 1
   // ====================================================================
 
-  triangle_t          issue;
-  flags_t             issue_flags;
-  logic signed [13:0] issue_dx1;
-  logic signed [13:0] issue_dx2;
-  logic signed [13:0] issue_dy1;
-  logic signed [13:0] issue_dy2;
+  triangle_t issue;
+  flags_t    issue_flags;
 
   assign issue.corner[0] = cell_second ? cell_b : cell_a;
   assign issue.corner[1] = cell_second ? cell_d : cell_b;
@@ -197,20 +223,50 @@ module pir_setup (
   assign issue_flags.counted = cell_busy && !cell_closing;
   assign issue_flags.keep    = cell_busy && !cell_closing && issue.corner[0].valid && issue.corner[1].valid && issue.corner[2].valid;
 
-  assign issue_dx1 = difference(issue.corner[1].x, issue.corner[0].x);
-  assign issue_dx2 = difference(issue.corner[2].x, issue.corner[0].x);
-  assign issue_dy1 = difference(issue.corner[1].y, issue.corner[0].y);
-  assign issue_dy2 = difference(issue.corner[2].y, issue.corner[0].y);
+  // x1*y2, x2*y1, x2*y0 in phase 0, x0*y2, x0*y1, x1*y0 in phase 1
+  logic signed [12:0] issue_x [3];
+  logic signed [12:0] issue_y [3];
+  logic signed [12:0] factor_x [3];
+  logic signed [12:0] factor_y [3];
+  logic signed [25:0] edge_product [3];
+  logic signed [25:0] edge_product_1 [3];
+  logic signed [26:0] edge_c [3];
 
-  logic signed [AREA_WIDTH:0] area_1;
-  triangle_t                  triangle_2;
-  flags_t                     flags_2;
+  for (genvar k = 0; k < 3; k++) begin : issue_corners
+    assign issue_x[k] = trim(issue.corner[k].x);
+    assign issue_y[k] = trim(issue.corner[k].y);
+  end
+
+  assign factor_x[0] = phase ? issue_x[0] : issue_x[1];
+  assign factor_x[1] = phase ? issue_x[0] : issue_x[2];
+  assign factor_x[2] = phase ? issue_x[1] : issue_x[2];
+  assign factor_y[0] = issue_y[2];
+  assign factor_y[1] = issue_y[1];
+  assign factor_y[2] = issue_y[0];
+
+  for (genvar k = 0; k < 3; k++) begin : edge_products
+    assign edge_product[k] = 26'(factor_x[k] * factor_y[k]);
+  end
+
+  assign edge_c[0] = 27'(edge_product_1[0]) - 27'(edge_product_1[1]);
+  assign edge_c[1] = 27'(edge_product_1[2]) - 27'(edge_product[0]);
+  assign edge_c[2] = 27'(edge_product[1]) - 27'(edge_product[2]);
+
+  // The edge constants sum to the area. With valid corners the area
+  // lies within 2**26, so 27 bits hold it.
+  logic signed [26:0] edge_c_2 [3];
+  triangle_t          triangle_2;
+  flags_t             flags_2;
+  logic signed [26:0] area;
+
+  assign area = edge_c_2[0] + edge_c_2[1] + edge_c_2[2];
 
   always_ff @(posedge clk) begin
     if (advance && !phase) begin
-      area_1 <= (AREA_WIDTH+1)'(issue_dx1 * issue_dy2) - (AREA_WIDTH+1)'(issue_dx2 * issue_dy1);
+      edge_product_1 <= edge_product;
     end
     if (advance && phase) begin
+      edge_c_2   <= edge_c;
       triangle_2 <= issue;
     end
   end
@@ -219,217 +275,44 @@ module pir_setup (
     if (rst) begin
       flags_2 <= '0;
     end else if (advance && phase) begin
-      flags_2      <= issue_flags;
-      flags_2.keep <= issue_flags.keep && area_1 > 0;
+      flags_2 <= issue_flags;
     end
   end
 
   // ====================================================================
-  // Reciprocal of the area, cycles 1 to 4
+  // Reciprocal of the area, cycles 2 to 4
   // ====================================================================
 
-  logic [15:0] reciprocal;
-  logic [4:0]  exponent;
+  logic [15:0]           reciprocal;
+  logic [4:0]            exponent;
+  logic [AREA_WIDTH-1:0] power;
 
-  pir_recip #(
+  pir_recip_serial #(
     .WIDTH      (AREA_WIDTH)
   ) area_reciprocal (
     .clk        (clk),
     .enable     (advance),
-    .divisor    (area_1[AREA_WIDTH-1:0]),
+    .start      (!phase),
+    .divisor    (area[AREA_WIDTH-1:0]),
     .reciprocal (reciprocal),
-    .exponent   (exponent)
+    .exponent   (exponent),
+    .power      (power)
   );
 
-  triangle_t triangle_4;
-  flags_t    flags_4;
-
-  always_ff @(posedge clk) begin
-    if (advance && phase) begin
-      triangle_4 <= triangle_2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flags_4 <= '0;
-    end else if (advance && phase) begin
-      flags_4 <= flags_2;
-    end
-  end
-
   // ====================================================================
-  // Attribute planes, cycles 4 to 7
+  // Box and offsets, cycles 2 and 3
   // ====================================================================
 
-  vertex_t            origin_4;
-  logic signed [13:0] delta_x1;
-  logic signed [13:0] delta_x2;
-  logic signed [13:0] delta_y1;
-  logic signed [13:0] delta_y2;
-  logic signed [13:0] coordinate_a;
-  logic signed [13:0] coordinate_b;
-  logic [4:0]         exponent_6;
-
-  assign origin_4 = triangle_4.corner[0];
-  assign delta_x1 = difference(triangle_4.corner[1].x, origin_4.x);
-  assign delta_x2 = difference(triangle_4.corner[2].x, origin_4.x);
-  assign delta_y1 = difference(triangle_4.corner[1].y, origin_4.y);
-  assign delta_y2 = difference(triangle_4.corner[2].y, origin_4.y);
-
-  // gx = d1 * dy2 - d2 * dy1 in phase 0, gy = d2 * dx1 - d1 * dx2 in phase 1
-  assign coordinate_a = phase ? delta_x1 : delta_y2;
-  assign coordinate_b = phase ? delta_x2 : delta_y1;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      exponent_6 <= exponent;
-    end
-  end
-
-  logic signed [31:0] gradient_x_out [ATTRIBUTES];
-  logic signed [31:0] gradient_y_out [ATTRIBUTES];
-
-  for (genvar index = 0; index < ATTRIBUTES; index++) begin : plane
-    localparam int DW = DIFFERENCE_WIDTH[index];
-    localparam int GW = GRADIENT_WIDTH[index];
-    localparam int PW = GW + 16;
-
-    // Numerator
-    logic signed [DW-1:0] difference_1;
-    logic signed [DW-1:0] difference_2;
-    logic signed [DW-1:0] attribute_a;
-    logic signed [DW-1:0] attribute_b;
-    logic signed [GW-1:0] gradient_5;
-
-    assign difference_1 = DW'(attribute(triangle_4.corner[1], index) - attribute(origin_4, index));
-    assign difference_2 = DW'(attribute(triangle_4.corner[2], index) - attribute(origin_4, index));
-    assign attribute_a  = phase ? difference_2 : difference_1;
-    assign attribute_b  = phase ? difference_1 : difference_2;
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        gradient_5 <= GW'(attribute_a * coordinate_a) - GW'(attribute_b * coordinate_b);
-      end
-    end
-
-    // Times the reciprocal
-    logic signed [16:0]   reciprocal_signed;
-    logic signed [PW-1:0] product_6;
-
-    assign reciprocal_signed = {1'b0, reciprocal};
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        product_6 <= PW'(gradient_5 * reciprocal_signed);
-      end
-    end
-
-    // Rounding to nearest, ties away from zero. Adding half less one to a
-    // negative value before the floor shift gives the same result as
-    // rounding its magnitude.
-    logic        [PW-1:0] half;
-    logic signed [PW-1:0] bias;
-    logic signed [PW-1:0] shifted;
-    logic                 overflow;
-    logic signed [31:0]   result;
-
-    assign half = PW'(1) << ({1'b0, exponent_6} + 6'd2);
-    assign bias = product_6[PW-1] ? PW'(half - PW'(1)) : half;
-
-    // Shift and clamp to 32 bits
-    assign shifted  = (product_6 + bias) >>> ({1'b0, exponent_6} + 6'd3);
-    assign overflow = shifted[PW-1:31] != '0 && shifted[PW-1:31] != '1;
-    assign result   = overflow ? {shifted[PW-1], {31{!shifted[PW-1]}}} : shifted[31:0];
-
-    logic signed [31:0] gradient_x_stage;
-
-    always_ff @(posedge clk) begin
-      if (advance && !phase) begin
-        gradient_x_stage <= result;
-      end
-      if (advance && phase) begin
-        gradient_x_out[index] <= gradient_x_stage;
-        gradient_y_out[index] <= result;
-      end
-    end
-  end
-
-  // ====================================================================
-  // Edge constants, cycles 4 to 6
-  // ====================================================================
-
-  // x1*y2, x2*y1, x2*y0 in phase 0, x0*y2, x0*y1, x1*y0 in phase 1
-  logic signed [12:0] x0_4;
-  logic signed [12:0] x1_4;
-  logic signed [12:0] x2_4;
-  logic signed [12:0] y0_4;
-  logic signed [12:0] y1_4;
-  logic signed [12:0] y2_4;
-  logic signed [12:0] factor_x [3];
-  logic signed [25:0] edge_product_5 [3];
-  logic signed [26:0] edge_c0_6;
-  logic signed [25:0] edge_hold_6;
-
-  assign x0_4 = trim(origin_4.x);
-  assign x1_4 = trim(triangle_4.corner[1].x);
-  assign x2_4 = trim(triangle_4.corner[2].x);
-  assign y0_4 = trim(origin_4.y);
-  assign y1_4 = trim(triangle_4.corner[1].y);
-  assign y2_4 = trim(triangle_4.corner[2].y);
-
-  assign factor_x[0] = phase ? x0_4 : x1_4;
-  assign factor_x[1] = phase ? x0_4 : x2_4;
-  assign factor_x[2] = phase ? x1_4 : x2_4;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      edge_product_5[0] <= 26'(factor_x[0] * y2_4);
-      edge_product_5[1] <= 26'(factor_x[1] * y1_4);
-      edge_product_5[2] <= 26'(factor_x[2] * y0_4);
-    end
-    if (advance && phase) begin
-      edge_c0_6   <= 27'(edge_product_5[0]) - 27'(edge_product_5[1]);
-      edge_hold_6 <= edge_product_5[2];
-    end
-  end
-
-  // ====================================================================
-  // Corners, box and edge coefficients, cycle 6
-  // ====================================================================
-
-  corners_t corners_6;
-  flags_t   flags_6;
-
-  always_ff @(posedge clk) begin
-    if (advance && phase) begin
-      corners_6.origin <= origin_4;
-      corners_6.x1     <= triangle_4.corner[1].x;
-      corners_6.y1     <= triangle_4.corner[1].y;
-      corners_6.x2     <= triangle_4.corner[2].x;
-      corners_6.y2     <= triangle_4.corner[2].y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flags_6 <= '0;
-    end else if (advance && phase) begin
-      flags_6 <= flags_4;
-    end
-  end
-
-  // Bounding box in pixels
-  function automatic logic signed [13:0] minimum3(logic signed [13:0] a, logic signed [13:0] b, logic signed [13:0] c);
-    logic signed [13:0] ab;
-    ab       = a < b ? a : b;
-    minimum3 = ab < c ? ab : c;
+  // Bounding box in pixels. A flag ab_order is set when a < b or, at
+  // the choice of the caller, a <= b, since ties give the same value.
+  function automatic logic signed [13:0] minimum3(logic signed [13:0] a, logic signed [13:0] b, logic signed [13:0] c,
+                                                  logic ab_order, logic ac_order, logic bc_order);
+    minimum3 = ab_order ? (ac_order ? a : c) : (bc_order ? b : c);
   endfunction
 
-  function automatic logic signed [13:0] maximum3(logic signed [13:0] a, logic signed [13:0] b, logic signed [13:0] c);
-    logic signed [13:0] ab;
-    ab       = a > b ? a : b;
-    maximum3 = ab > c ? ab : c;
+  function automatic logic signed [13:0] maximum3(logic signed [13:0] a, logic signed [13:0] b, logic signed [13:0] c,
+                                                  logic ab_order, logic ac_order, logic bc_order);
+    maximum3 = ab_order ? (bc_order ? c : b) : (ac_order ? c : a);
   endfunction
 
   // First pixel centre at or right of a coordinate, clamped to 0..64
@@ -466,41 +349,235 @@ module pir_setup (
   logic signed [7:0]  box_y1;
   logic               box_empty;
 
-  assign corner_x[0] = corners_6.origin.x;
-  assign corner_y[0] = corners_6.origin.y;
-  assign corner_x[1] = corners_6.x1;
-  assign corner_y[1] = corners_6.y1;
-  assign corner_x[2] = corners_6.x2;
-  assign corner_y[2] = corners_6.y2;
+  for (genvar k = 0; k < 3; k++) begin : corners
+    assign corner_x[k] = triangle_2.corner[k].x;
+    assign corner_y[k] = triangle_2.corner[k].y;
+  end
 
-  assign box_x0    = first_pixel(minimum3(corner_x[0], corner_x[1], corner_x[2]));
-  assign box_x1    = last_pixel(maximum3(corner_x[0], corner_x[1], corner_x[2]));
-  assign box_y0    = first_pixel(minimum3(corner_y[0], corner_y[1], corner_y[2]));
-  assign box_y1    = last_pixel(maximum3(corner_y[0], corner_y[1], corner_y[2]));
+  // Differences in 15 bits order the corners, and their low bits are
+  // the offsets
+  logic signed [14:0] x1_to_x0;
+  logic signed [14:0] x2_to_x0;
+  logic signed [14:0] x2_to_x1;
+  logic signed [14:0] y0_to_y1;
+  logic signed [14:0] y0_to_y2;
+  logic signed [14:0] y1_to_y2;
+  logic               x0_before_x1;
+  logic               x0_before_x2;
+  logic               x1_before_x2;
+  logic               y0_before_y1;
+  logic               y0_before_y2;
+  logic               y1_before_y2;
+
+  assign x1_to_x0 = 15'(corner_x[0]) - 15'(corner_x[1]);
+  assign x2_to_x0 = 15'(corner_x[0]) - 15'(corner_x[2]);
+  assign x2_to_x1 = 15'(corner_x[1]) - 15'(corner_x[2]);
+  assign y0_to_y1 = 15'(corner_y[1]) - 15'(corner_y[0]);
+  assign y0_to_y2 = 15'(corner_y[2]) - 15'(corner_y[0]);
+  assign y1_to_y2 = 15'(corner_y[2]) - 15'(corner_y[1]);
+
+  assign x0_before_x1 = x1_to_x0 < 0;
+  assign x0_before_x2 = x2_to_x0 < 0;
+  assign x1_before_x2 = x2_to_x1 < 0;
+  assign y0_before_y1 = y0_to_y1 >= 0;
+  assign y0_before_y2 = y0_to_y2 >= 0;
+  assign y1_before_y2 = y1_to_y2 >= 0;
+
+  assign box_x0    = first_pixel(minimum3(corner_x[0], corner_x[1], corner_x[2], x0_before_x1, x0_before_x2, x1_before_x2));
+  assign box_x1    = last_pixel(maximum3(corner_x[0], corner_x[1], corner_x[2], x0_before_x1, x0_before_x2, x1_before_x2));
+  assign box_y0    = first_pixel(minimum3(corner_y[0], corner_y[1], corner_y[2], y0_before_y1, y0_before_y2, y1_before_y2));
+  assign box_y1    = last_pixel(maximum3(corner_y[0], corner_y[1], corner_y[2], y0_before_y1, y0_before_y2, y1_before_y2));
   assign box_empty = box_x0 > box_x1 || box_y0 > box_y1;
 
-  // Edge coefficients and top-left flags
+  relative_t          triangle_4;
+  flags_t             flags_4;
+  logic signed [26:0] edge_c_4 [3];
+
+  always_ff @(posedge clk) begin
+    if (advance && phase) begin
+      triangle_4.origin    <= triangle_2.corner[0];
+      triangle_4.corner[1] <= offset(triangle_2.corner[1], triangle_2.corner[0]);
+      triangle_4.corner[2] <= offset(triangle_2.corner[2], triangle_2.corner[0]);
+      triangle_4.x1_to_x0  <= x1_to_x0[13:0];
+      triangle_4.x2_to_x0  <= x2_to_x0[13:0];
+      triangle_4.y0_to_y1  <= y0_to_y1[13:0];
+      triangle_4.y0_to_y2  <= y0_to_y2[13:0];
+      triangle_4.box_x0    <= box_x0[5:0];
+      triangle_4.box_x1    <= box_x1[5:0];
+      triangle_4.box_y0    <= box_y0[5:0];
+      triangle_4.box_y1    <= box_y1[5:0];
+      edge_c_4             <= edge_c_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flags_4 <= '0;
+    end else if (advance && phase) begin
+      flags_4      <= flags_2;
+      flags_4.keep <= flags_2.keep && area > 0 && !box_empty;
+    end
+  end
+
+  // ====================================================================
+  // Attribute planes, cycles 4 to 7
+  // ====================================================================
+
+  vertex_t            origin_4;
+  logic signed [13:0] coordinate_a;
+  logic signed [13:0] coordinate_b;
+  logic [4:0]         exponent_6;
+
+  assign origin_4 = triangle_4.origin;
+
+  // gx = d1 * (y2 - y0) - d2 * (y1 - y0) in phase 0 and
+  // gy = d1 * (x0 - x2) - d2 * (x0 - x1) in phase 1
+  assign coordinate_a = phase ? triangle_4.x2_to_x0 : triangle_4.y0_to_y2;
+  assign coordinate_b = phase ? triangle_4.x1_to_x0 : triangle_4.y0_to_y1;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      exponent_6 <= exponent;
+    end
+  end
+
+  // Rounding bias and overflow reach, shared by the planes. A product
+  // bit k at or above 31 + exponent must equal the sign.
+  logic [27:0] half;
+  logic [15:0] reach;
+
+  assign half = {power, 2'b00};
+
+  for (genvar k = 0; k < 16; k++) begin : overflow_reach
+    assign reach[k] = exponent_6 <= 5'(k);
+  end
+
+  logic signed [31:0] gradient_x_out [ATTRIBUTES];
+  logic signed [31:0] gradient_y_out [ATTRIBUTES];
+
+  for (genvar index = 0; index < ATTRIBUTES; index++) begin : plane
+    localparam int DW = DIFFERENCE_WIDTH[index];
+    localparam int GW = GRADIENT_WIDTH[index];
+    localparam int PW = GW + 15;
+
+    // Numerator
+    logic signed [DW-1:0] difference_1;
+    logic signed [DW-1:0] difference_2;
+    logic signed [GW-1:0] gradient_5;
+
+    assign difference_1 = DW'(attribute_offset(triangle_4.corner[1], index));
+    assign difference_2 = DW'(attribute_offset(triangle_4.corner[2], index));
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        gradient_5 <= GW'(difference_1 * coordinate_a) - GW'(difference_2 * coordinate_b);
+      end
+    end
+
+    // Times the reciprocal, with the rounding bias in the same sum. The
+    // reciprocal is positive, so the product takes the sign of the
+    // numerator, and a negative product gets half less one. The low three
+    // bits always shift out, so the register keeps the sum over 8.
+    logic signed [16:0]   reciprocal_signed;
+    logic signed [PW-1:0] biased;
+    logic signed [PW-4:0] product_6;
+
+    assign reciprocal_signed = {1'b0, reciprocal};
+    assign biased            = PW'(gradient_5 * reciprocal_signed) + PW'(half) - PW'(gradient_5[GW-1]);
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        product_6 <= biased[PW-1:3];
+      end
+    end
+
+    // Shift and clamp to 32 bits. The clamp is a mask, so that the
+    // limit takes the sign.
+    logic signed [PW-4:0] shifted;
+    logic                 sign;
+    logic                 overflow;
+    logic [31:0]          limit;
+    logic [31:0]          saturate;
+    logic signed [31:0]   result;
+
+    assign shifted = product_6 >>> exponent_6;
+    assign sign    = product_6[PW-4];
+
+    always_comb begin
+      overflow = 1'b0;
+      for (int k = 31; k < PW - 4; k++) begin
+        overflow = overflow || (reach[k-31] && product_6[k] != sign);
+      end
+    end
+
+    assign limit    = {sign, {31{!sign}}};
+    assign saturate = {32{overflow}};
+    assign result   = (shifted[31:0] & ~saturate) | (limit & saturate);
+
+    logic signed [31:0] gradient_x_stage;
+
+    always_ff @(posedge clk) begin
+      if (advance && !phase) begin
+        gradient_x_stage <= result;
+      end
+      if (advance && phase) begin
+        gradient_x_out[index] <= gradient_x_stage;
+        gradient_y_out[index] <= result;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Edge coefficients, cycles 4 and 5
+  // ====================================================================
+
+  // a = (y1 - y2, y2 - y0, y0 - y1) and b = (x2 - x1, x0 - x2, x1 - x0),
+  // exact in 14 bits from the offsets
   logic signed [13:0] edge_a [3];
   logic signed [13:0] edge_b [3];
   logic [2:0]         edge_top_left;
 
-  for (genvar k = 0; k < 3; k++) begin : edges
-    localparam int U = (k + 1) % 3;
-    localparam int W = (k + 2) % 3;
+  assign edge_a[0] = triangle_4.y0_to_y1 - triangle_4.y0_to_y2;
+  assign edge_a[1] = triangle_4.y0_to_y2;
+  assign edge_a[2] = -triangle_4.y0_to_y1;
+  assign edge_b[0] = triangle_4.x1_to_x0 - triangle_4.x2_to_x0;
+  assign edge_b[1] = triangle_4.x2_to_x0;
+  assign edge_b[2] = -triangle_4.x1_to_x0;
 
-    assign edge_a[k]        = difference(corner_y[U], corner_y[W]);
-    assign edge_b[k]        = difference(corner_x[W], corner_x[U]);
+  for (genvar k = 0; k < 3; k++) begin : edges
     assign edge_top_left[k] = edge_a[k] > 0 || (edge_a[k] == 0 && edge_b[k] > 0);
   end
 
-  flags_t flags_7;
+  logic signed [26:0] edge_c_6 [3];
+  logic signed [13:0] edge_a_6 [3];
+  logic signed [13:0] edge_b_6 [3];
+  logic [2:0]         edge_tl_6;
+  vertex_t            origin_6;
+  logic [5:0]         box_x0_6;
+  logic [5:0]         box_x1_6;
+  logic [5:0]         box_y0_6;
+  logic [5:0]         box_y1_6;
+  flags_t             flags_6;
+
+  always_ff @(posedge clk) begin
+    if (advance && phase) begin
+      edge_c_6  <= edge_c_4;
+      edge_a_6  <= edge_a;
+      edge_b_6  <= edge_b;
+      edge_tl_6 <= edge_top_left;
+      origin_6  <= origin_4;
+      box_x0_6  <= triangle_4.box_x0;
+      box_x1_6  <= triangle_4.box_x1;
+      box_y0_6  <= triangle_4.box_y0;
+      box_y1_6  <= triangle_4.box_y1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flags_7 <= '0;
-    end else if (advance && !phase) begin
-      flags_7      <= flags_6;
-      flags_7.keep <= flags_6.keep && !box_empty;
+      flags_6 <= '0;
+    end else if (advance && phase) begin
+      flags_6 <= flags_4;
     end
   end
 
@@ -508,46 +585,24 @@ module pir_setup (
   // Triangle record
   // ====================================================================
 
-  // Geometry and x gradients load in phase 0, y gradients and the
-  // handshake in phase 1.
+  // Gradients finish in cycles 6 and 7, and the record loads at the end
+  // of cycle 7.
   logic signed [26:0] edge_c_out [3];
   logic signed [13:0] edge_a_out [3];
   logic signed [13:0] edge_b_out [3];
   vertex_t            origin_out;
-  logic signed [26:0] edge_c_stage [3];
-  logic signed [13:0] edge_a_stage [3];
-  logic signed [13:0] edge_b_stage [3];
-  logic [2:0]         edge_tl_stage;
-  vertex_t            origin_stage;
-  logic [5:0]         box_x0_stage;
-  logic [5:0]         box_x1_stage;
-  logic [5:0]         box_y0_stage;
-  logic [5:0]         box_y1_stage;
 
   always_ff @(posedge clk) begin
-    if (advance && !phase) begin
-      edge_c_stage[0] <= edge_c0_6;
-      edge_c_stage[1] <= 27'(edge_hold_6) - 27'(edge_product_5[0]);
-      edge_c_stage[2] <= 27'(edge_product_5[1]) - 27'(edge_product_5[2]);
-      edge_a_stage    <= edge_a;
-      edge_b_stage    <= edge_b;
-      edge_tl_stage   <= edge_top_left;
-      origin_stage    <= corners_6.origin;
-      box_x0_stage    <= box_x0[5:0];
-      box_x1_stage    <= box_x1[5:0];
-      box_y0_stage    <= box_y0[5:0];
-      box_y1_stage    <= box_y1[5:0];
-    end
     if (advance && phase) begin
-      edge_c_out  <= edge_c_stage;
-      edge_a_out  <= edge_a_stage;
-      edge_b_out  <= edge_b_stage;
-      tri_edge_tl <= edge_tl_stage;
-      origin_out  <= origin_stage;
-      tri_box_x0  <= box_x0_stage;
-      tri_box_x1  <= box_x1_stage;
-      tri_box_y0  <= box_y0_stage;
-      tri_box_y1  <= box_y1_stage;
+      edge_c_out  <= edge_c_6;
+      edge_a_out  <= edge_a_6;
+      edge_b_out  <= edge_b_6;
+      tri_edge_tl <= edge_tl_6;
+      origin_out  <= origin_6;
+      tri_box_x0  <= box_x0_6;
+      tri_box_x1  <= box_x1_6;
+      tri_box_y0  <= box_y0_6;
+      tri_box_y1  <= box_y1_6;
     end
   end
 
@@ -559,15 +614,15 @@ module pir_setup (
       tri_count_pulse <= 1'b0;
     end else begin
       if (advance && phase) begin
-        tri_valid <= flags_7.present && (flags_7.keep || flags_7.last);
+        tri_valid <= flags_6.present && (flags_6.keep || flags_6.last);
       end else if (tri_ready) begin
         tri_valid <= 1'b0;
       end
       if (advance && phase) begin
-        tri_last  <= flags_7.last;
-        tri_empty <= !flags_7.keep;
+        tri_last  <= flags_6.last;
+        tri_empty <= !flags_6.keep;
       end
-      tri_count_pulse <= advance && phase && flags_7.present && flags_7.counted;
+      tri_count_pulse <= advance && phase && flags_6.present && flags_6.counted;
     end
   end
 
