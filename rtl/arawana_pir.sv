@@ -580,8 +580,10 @@ module arawana_pir #(
   // Raster, lanes and z-buffer
   // ====================================================================
 
-  logic               quad_valid;
-  logic               quad_ready;
+  logic               beat_valid;
+  logic               beat_ready;
+  logic               beat_pass;
+  logic               beat_last;
   logic [4:0]         quad_x;
   logic [4:0]         quad_y;
   logic [3:0]         quad_cover;
@@ -590,19 +592,21 @@ module arawana_pir #(
   logic signed [9:0]  quad_ny_base;
   logic signed [9:0]  quad_nz_base;
   logic [7:0]         quad_q_base;
-  logic signed [21:0] quad_z_offset [4];
-  logic signed [10:0] quad_nx_offset [4];
-  logic signed [10:0] quad_ny_offset [4];
-  logic signed [10:0] quad_nz_offset [4];
-  logic signed [9:0]  quad_q_offset [4];
-  logic [4:0]         quad_round [4];
+  logic signed [20:0] lane_z_offset  [LANES];
+  logic signed [10:0] lane_nx_offset [LANES];
+  logic signed [10:0] lane_ny_offset [LANES];
+  logic signed [10:0] lane_nz_offset [LANES];
+  logic signed [8:0]  lane_q_offset  [LANES];
+  logic [4:0]         lane_round     [LANES];
   logic               walk_done;
   logic               shade_read_en;
   logic [1:0]         shade_read_bank;
   logic [8:0]         shade_read_addr;
   logic [63:0]        shade_read_data;
 
-  pir_raster raster (
+  pir_raster #(
+    .LANES (LANES)
+  ) raster (
     .clk            (render_clk),
     .rst            (render_rst),
     .tri_valid      (tri_valid),
@@ -622,8 +626,10 @@ module arawana_pir #(
     .tri_a0         (tri_a0),
     .tri_gx         (tri_gx),
     .tri_gy         (tri_gy),
-    .quad_valid     (quad_valid),
-    .quad_ready     (quad_ready),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_pass      (beat_pass),
+    .beat_last      (beat_last),
     .quad_x         (quad_x),
     .quad_y         (quad_y),
     .quad_cover     (quad_cover),
@@ -632,12 +638,12 @@ module arawana_pir #(
     .quad_ny_base   (quad_ny_base),
     .quad_nz_base   (quad_nz_base),
     .quad_q_base    (quad_q_base),
-    .quad_z_offset  (quad_z_offset),
-    .quad_nx_offset (quad_nx_offset),
-    .quad_ny_offset (quad_ny_offset),
-    .quad_nz_offset (quad_nz_offset),
-    .quad_q_offset  (quad_q_offset),
-    .quad_round     (quad_round),
+    .lane_z_offset  (lane_z_offset),
+    .lane_nx_offset (lane_nx_offset),
+    .lane_ny_offset (lane_ny_offset),
+    .lane_nz_offset (lane_nz_offset),
+    .lane_q_offset  (lane_q_offset),
+    .lane_round     (lane_round),
     .walk_done      (walk_done)
   );
 
@@ -652,8 +658,10 @@ module arawana_pir #(
     .zclear_start    (zclear_start),
     .zclear_done     (zclear_done),
     .sun             (sun),
-    .quad_valid      (quad_valid),
-    .quad_ready      (quad_ready),
+    .beat_valid      (beat_valid),
+    .beat_ready      (beat_ready),
+    .beat_pass       (beat_pass),
+    .beat_last       (beat_last),
     .quad_x          (quad_x),
     .quad_y          (quad_y),
     .quad_cover      (quad_cover),
@@ -662,12 +670,12 @@ module arawana_pir #(
     .quad_ny_base    (quad_ny_base),
     .quad_nz_base    (quad_nz_base),
     .quad_q_base     (quad_q_base),
-    .quad_z_offset   (quad_z_offset),
-    .quad_nx_offset  (quad_nx_offset),
-    .quad_ny_offset  (quad_ny_offset),
-    .quad_nz_offset  (quad_nz_offset),
-    .quad_q_offset   (quad_q_offset),
-    .quad_round      (quad_round),
+    .lane_z_offset   (lane_z_offset),
+    .lane_nx_offset  (lane_nx_offset),
+    .lane_ny_offset  (lane_ny_offset),
+    .lane_nz_offset  (lane_nz_offset),
+    .lane_q_offset   (lane_q_offset),
+    .lane_round      (lane_round),
     .walk_done       (walk_done),
     .shade_read_en   (shade_read_en),
     .shade_read_bank (shade_read_bank),

@@ -16,11 +16,11 @@ module pir_lane (
   input  logic signed [9:0]  in_ny_base,
   input  logic signed [9:0]  in_nz_base,
   input  logic [7:0]         in_q_base,
-  input  logic signed [21:0] in_z_offset,
+  input  logic signed [20:0] in_z_offset,
   input  logic signed [10:0] in_nx_offset,
   input  logic signed [10:0] in_ny_offset,
   input  logic signed [10:0] in_nz_offset,
-  input  logic signed [9:0]  in_q_offset,
+  input  logic signed [8:0]  in_q_offset,
   input  logic [4:0]         in_round,
 
   // Sun vector, Q1.14
@@ -40,17 +40,17 @@ module pir_lane (
   // The offsets arrive as floor(offset / 4096), already saturated to a
   // width at which the clamp gives the same result, plus the rounding
   // increment of ties away from zero.
-  logic signed [22:0] z_sum;
+  logic signed [21:0] z_sum;
   logic signed [11:0] nx_sum;
   logic signed [11:0] ny_sum;
   logic signed [11:0] nz_sum;
-  logic signed [10:0] q_sum;
+  logic signed [9:0]  q_sum;
 
-  assign z_sum  = $signed({3'b000, in_z_base}) + 23'(in_z_offset) + $signed({22'd0, in_round[0]});
+  assign z_sum  = $signed({2'b00, in_z_base}) + 22'(in_z_offset) + $signed({21'd0, in_round[0]});
   assign nx_sum = 12'(in_nx_base) + 12'(in_nx_offset) + $signed({11'd0, in_round[1]});
   assign ny_sum = 12'(in_ny_base) + 12'(in_ny_offset) + $signed({11'd0, in_round[2]});
   assign nz_sum = 12'(in_nz_base) + 12'(in_nz_offset) + $signed({11'd0, in_round[3]});
-  assign q_sum  = $signed({3'b000, in_q_base}) + 11'(in_q_offset) + $signed({10'd0, in_round[4]});
+  assign q_sum  = $signed({2'b00, in_q_base}) + 10'(in_q_offset) + $signed({9'd0, in_round[4]});
 
   function automatic logic signed [9:0] clamp_normal(input logic signed [11:0] value);
     if (value < -12'sd256) begin
@@ -79,9 +79,9 @@ module pir_lane (
 
   always_ff @(posedge clk) begin
     if (advance && in_valid) begin
-      if (z_sum[22]) begin
+      if (z_sum[21]) begin
         z_1 <= 20'd0;
-      end else if (z_sum[21:20] != 2'b00) begin
+      end else if (z_sum[20]) begin
         z_1 <= 20'hFFFFF;
       end else begin
         z_1 <= z_sum[19:0];
@@ -91,9 +91,9 @@ module pir_lane (
       ny_1 <= clamp_normal(ny_sum);
       nz_1 <= clamp_normal(nz_sum);
 
-      if (q_sum[10]) begin
+      if (q_sum[9]) begin
         q_1 <= 8'd0;
-      end else if (q_sum[9:8] != 2'b00) begin
+      end else if (q_sum[8]) begin
         q_1 <= 8'd255;
       end else begin
         q_1 <= q_sum[7:0];
@@ -108,7 +108,7 @@ module pir_lane (
   logic               valid_2;
   logic [19:0]        z_2;
   logic [7:0]         q_2;
-  logic signed [27:0] dot_2;
+  logic signed [25:0] dot_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +118,8 @@ module pir_lane (
     end
   end
 
-  // One sum of the three products, so they share one adder tree
+  // One sum of the three products, so they share one adder tree. Each
+  // product is at most 256 x 32768 in size, so the sum fits 26 bits.
   always_ff @(posedge clk) begin
     if (advance && valid_1) begin
       z_2   <= z_1;
@@ -133,9 +134,9 @@ module pir_lane (
 
   // A negative dot product rounds to zero or below, so only the positive
   // side is rounded.
-  logic [13:0] dot_rounded;
+  logic [11:0] dot_rounded;
 
-  assign dot_rounded = 14'((dot_2 + 28'sd8192) >>> 14);
+  assign dot_rounded = 12'((dot_2 + 26'sd8192) >>> 14);
 
   logic               valid_3;
   logic [19:0]        z_3;
@@ -154,9 +155,9 @@ module pir_lane (
     if (advance && valid_2) begin
       z_3 <= z_2;
       q_3 <= q_2;
-      if (dot_2[27]) begin
+      if (dot_2[25]) begin
         lambert_3 <= 9'd0;
-      end else if (dot_rounded > 14'd256) begin
+      end else if (dot_rounded > 12'd256) begin
         lambert_3 <= 9'd256;
       end else begin
         lambert_3 <= dot_rounded[8:0];

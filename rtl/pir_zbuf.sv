@@ -16,9 +16,11 @@ module pir_zbuf #(
   output logic               zclear_done,
   input  logic signed [15:0] sun [3],
 
-  // Covered quads from the rasterizer
-  input  logic               quad_valid,
-  output logic               quad_ready,
+  // Beats of covered quads from the rasterizer
+  input  logic               beat_valid,
+  output logic               beat_ready,
+  input  logic               beat_pass,
+  input  logic               beat_last,
   input  logic [4:0]         quad_x,
   input  logic [4:0]         quad_y,
   input  logic [3:0]         quad_cover,
@@ -27,12 +29,12 @@ module pir_zbuf #(
   input  logic signed [9:0]  quad_ny_base,
   input  logic signed [9:0]  quad_nz_base,
   input  logic [7:0]         quad_q_base,
-  input  logic signed [21:0] quad_z_offset [4],
-  input  logic signed [10:0] quad_nx_offset [4],
-  input  logic signed [10:0] quad_ny_offset [4],
-  input  logic signed [10:0] quad_nz_offset [4],
-  input  logic signed [9:0]  quad_q_offset [4],
-  input  logic [4:0]         quad_round [4],
+  input  logic signed [20:0] lane_z_offset  [LANES],
+  input  logic signed [10:0] lane_nx_offset [LANES],
+  input  logic signed [10:0] lane_ny_offset [LANES],
+  input  logic signed [10:0] lane_nz_offset [LANES],
+  input  logic signed [8:0]  lane_q_offset  [LANES],
+  input  logic [4:0]         lane_round     [LANES],
   input  logic               walk_done,
 
   // Shade reads for the readout, data two cycles after the request
@@ -43,8 +45,8 @@ module pir_zbuf #(
 );
 
   // A quad is shaded in one pass per LANES pixels. Pixel p goes to lane
-  // p % LANES in pass p / LANES, and a pass without a covered pixel is
-  // skipped.
+  // p % LANES in pass p / LANES, and the rasterizer skips a pass without
+  // a covered pixel.
   localparam int PASSES = (4 + LANES - 1) / LANES;
 
   function automatic logic [3:0] pass_pixels(input int pass);
@@ -62,36 +64,11 @@ module pir_zbuf #(
   localparam logic [3:0]  PASS1_PIXELS = pass_pixels(1);
   localparam logic [63:0] CLEAR_WORD   = {20'hFFFFF, 12'h000, 20'hFFFFF, 12'h000};
 
-  // ====================================================================
-  // Pass sequence
-  // ====================================================================
-
   logic hold;
   logic advance;
-  logic beat_pass;
-  logic beat_last;
 
-  assign advance = !hold;
-
-  if (PASSES == 1) begin : g_one_pass
-    assign beat_pass = 1'b0;
-    assign beat_last = 1'b1;
-  end else begin : g_two_passes
-    logic second_pass;
-
-    assign beat_pass = second_pass || ((quad_cover & PASS0_PIXELS) == 4'b0000);
-    assign beat_last = beat_pass || ((quad_cover & PASS1_PIXELS) == 4'b0000);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        second_pass <= 1'b0;
-      end else if (advance && quad_valid) begin
-        second_pass <= !beat_last;
-      end
-    end
-  end
-
-  assign quad_ready = advance && (beat_last || !quad_valid);
+  assign advance    = !hold;
+  assign beat_ready = advance;
 
   // ====================================================================
   // Lanes
@@ -109,7 +86,7 @@ module pir_zbuf #(
     logic       pixel_valid;
 
     assign pixel       = 2'((beat_pass && HAS_SECOND) ? SECOND_PIXEL : FIRST_PIXEL);
-    assign pixel_valid = quad_valid && quad_cover[pixel] && (!beat_pass || HAS_SECOND);
+    assign pixel_valid = beat_valid && quad_cover[pixel] && (!beat_pass || HAS_SECOND);
 
     pir_lane u_lane (
       .clk          (clk),
@@ -121,12 +98,12 @@ module pir_zbuf #(
       .in_ny_base   (quad_ny_base),
       .in_nz_base   (quad_nz_base),
       .in_q_base    (quad_q_base),
-      .in_z_offset  (quad_z_offset[pixel]),
-      .in_nx_offset (quad_nx_offset[pixel]),
-      .in_ny_offset (quad_ny_offset[pixel]),
-      .in_nz_offset (quad_nz_offset[pixel]),
-      .in_q_offset  (quad_q_offset[pixel]),
-      .in_round     (quad_round[pixel]),
+      .in_z_offset  (lane_z_offset[k]),
+      .in_nx_offset (lane_nx_offset[k]),
+      .in_ny_offset (lane_ny_offset[k]),
+      .in_nz_offset (lane_nz_offset[k]),
+      .in_q_offset  (lane_q_offset[k]),
+      .in_round     (lane_round[k]),
       .sun_x        (sun[0]),
       .sun_y        (sun[1]),
       .sun_z        (sun[2]),
@@ -168,7 +145,7 @@ module pir_zbuf #(
       end
     end else begin
       if (advance) begin
-        stage_valid[1] <= quad_valid;
+        stage_valid[1] <= beat_valid;
         stage_valid[2] <= stage_valid[1];
       end
       stage_valid[3] <= advance && stage_valid[2];
@@ -181,7 +158,7 @@ module pir_zbuf #(
   logic [1:0] need_issue;
 
   always_ff @(posedge clk) begin
-    if (advance && quad_valid) begin
+    if (advance && beat_valid) begin
       stage_last[1]    <= beat_last;
       stage_pass[1]    <= beat_pass;
       stage_pair[1]    <= quad_pair;
@@ -373,12 +350,19 @@ module pir_zbuf #(
       end
     end
 
+    // A pixel of the second pass is covered only when the quad's last
+    // beat is that pass, so it comes from its lane in every case.
     for (genvar p = 0; p < 4; p++) begin : g_pixel
       localparam int  LANE = p % LANES;
       localparam bit  PASS = 1'(p / LANES);
 
-      assign pixel_depth[p] = (stage_pass[4] == PASS) ? lane_depth[LANE] : held_depth[LANE];
-      assign pixel_shade[p] = (stage_pass[4] == PASS) ? lane_shade[LANE] : held_shade[LANE];
+      if (PASS) begin : g_second
+        assign pixel_depth[p] = lane_depth[LANE];
+        assign pixel_shade[p] = lane_shade[LANE];
+      end else begin : g_first
+        assign pixel_depth[p] = stage_pass[4] ? held_depth[LANE] : lane_depth[LANE];
+        assign pixel_shade[p] = stage_pass[4] ? held_shade[LANE] : lane_shade[LANE];
+      end
     end
   end
 
@@ -478,7 +462,7 @@ module pir_zbuf #(
   logic done_pending;
   logic pipeline_empty;
 
-  assign pipeline_empty = !quad_valid && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
+  assign pipeline_empty = !beat_valid && !stage_valid[1] && !stage_valid[2] && !stage_valid[3]
                        && !stage_valid[4] && !stage_valid[5];
 
   always_ff @(posedge clk) begin
