@@ -12,8 +12,8 @@
     "rtl/pir_post_filter.sv",
     "rtl/pir_raster.sv",
     "rtl/pir_readout.sv",
-    "rtl/pir_recip.sv",
     "rtl/pir_recip_serial.sv",
+    "rtl/pir_recip_shared.sv",
     "rtl/pir_reset_sync.sv",
     "rtl/pir_rsqrt.sv",
     "rtl/pir_setup.sv",

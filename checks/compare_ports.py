@@ -33,6 +33,14 @@ OTHER_INPUTS = [
 VOLATILE = {0x008: "STATUS", 0x00C: "IRQ_STATUS", 0x090: "QUEUE_LEVEL", 0x098: "TRIANGLES"}
 SUMMED = {0x008, 0x00C}
 
+# Progress counters read while the last STATUS read showed RENDER_BUSY
+# count posts and triangles at a moment that follows the internal timing,
+# so such reads are compared by address and order only, and their values
+# are noted.
+STATUS = 0x008
+RENDER_BUSY = 1 << 1
+PROGRESS = {0x090, 0x098}
+
 # A readout word with FRAME_ERR set belongs to an invalid frame, whose
 # shades depend on how far the render had come when it was stopped.
 FRAME_ERR = 1 << 13
@@ -259,11 +267,19 @@ def read_key(item):
     return (item["address"], item["data"], item["outcome"], item["place"])
 
 
-def polled_reads(reads):
+def polled_reads(reads, in_pass=None):
     """Reads with every volatile register's polls between two writes summed."""
     stretches = {}
+    busy = False
     for item in reads:
-        stretch = stretches.setdefault(item["place"], {"fixed": [], "polled": {}})
+        stretch = stretches.setdefault(item["place"], {"fixed": [], "polled": {}, "in_pass": []})
+        if item["address"] == STATUS and item["outcome"] == "resp 0":
+            busy = bool(item["data"] & RENDER_BUSY)
+        if busy and item["address"] in PROGRESS and item["outcome"] == "resp 0":
+            stretch["in_pass"].append(item["address"])
+            if in_pass is not None:
+                in_pass.append((item["place"], VOLATILE[item["address"]], item["data"]))
+            continue
         if item["address"] in VOLATILE and item["outcome"] == "resp 0":
             _, combined = stretch["polled"].get(item["address"], (None, 0))
             if item["address"] in SUMMED:
@@ -430,12 +446,19 @@ def compare_run(current, release):
 
     exact_reads = [read_key(item) for item in reads] == [read_key(item) for item in release_reads]
     if not exact_reads:
-        stretches = polled_reads(reads)
-        release_stretches = polled_reads(release_reads)
+        progress = []
+        release_progress = []
+        stretches = polled_reads(reads, progress)
+        release_stretches = polled_reads(release_reads, release_progress)
         if stretches != release_stretches:
             differences.append("AXI reads: " + read_difference(stretches, release_stretches))
         else:
             notes.append("polls differ in count, not in outcome")
+            moved = [(mine, theirs) for mine, theirs in zip(progress, release_progress) if mine != theirs]
+            if moved:
+                mine, theirs = moved[0]
+                notes.append("%d progress read%s during a pass differ, first after write %d: %s %d, release %d"
+                             % (len(moved), "" if len(moved) == 1 else "s", mine[0], mine[1], mine[2], theirs[2]))
 
     if rises != release_rises:
         differences.append("cfg_irq: rises after writes %s, release %s" % (short_list(rises), short_list(release_rises)))
@@ -464,6 +487,9 @@ def read_difference(stretches, release_stretches):
             continue
         if mine is None or theirs is None:
             return "reads after write %d only in %s" % (place, "the release" if mine is None else "this version")
+        if mine["in_pass"] != theirs["in_pass"]:
+            return "after write %d, %d progress reads during a pass, release %d" % (
+                place, len(mine["in_pass"]), len(theirs["in_pass"]))
         for index, (a, b) in enumerate(zip(mine["fixed"], theirs["fixed"])):
             if a != b:
                 return "after write %d, read %d of a fixed register is %s, release %s" % (

@@ -41,8 +41,9 @@ pir_raster         Serpentine bounding-box walk in 2x2 quads, coverage          
 pir_lane           Attribute interpolation, shading, one per pixel of a quad   1 fragment/cycle
 pir_zbuf           Bank interleave, read-modify-write, forwarding, clear        1 quad/cycle
 pir_readout        Shade readout in raster order                                1 pixel/cycle
-pir_recip          Reciprocal by table and one Newton step                      pipelined
-pir_rsqrt          Reciprocal square root by table                              pipelined
+pir_recip_serial   Reciprocal by table and one Newton step, one multiplier      1 divisor/2 cycles
+pir_recip_shared   Reciprocal by table and one Newton step, one multiplier      1 divisor/3 cycles
+pir_rsqrt          Reciprocal square root by table                              1 lookup/cycle
 pir_reset_sync     Reset register at the south edge
 pir_clock_gate     Wrapper of the sg13g2_slgcp_1 clock gate
 pir_sram_*         Wrappers of the five SRAM kinds
@@ -98,19 +99,36 @@ takes one post every three cycles, and the first step of a row takes four.
 The vertex unit transforms the post, reads the vertex above it from the
 previous-row store and writes its own back. A vertex is 96 bits, two vertices
 share three 64-bit words, so a step also takes three accesses. The unit pushes
-the vertex and the one above it into a four-entry vertex queue, from which setup
-forms the two triangles of each cell.
+the vertex and the one above it into a two-entry vertex queue, from which setup
+forms the two triangles of each cell. A one-entry queue would cut the render
+rate to about 400 triangles per 1,000 cycles.
 
-Setup alone sets the render rate at one triangle every two cycles. The front
-end runs at 4/3 of that rate and refills the vertex queue after a rasterizer
-stall.
+Posts enter the normal and vertex arithmetic at least three cycles apart, so
+each multiplier serves one post in three consecutive cycles. The vertex unit
+forms the rotation on one multiplier, its reciprocal on one 17 by 17 bit
+multiplier and the projection of both axes on three, with one partial-sum and
+one full-sum register shared by x and y.
+
+Setup alone sets the render rate at one triangle every two cycles. Each stage
+holds a triangle for two cycles: the plane products form the x gradients in
+the first and the y gradients in the second, and the area reciprocal takes its
+two multiplications on one multiplier. The area is the sum of the three edge
+constants, which setup forms as the triangle is issued. The front end runs at
+4/3 of the render rate and refills the vertex queue after a rasterizer stall.
 
 4.3 Raster, lanes and z-buffer
 ------------------------------
 
 The rasterizer walks each bounding box in 2x2 quads, row by row in serpentine
 order, so consecutive quads of one triangle are neighbours and use different
-bank pairs. A quad with no covered pixel is visited but not sent on.
+bank pairs. A quad with no covered pixel is visited but not sent on. With two
+lanes the quad is sent as one beat for each row that has a covered pixel, and
+the rasterizer forms the attribute offsets, saturation and rounding for the two
+pixels of the beat only. The beat carries the quad's whole coverage and the
+pass and last tags that the z-buffer needs. A quad with both rows covered holds
+the walker for a second cycle, which is the cycle that the lanes need anyway.
+Edge values are held with a bias of one on edges that are not top-left, so that
+each pixel's test is the sign bit of its value.
 
 The z-buffer pipeline is read issued (Z0), read data registered (Z1), compare
 and merge (Z2) and write (Z3). A read is stalled while it would meet a
@@ -411,12 +429,160 @@ LANES    Logic cells  Cell area (um2)      Peak fragments per cycle
 4        94,540       1,372,715            4
 =======  ===========  ===================  =========================
 
-The block is nearly three times the estimate. Setup (about 39,000 cells) and
-the rasterizer (about 19,000) carry the exact plane arithmetic of section 5:
-five attributes with 32-bit gradients, evaluated for four pixels in every
-cycle and formed for one triangle every two cycles. Narrower gradients for
-the normal and albedo planes are the largest saving left, and they would
-change the model.
+8.1 Release 1.0 by unit
+-----------------------
+
+The release 1.0 netlist (commit 9afddc3) has 88,323 logic cells. The table
+charges each gate to the registers that it feeds, in equal shares where it
+feeds several, and each clock gate to the registers behind it
+(``flow/area_breakdown.py``). Flops are 38% of the cell area.
+
+=================  ===========  =======  ===========
+Unit               Logic cells  Flops    Clock gates
+=================  ===========  =======  ===========
+setup              34,626       2,927    489
+pir_raster         18,864       1,446    242
+vertex             14,359       2,269    385
+z-buffer, lanes    8,485        1,172    205
+normal             4,230        598      103
+control            1,669        457      0
+sweep              1,620        275      47
+register file      1,164        514      119
+port logic         1,092        0        0
+post filter        993          284      46
+chains             815          350      59
+readout            403          123      20
+total              88,323       10,417   1,716
+=================  ===========  =======  ===========
+
+The largest groups are listed below with the operators that feed them.
+
+==================================================  ===========
+Group (operators)                                   Logic cells
+==================================================  ===========
+Setup numerators, five pairs of products            9,395
+Setup reciprocal products, five                     8,653
+Raster attribute walk and start products            9,196
+Raster per-pixel offsets, saturation, rounding      4,461
+Setup round, shift and clamp, five planes           4,296
+Setup area products and area reciprocal             5,559
+Setup edge products                                 2,290
+Raster edge start products and walk                 3,179
+Vertex rotation and projection products             5,195
+Vertex reciprocal                                   3,340
+Lane dot products, two lanes                        4,130
+Setup triangle delay lines                          936
+==================================================  ===========
+
+8.2 Changes of release 1.1
+--------------------------
+
+The changes below keep every output bit. Each saving was measured by
+synthesis of the whole block, one change after the other, on the unit's own
+cells, since a change moves untouched units by up to 200 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Unit
+     - Change
+     - Saving
+     - Why the function is unchanged
+   * - setup
+     - Rounding bias inside the reciprocal product, 32-bit result with an
+       overflow mask, numerators of 34 bits for depth and 22 for albedo
+     - 1,297
+     - The reciprocal lies in 16,383 to 32,768 for every mantissa, so the
+       product has the sign of the numerator and ties away from zero become
+       a bias of 2^(n+2), less one for a negative numerator. The numerator
+       is a sum of attribute values with coefficients that sum to zero, so
+       its size is below (2^20 - 1) x 8,191 for depth and 255 x 8,191 for
+       albedo.
+   * - setup
+     - Area as the sum of the three edge constants, formed at issue, and its
+       reciprocal on one multiplier over the triangle's two cycles
+     - 2,574
+     - c0 + c1 + c2 equals the area exactly. The divisor is constant for
+       both cycles of a triangle, so one 25 by 17 bit multiplier forms m x r0
+       and then r0 x e, the two partial products of the Newton step.
+   * - setup
+     - Only the coordinate operand of each plane's products switches with the
+       phase, offsets and box formed in cycles 2 and 3
+     - 1,022
+     - The y numerator d2 x dx1 - d1 x dx2 equals d1 x (x0 - x2) - d2 x (x0 -
+       x1), so both phases multiply d1 and d2 by offsets toward vertex 0.
+   * - setup
+     - Box from the signs of shared corner differences, clamp as a mask,
+       exponent decoded once
+     - 320
+     - The pairwise differences are exact in 15 bits for every 14-bit input.
+   * - raster
+     - Two-pixel beats (section 4.3), edge test as a sign bit, saturation to
+       21 bits for depth and 9 for albedo, edge values in 27 bits
+     - 1,160
+     - The beat tags follow the same formulas as before, so the z-buffer
+       sees the same sequence. The offsets are the same sums, formed only for
+       the beat's pixels. A depth offset beyond 2^20 clamps as 2^20 - 1 does,
+       because the base lies in 0 to 2^20 - 1. Every edge value at a window
+       pixel is below 2^26.
+   * - raster
+     - Box position flags and start edge values registered as the triangle
+       arrives, third edge from the others, walk on bits 45:5
+     - 1,066
+     - Setup holds its record until it is taken. The edge values sum to c0 +
+       c1 + c2 at every point, and every walk step is a multiple of 32.
+   * - lanes
+     - Second-pass pixels straight from the lanes, dot product in 26 bits
+     - 100
+     - An uncovered pixel keeps the stored word whatever the lane holds, and
+       3 x 256 x 2^15 is below 2^25.
+   * - vertex
+     - Reciprocal on one 17 by 17 bit multiplier over three cycles
+     - 1,276
+     - Posts are three cycles apart, so its three multiplications never meet.
+       The correction and result are formed as before.
+   * - vertex
+     - One partial-sum and one full-sum register shared by both axes,
+       cross products exchanged between positions, plane accumulators on one
+       adder, saturation by a sign mask, y screen value unregistered
+     - 1,758
+     - Each register is read before the next post reloads it. The y
+       projection holds from position P0+5 to P0+8, so the screen value is
+       the one that a register would hold.
+   * - vertex
+     - Two-entry vertex queue
+     - 442
+     - Records leave in order and the reserved count bounds the pushes, so
+       setup sees the same records. The workload render rate stays at 499.
+   * - normal
+     - Sum of squares at position 2, one shared scaled register, rounding of
+       the shifted value, six positions in place of nine, repeated table
+       entries for mantissas below 64
+     - 592
+     - floor((x + 2^(s-1)) / 2^s) equals floor((w + 1) / 2) with w = floor(x
+       / 2^(s-1)). A mantissa below 64 cannot occur, since v is at least 2^18.
+
+8.3 Judged and not taken
+------------------------
+
+The normal and albedo planes keep 32-bit gradients and the normals keep their
+clamps, because the model fixes them: an interpolated normal component can
+round to 257 at a vertex of 256. Folding the three normal planes into one
+shade plane would need the clamps to be inactive. Timing does not pay either:
+synthesis of release 1.0 with a period of 20 ns gave 81,902 logic cells, 7%
+fewer, and fewer register bits behind each clock gate (64 at most) gave
+88,514. Bias after the product (+650), a one-entry vertex queue (render rate
+396) and a squarer written as adders (4.5 ns late) were tried and dropped.
+
+8.4 Release 1.1
+---------------
+
+The recovered RTL has 77,803 logic cells, 88% of release 1.0, against the
+target of 64,000. What remains is the exact plane arithmetic of section 5:
+about 16,000 cells of numerator and reciprocal products in setup, 9,000 in the
+rasterizer's attribute walk and start products, 4,000 in the lanes' dot
+products and 5,000 in the vertex products, none of which the model lets narrow.
 
 9. Floorplan
 ============
@@ -442,14 +608,26 @@ bands from south to north are listed below.
 Band              Height (um)  Contents
 ================  ===========  ==================================================================
 South strip       120          Clock entry at the centre, reset registers, register file, scan ports
-Front end         about 490    Horizon and height-row macros, then previous-row and mask macros,
-                               pin edges facing one 160 um channel with sweep, normal and vertex
+Front end         about 490    Horizon and height-row macros, then previous-row and mask macros.
+                               The horizon, height-row and mask pin edges face one 160 um channel
+                               with sweep and normal, the previous-row pin edge faces north to the
+                               vertex unit
 Middle            remainder    Chained ports on both edges, chains, post filter, setup, rasterizer
 North             about 1,065  The four z-banks against the east edge in mirrored pairs facing
                                two 130 um lane channels, shading logic west of the stack
 ================  ===========  ==================================================================
 
-Macros carry a 20 um halo. The chained ports stand on Metal3 in the middle
+Macros carry a 20 um halo. The vertex unit reads and writes the previous-row
+macro every cycle and feeds setup, so it is placed north of that macro, on its
+pin side. For global placement and legalization a fence holds the unit's cells
+and its pose parameter registers there, over the macro's width and 370 um
+north of its pin edge, which is about 60% density for them. The cells are
+listed from the synthesized netlist by the registers that they feed, and
+buffers and ties that mostly meet them join the fence. The fence is released
+before the clock tree, so later repair is free to place cells. No cell of the
+unit then lies south of the macro, so no net of the unit has to cross it.
+
+The chained ports stand on Metal3 in the middle
 band, every east output at the offset of the west input that it continues.
 The south edge holds the clocks, resets, AXI4-Lite and scan ports on Metal2.
 
@@ -521,10 +699,10 @@ corners with 0.1 ns of hold margin at the SRAM clock pins.
 
 Global routing keeps 65% of Metal2, 50% of Metal3 and 15% of the layers
 above in hand for detailed routing, with clock trunks on Metal4 to
-TopMetal1. Three rounds of repair on the global routes follow, each with its
+TopMetal1. Up to three rounds of repair on the global routes follow, each with its
 antenna diodes, so that a round that lengthens a net is seen by the next.
-Nets of the vertex unit that cross the previous-row SRAM at the west edge
-climb to TopMetal1 or go round the macro, which makes these rounds swing.
+With the vertex unit on the previous-row macro's pin side (section 9.2) the
+first round closes the block at global route.
 After detailed routing a last repair on the extracted block, an ECO of the
 routed database, buffers or reroutes any net that still misses, aiming at
 0.4 ns of setup in its own extraction, which reads close to the sign-off

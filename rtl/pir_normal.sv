@@ -39,7 +39,7 @@ module pir_normal (
   // Items enter the arithmetic at least three positions apart, so each
   // multiplier serves one item in three consecutive positions, and a
   // register loaded at position p holds its item's value through p+3.
-  localparam int STAGES = 9;
+  localparam int STAGES = 6;
 
   typedef struct packed {
     logic [15:0] magnitude_x;
@@ -275,7 +275,7 @@ module pir_normal (
   logic [15:0] height_center;
   logic [16:0] difference_x;
   logic [16:0] difference_y;
-  carry_t      carry [3];
+  carry_t      carry [2];
 
   assign form = advance & form_pending;
 
@@ -335,22 +335,19 @@ module pir_normal (
       stage_valid <= {stage_valid[STAGES-1:1], form};
   end
 
-  // Relay of the carried fields at positions 3 and 6
+  // Relay of the carried fields at position 3
   always_ff @(posedge clk) begin
     if (advance & stage_valid[3])
       carry[1] <= carry[0];
-    if (advance & stage_valid[6])
-      carry[2] <= carry[1];
   end
 
   // ====================================================================
-  // Squares and sum, positions 1 to 3
+  // Squares and sum, positions 1 and 2
   // ====================================================================
 
   logic [15:0] square_operand;
   logic [31:0] square;
   logic [31:0] square_x;
-  logic [31:0] square_y;
   logic [35:0] sum_of_squares;
 
   assign square_operand = stage_valid[1] ? carry[0].magnitude_x : carry[0].magnitude_y;
@@ -360,13 +357,11 @@ module pir_normal (
     if (advance & stage_valid[1])
       square_x <= square;
     if (advance & stage_valid[2])
-      square_y <= square;
-    if (advance & stage_valid[3])
-      sum_of_squares <= {4'd0, square_x} + {4'd0, square_y} + 36'd262144;
+      sum_of_squares <= {4'd0, square_x} + {4'd0, square} + 36'd262144;
   end
 
   // ====================================================================
-  // Reciprocal square root, positions 4 and 5
+  // Reciprocal square root, position 3
   // ====================================================================
 
   logic        rsqrt_valid;
@@ -377,7 +372,7 @@ module pir_normal (
     .clk       (clk),
     .rst       (rst),
     .enable    (advance),
-    .in_valid  (stage_valid[4]),
+    .in_valid  (stage_valid[3]),
     .in_v      (sum_of_squares),
     .out_valid (rsqrt_valid),
     .out_r     (rsqrt_r),
@@ -385,62 +380,58 @@ module pir_normal (
   );
 
   // ====================================================================
-  // Scaled gradients and rounding, positions 6 to 8
+  // Scaled gradients and rounding, positions 4 to 6
   // ====================================================================
 
   // The shift e-8 lies in 16..24, so a product of a 16-bit gradient and
-  // the 16-bit mantissa rounds to at most 256.
+  // the 16-bit mantissa rounds to at most 256. Rounding takes the bits
+  // from one below the shift, adds 1 and drops the lowest bit, which
+  // equals adding half before the shift.
   logic [15:0] scale_operand;
   logic [31:0] scaled;
-  logic [31:0] scaled_x;
-  logic [31:0] scaled_y;
+  logic [31:0] scaled_q;
   logic [4:0]  shift;
-  logic [31:0] round_input;
-  logic [32:0] round_sum;
+  logic [9:0]  round_window;
   logic [8:0]  round_magnitude;
   logic        round_negative;
   logic [9:0]  rounded;
-  logic [15:0] nz_sum;
+  logic [9:0]  nz_window;
   logic [9:0]  normal_x;
-  logic [9:0]  normal_y;
   logic [9:0]  normal_z;
 
-  assign scale_operand   = stage_valid[6] ? carry[1].magnitude_x : carry[2].magnitude_y;
+  assign scale_operand   = stage_valid[4] ? carry[1].magnitude_x : carry[1].magnitude_y;
   assign scaled          = scale_operand * rsqrt_r;
   assign shift           = 5'(rsqrt_e - 6'd8);
-  assign round_input     = stage_valid[7] ? scaled_x : scaled_y;
-  assign round_negative  = stage_valid[7] ? carry[2].negative_x : carry[2].negative_y;
-  assign round_sum       = {1'b0, round_input} + (33'd1 << (shift - 5'd1));
-  assign round_magnitude = 9'(round_sum >> shift);
+  assign round_window    = 10'(scaled_q >> (shift - 5'd1));
+  assign round_magnitude = 9'((11'(round_window) + 11'd1) >> 1);
+  assign round_negative  = stage_valid[5] ? carry[1].negative_x : carry[1].negative_y;
   assign rounded         = round_negative ? -{1'b0, round_magnitude} : {1'b0, round_magnitude};
-  assign nz_sum          = rsqrt_r + (16'd1 << (shift - 5'd10));
+  assign nz_window       = 10'(rsqrt_r >> (shift - 5'd10));
 
+  // The x product is rounded at position 5 while the y product is formed,
+  // and the y product at the output position.
   always_ff @(posedge clk) begin
-    if (advance & stage_valid[6]) begin
-      scaled_x <= scaled;
-      normal_z <= 10'(nz_sum >> (shift - 5'd9));
-    end
-    if (advance & stage_valid[7]) begin
-      scaled_y <= scaled;
+    if (advance & (stage_valid[4] | stage_valid[5]))
+      scaled_q <= scaled;
+    if (advance & stage_valid[4])
+      normal_z <= 10'((11'(nz_window) + 11'd1) >> 1);
+    if (advance & stage_valid[5])
       normal_x <= rounded;
-    end
-    if (advance & stage_valid[8])
-      normal_y <= rounded;
   end
 
   // ====================================================================
-  // Output, position 9
+  // Output, position 6
   // ====================================================================
 
   assign out_valid   = stage_valid[STAGES];
-  assign out_i       = carry[2].column;
-  assign out_j       = carry[2].row;
-  assign out_row_end = carry[2].row_end;
-  assign out_last    = carry[2].last;
-  assign out_height  = carry[2].height;
-  assign out_q       = carry[2].q;
+  assign out_i       = carry[1].column;
+  assign out_j       = carry[1].row;
+  assign out_row_end = carry[1].row_end;
+  assign out_last    = carry[1].last;
+  assign out_height  = carry[1].height;
+  assign out_q       = carry[1].q;
   assign out_nx      = normal_x;
-  assign out_ny      = normal_y;
+  assign out_ny      = rounded;
   assign out_nz      = normal_z;
 
   // ====================================================================
@@ -451,7 +442,7 @@ module pir_normal (
     if (~rst) begin
       if (form)
         assert ((stage_valid[2:1] == 2'b00) & (dest_delay2 == DEST_NONE));
-      if (advance & stage_valid[6])
+      if (advance & stage_valid[4])
         assert (rsqrt_valid);
     end
   end

@@ -31,26 +31,25 @@ module pir_rsqrt (
     return root[15:0];
   endfunction
 
+  // A mantissa below 64 never occurs, so its entry repeats that of m + 64
+  // and the table need not decode bit 6 below 128.
   function automatic logic [255:0][15:0] build_table();
     logic [255:0][15:0] entries;
     for (int m = 0; m < 256; m++)
-      entries[m] = (m >= 64) ? table_entry(m) : 16'd0;
+      entries[m] = table_entry((m < 64) ? m + 64 : m);
     return entries;
   endfunction
 
   localparam logic [255:0][15:0] RSQRT_TABLE = build_table();
 
   // ====================================================================
-  // Stage 1: even normalisation
+  // Even normalisation and table lookup
   // ====================================================================
 
   // Bits 18 and up are taken in pairs, so the shift is even and the
   // mantissa holds 7 or 8 significant bits.
   logic [3:0] pair;
   logic [7:0] mantissa;
-  logic [3:0] pair_q;
-  logic [7:0] mantissa_q;
-  logic       valid_q;
 
   always_comb begin
     pair = 4'd0;
@@ -68,33 +67,15 @@ module pir_rsqrt (
 
   always_ff @(posedge clk) begin
     if (rst)
-      valid_q <= 1'b0;
+      out_valid <= 1'b0;
     else if (enable)
-      valid_q <= in_valid;
+      out_valid <= in_valid;
   end
 
   always_ff @(posedge clk) begin
     if (enable & in_valid) begin
-      pair_q     <= pair;
-      mantissa_q <= mantissa;
-    end
-  end
-
-  // ====================================================================
-  // Stage 2: table lookup
-  // ====================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      out_valid <= 1'b0;
-    else if (enable)
-      out_valid <= valid_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (enable & valid_q) begin
-      out_r <= RSQRT_TABLE[mantissa_q];
-      out_e <= 6'd24 + {2'b00, pair_q};
+      out_r <= RSQRT_TABLE[mantissa];
+      out_e <= 6'd24 + {2'b00, pair};
     end
   end
 

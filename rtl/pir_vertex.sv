@@ -2,10 +2,7 @@
 // pir_vertex.sv    Post transform, projection and previous-row store
 // ----------------------------------------------------------------------
 
-module pir_vertex #(
-  // Latency of pir_recip in enabled cycles, at least 3
-  parameter int RECIP_LATENCY = 4
-) (
+module pir_vertex (
   input  logic               clk,
   input  logic               rst,
 
@@ -46,12 +43,12 @@ module pir_vertex #(
   // position p holds its item's value through p+3. Fields needed longer
   // are relayed in carry groups loaded at every third position.
   localparam int RECIP_IN   = 3;
-  localparam int RECIP_OUT  = RECIP_IN + RECIP_LATENCY;
-  localparam int TAIL       = RECIP_OUT + 7;
+  localparam int RECIP_OUT  = RECIP_IN + 4;
+  localparam int TAIL       = RECIP_OUT + 6;
   localparam int GROUPS     = (TAIL - 1) / 3 + 1;
   localparam int SHIFT_IN   = RECIP_OUT / 3 + 1;
   localparam int VERTEX     = 87;
-  localparam int QUEUE      = 4;
+  localparam int QUEUE      = 2;
 
   typedef struct packed {
     logic [15:0]        height;
@@ -82,32 +79,11 @@ module pir_vertex #(
   endfunction
 
   // ====================================================================
-  // Entry and model-plane accumulators
+  // Entry
   // ====================================================================
-
-  // Posts arrive in row order, so R[k][0]*i + R[k][1]*j is kept by adding
-  // one rotation element per post instead of multiplying.
-  logic signed [23:0] row_sum    [3];
-  logic signed [23:0] plane_sum  [3];
 
   assign in_ready = advance & ~stage_valid[1] & ~stage_valid[2];
   assign take     = in_valid & in_ready;
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int k = 0; k < 3; k++) begin
-        if (in_i != 7'd0) begin
-          plane_sum[k] <= plane_sum[k] + 24'(pose_r[3*k]);
-        end else if (in_j != 7'd0) begin
-          row_sum[k]   <= row_sum[k] + 24'(pose_r[3*k + 1]);
-          plane_sum[k] <= row_sum[k] + 24'(pose_r[3*k + 1]);
-        end else begin
-          row_sum[k]   <= 24'sd0;
-          plane_sum[k] <= 24'sd0;
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -125,12 +101,26 @@ module pir_vertex #(
   end
 
   // ====================================================================
-  // Rotation and translation, positions 1 to 4
+  // Model-plane accumulators and rotation, positions 1 to 4
   // ====================================================================
 
-  // One multiplier takes the camera axes in the order z, x, y, so that the
-  // depth reaches the reciprocal first.
+  // Posts arrive in row order, so R[k][0]*i + R[k][1]*j is kept by adding
+  // one rotation element per post instead of multiplying. Each axis steps
+  // at the position where the multiplier takes it, so one adder serves
+  // all three. The multiplier takes the camera axes in the order z, x, y,
+  // so that the depth reaches the reciprocal first.
+  localparam int AXIS_POSITION [3] = '{2, 3, 1};
+
+  logic signed [23:0] row_sum    [3];
+  logic signed [23:0] plane_sum  [3];
   logic signed [15:0] rotation_operand;
+  logic signed [15:0] column_step;
+  logic signed [15:0] row_step;
+  logic signed [23:0] plane_current;
+  logic signed [23:0] row_current;
+  logic               first_column;
+  logic signed [23:0] plane_base;
+  logic signed [15:0] plane_step;
   logic signed [23:0] plane_operand;
   logic signed [23:0] translation_operand;
   logic signed [32:0] rotated;
@@ -144,13 +134,49 @@ module pir_vertex #(
   always_comb begin
     if (stage_valid[1]) begin
       rotation_operand = pose_r[8];
-      plane_operand    = plane_sum[2];
+      column_step      = pose_r[6];
+      row_step         = pose_r[7];
+      plane_current    = plane_sum[2];
+      row_current      = row_sum[2];
     end else if (stage_valid[2]) begin
       rotation_operand = pose_r[2];
-      plane_operand    = plane_sum[0];
+      column_step      = pose_r[0];
+      row_step         = pose_r[1];
+      plane_current    = plane_sum[0];
+      row_current      = row_sum[0];
     end else begin
       rotation_operand = pose_r[5];
-      plane_operand    = plane_sum[1];
+      column_step      = pose_r[3];
+      row_step         = pose_r[4];
+      plane_current    = plane_sum[1];
+      row_current      = row_sum[1];
+    end
+  end
+
+  assign first_column = carry[0].column == 7'd0;
+
+  always_comb begin
+    if (~first_column) begin
+      plane_base = plane_current;
+      plane_step = column_step;
+    end else if (carry[0].row != 7'd0) begin
+      plane_base = row_current;
+      plane_step = row_step;
+    end else begin
+      plane_base = 24'sd0;
+      plane_step = 16'sd0;
+    end
+  end
+
+  assign plane_operand = plane_base + 24'(plane_step);
+
+  for (genvar k = 0; k < 3; k++) begin : accumulate
+    always_ff @(posedge clk) begin
+      if (advance & stage_valid[AXIS_POSITION[k]]) begin
+        plane_sum[k] <= plane_operand;
+        if (first_column)
+          row_sum[k] <= plane_operand;
+      end
     end
   end
 
@@ -163,7 +189,7 @@ module pir_vertex #(
       translation_operand = pose_t[1];
   end
 
-  assign rotated = rotation_operand * $signed({1'b0, carry[0].height}) + 33'(plane_operand) * 33'sd256;
+  assign rotated = rotation_operand * $signed({1'b0, carry[0].height}) + 33'(plane_base) * 33'sd256 + 33'(plane_step) * 33'sd256;
 
   // rnd(s, 14) + t is (s + t*2^14 + 2^13 - (s < 0)) >> 14
   assign camera_sum = 39'(rotated_q) + 39'(translation_operand) * 39'sd16384 + 39'sd8191 + {38'd0, ~rotated_q[32]};
@@ -218,14 +244,15 @@ module pir_vertex #(
   // Reciprocal of depth, positions 3 to RECIP_OUT
   // ====================================================================
 
-  // The reciprocal advances with the pipeline, so its result for the item
-  // at position 3 is ready when that item reaches RECIP_OUT.
+  // The reciprocal takes the depth at position 3 and uses its multiplier
+  // at positions 4 to 6, so its result is ready at RECIP_OUT.
   logic [15:0] recip_r;
   logic [4:0]  recip_n;
 
-  pir_recip #(.WIDTH(24)) recip (
+  pir_recip_shared #(.WIDTH(24)) recip (
     .clk        (clk),
     .enable     (advance),
+    .step       (stage_valid[RECIP_OUT-1:RECIP_IN]),
     .divisor    (camera_z[23:0]),
     .reciprocal (recip_r),
     .exponent   (recip_n)
@@ -280,7 +307,7 @@ module pir_vertex #(
     end
   end
 
-  // Second multiplier: x low by high, x high by high, y high by low
+  // Second multiplier: x low by high, x high by high, y high by high
   always_comb begin
     if (stage_valid[P0 + 1]) begin
       second_a = scale_low;
@@ -290,20 +317,21 @@ module pir_vertex #(
       second_b = 17'($signed(camera_x_second[24:16]));
     end else begin
       second_a = {1'b0, scale_high};
-      second_b = {1'b0, camera_y_third[15:0]};
+      second_b = 17'($signed(camera_y_third[24:16]));
     end
   end
 
-  // Third multiplier: x high by low, y low by high, y high by high
+  // Third multiplier: x high by low, y high by low, y low by high. Only
+  // the high bits of y are needed at P0+3.
   always_comb begin
     if (stage_valid[P0 + 1]) begin
       third_a = {1'b0, scale_high};
       third_b = {1'b0, camera_x_first[15:0]};
     end else if (stage_valid[P0 + 2]) begin
-      third_a = scale_low;
-      third_b = 17'($signed(camera_y_second[24:16]));
-    end else begin
       third_a = {1'b0, scale_high};
+      third_b = {1'b0, camera_y_second[15:0]};
+    end else begin
+      third_a = scale_low;
       third_b = 17'($signed(camera_y_third[24:16]));
     end
   end
@@ -329,42 +357,52 @@ module pir_vertex #(
   // Product sums and rounding, positions RECIP_OUT+2 to RECIP_OUT+5
   // ====================================================================
 
+  // One partial sum and one full sum serve x, then y a position later.
+  // Products that belong to the other axis are masked: x high by high
+  // in the y partial sum and y high by low in the x full sum.
   // rnd(X, 15+n) is (X + 2^(14+n) - (X < 0)) >> (15+n); X has the sign of
   // pc because F*r is never negative.
-  logic signed [49:0] partial_x;
-  logic signed [49:0] partial_y;
-  logic signed [57:0] sum_x;
-  logic signed [57:0] sum_y;
-  logic signed [57:0] round_half_x;
-  logic signed [57:0] round_half_y;
-  logic signed [57:0] shift_input;
+  logic               x_partial;
+  logic               y_sum;
+  logic signed [32:0] partial_second;
+  logic signed [32:0] sum_third;
+  logic               camera_negative;
+  logic [4:0]         sum_shift;
+  logic signed [49:0] partial;
+  logic signed [57:0] sum;
+  logic signed [57:0] round_half;
   logic [4:0]         shift_amount;
-  logic signed [42:0] shifted;
+  logic signed [17:0] shifted;
+  logic [24:0]        sign_change;
+  logic               overflow;
+  logic signed [17:0] limit;
   logic signed [17:0] saturated;
   logic signed [17:0] projected;
 
-  assign round_half_x = (58'sd1 << (14 + shift_q)) - 58'(carry[group_at(P0 + 3)].camera_x < 0);
-  assign round_half_y = (58'sd1 << (14 + carry[group_at(P0 + 4)].shift)) - 58'(carry[group_at(P0 + 4)].camera_y < 0);
+  assign x_partial       = stage_valid[P0 + 2];
+  assign y_sum           = stage_valid[P0 + 4];
+  assign partial_second  = x_partial ? second_q : 33'sd0;
+  assign sum_third       = y_sum ? third_q : 33'sd0;
+  assign camera_negative = y_sum ? carry[group_at(P0 + 4)].camera_y[24] : carry[group_at(P0 + 3)].camera_x[24];
+  assign sum_shift       = y_sum ? carry[group_at(P0 + 4)].shift : carry[group_at(P0 + 3)].shift;
+  assign round_half      = (58'sd1 << (14 + sum_shift)) - 58'(camera_negative);
 
   always_ff @(posedge clk) begin
-    if (advance & stage_valid[P0 + 2]) begin
-      partial_x <= 50'(first_q) + (50'(second_q) + 50'(third_q)) * 50'sd65536;
-    end
-    if (advance & stage_valid[P0 + 3]) begin
-      sum_x     <= 58'(partial_x) + 58'(second_q) * 58'sd4294967296 + round_half_x;
-      partial_y <= 50'(first_q) + 50'(third_q) * 50'sd65536;
-    end
-    if (advance & stage_valid[P0 + 4]) begin
-      sum_y     <= 58'(partial_y) + 58'(second_q) * 58'sd65536 + 58'(third_q) * 58'sd4294967296 + round_half_y;
-    end
+    if (advance & (stage_valid[P0 + 2] | stage_valid[P0 + 3]))
+      partial <= 50'(first_q) + (50'(partial_second) + 50'(third_q)) * 50'sd65536;
+    if (advance & (stage_valid[P0 + 3] | stage_valid[P0 + 4]))
+      sum <= 58'(partial) + 58'(second_q) * 58'sd4294967296 + 58'(sum_third) * 58'sd65536 + round_half;
   end
 
-  // Saturation to 18 bits keeps every out-of-window result out of window
-  assign shift_input  = stage_valid[P0 + 4] ? sum_x : sum_y;
+  // Saturation to 18 bits keeps every out-of-window result out of window.
+  // The shifted sum fits in 18 bits when its bits from 32+n up all equal
+  // its sign, so only the 18 kept bits are shifted.
   assign shift_amount = stage_valid[P0 + 4] ? carry[group_at(P0 + 4)].shift : carry[group_at(P0 + 5)].shift;
-  assign shifted      = 43'(shift_input >>> 15) >>> shift_amount;
-  assign saturated    = (shifted > 43'sd131071)  ? 18'sd131071  :
-                        (shifted < -43'sd131072) ? -18'sd131072 : 18'(shifted);
+  assign shifted      = 18'((sum >>> 15) >>> shift_amount);
+  assign sign_change  = sum[56:32] ^ {25{sum[57]}};
+  assign overflow     = (sign_change & (~25'd0 << shift_amount)) != 25'd0;
+  assign limit        = sum[57] ? -18'sd131072 : 18'sd131071;
+  assign saturated    = overflow ? limit : shifted;
 
   always_ff @(posedge clk) begin
     if (advance & (stage_valid[P0 + 4] | stage_valid[P0 + 5]))
@@ -390,11 +428,11 @@ module pir_vertex #(
       screen_x    <= screen[13:0];
       in_window_x <= in_window;
     end
-    if (advance & stage_valid[P0 + 6]) begin
-      screen_y    <= screen[13:0];
-      in_window_y <= in_window;
-    end
   end
+
+  // The y result is used at the tail position without a register
+  assign screen_y    = screen[13:0];
+  assign in_window_y = in_window;
 
   // ====================================================================
   // Vertex assembly, tail position
@@ -455,9 +493,9 @@ module pir_vertex #(
   logic [63:0]         store_wdata;
   logic [63:0]         store_wmask;
   logic [63:0]         store_rdata;
-  logic [2:0]          reserved;
+  logic [1:0]          reserved;
 
-  assign store_can_take = (store_busy == 2'd0) & ((reserved != 3'(QUEUE)) | ~tail_pushes);
+  assign store_can_take = (store_busy == 2'd0) & ((reserved != 2'(QUEUE)) | ~tail_pushes);
   assign store_take     = advance & stage_valid[TAIL];
   assign tail_base      = 8'(tail.column[6:1]) * 8'd3;
 
@@ -571,9 +609,9 @@ module pir_vertex #(
   logic [6:0]          queue_j     [QUEUE];
   logic                queue_last  [QUEUE];
   logic                queue_empty [QUEUE];
-  logic [1:0]          write_pointer;
-  logic [1:0]          read_pointer;
-  logic [2:0]          count;
+  logic                write_pointer;
+  logic                read_pointer;
+  logic [1:0]          count;
   logic                record_empty;
 
   assign push = stepping & step_pushes & (step_column[0] ? step == STEP_WRITE : step == STEP_LAST);
@@ -584,17 +622,17 @@ module pir_vertex #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
-      reserved      <= 3'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= 2'd0;
+      reserved      <= 2'd0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= ~write_pointer;
       if (pop)
-        read_pointer <= read_pointer + 2'd1;
-      count    <= count + {2'd0, push} - {2'd0, pop};
-      reserved <= reserved + {2'd0, store_take & tail_pushes} - {2'd0, pop};
+        read_pointer <= ~read_pointer;
+      count    <= count + {1'b0, push} - {1'b0, pop};
+      reserved <= reserved + {1'b0, store_take & tail_pushes} - {1'b0, pop};
     end
   end
 
@@ -609,7 +647,7 @@ module pir_vertex #(
     end
   end
 
-  assign vtx_valid = count != 3'd0;
+  assign vtx_valid = count != 2'd0;
   assign vtx_cur   = {9'd0, queue_cur[read_pointer]};
   assign vtx_above = {9'd0, queue_above[read_pointer]};
   assign vtx_i     = queue_i[read_pointer];
@@ -624,7 +662,7 @@ module pir_vertex #(
   always_ff @(posedge clk) begin
     if (~rst) begin
       if (push)
-        assert (count != 3'(QUEUE));
+        assert (count != 2'(QUEUE));
       if (store_take)
         assert (~stepping | (step == STEP_LAST));
     end
