@@ -115,19 +115,6 @@ def charge(cells):
                 state[index] = 2
                 order.append(index)
 
-    for index in order:
-        bits = 0
-        for net in outputs(index):
-            for reader, p in readers.get(net, ()):
-                if sequential[reader]:
-                    if p not in ("CLK", "A_CLK", "B_CLK"):
-                        bits |= 1 << sink_group[reader]
-                elif gates[index]:
-                    continue
-                else:
-                    bits |= reach[reader]
-        reach[index] = bits
-
     # Clock gates: groups of the registers behind them
     for index in range(len(cells)):
         if gates[index]:
@@ -145,6 +132,21 @@ def charge(cells):
                     elif not gates[reader]:
                         frontier.extend(outputs(reader))
             reach[index] = bits
+
+    # Gates feed clock gate enables too, which count for the registers
+    # behind them.
+    for index in order:
+        if gates[index]:
+            continue
+        bits = 0
+        for net in outputs(index):
+            for reader, p in readers.get(net, ()):
+                if sequential[reader]:
+                    if p not in ("CLK", "A_CLK", "B_CLK"):
+                        bits |= 1 << sink_group[reader]
+                else:
+                    bits |= reach[reader]
+        reach[index] = bits
 
     charged = []
     for index in range(len(cells)):
