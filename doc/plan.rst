@@ -134,8 +134,8 @@ The z-buffer pipeline is read issued (Z0), read data registered (Z1), compare
 and merge (Z2) and write (Z3). A read is stalled while it would meet a
 reserved write on the same bank. When a read is issued, its quad is compared
 with the quads in Z1, Z2 and Z3. On a match the SRAM read is skipped and the
-newest merged word is used, held in a capture register for the case two
-cycles apart. Quads that repeat on a shared triangle edge therefore get the
+newest merged word is used, held in a capture register for the cases two and
+three cycles apart, until the later quad merges. Quads that repeat on a shared triangle edge therefore get the
 depths of the model.
 
 5. Arithmetic
@@ -497,7 +497,7 @@ cells, since a change moves untouched units by up to 200 cells.
        product has the sign of the numerator and ties away from zero become
        a bias of 2^(n+2), less one for a negative numerator. The numerator
        is a sum of attribute values with coefficients that sum to zero, so
-       its size is below (2^20 - 1) x 8,191 for depth and 255 x 8,191 for
+       its size is at most (2^20 - 1) x 8,191 for depth and 255 x 8,191 for
        albedo.
    * - setup
      - Area as the sum of the three edge constants, formed at issue, and its
@@ -530,13 +530,18 @@ cells, since a change moves untouched units by up to 200 cells.
      - Box position flags and start edge values registered as the triangle
        arrives, third edge from the others, walk on bits 45:5
      - 1,066
-     - Setup holds its record until it is taken. The edge values sum to c0 +
-       c1 + c2 at every point, and every walk step is a multiple of 32.
+     - Setup holds its record until it is taken. The unbiased edge values sum
+       to c0 + c1 + c2 at every point, so the third biased value is c0 + c1 +
+       c2 less the first two biased values and less the number of edges that
+       are not top-left. Every walk step is a multiple of 32.
    * - lanes
      - Second-pass pixels straight from the lanes, dot product in 26 bits
      - 100
-     - An uncovered pixel keeps the stored word whatever the lane holds, and
-       3 x 256 x 2^15 is below 2^25.
+     - An uncovered pixel keeps the stored word whatever the lane holds. The
+       lanes' last stages and the z-buffer's Z1 to Z3 move in every cycle, and
+       a stalled read holds the beat and the lanes' first two stages, so the
+       lane outputs stay aligned with Z2. The sun vector is 16-bit signed, so
+       the dot product is at most 3 x 256 x 2^15, below 2^25.
    * - vertex
      - Reciprocal on one 17 by 17 bit multiplier over three cycles
      - 1,276
@@ -547,21 +552,27 @@ cells, since a change moves untouched units by up to 200 cells.
        cross products exchanged between positions, plane accumulators on one
        adder, saturation by a sign mask, y screen value unregistered
      - 1,758
-     - Each register is read before the next post reloads it. The y
-       projection holds from position P0+5 to P0+8, so the screen value is
-       the one that a register would hold.
+     - Each register is read before the next post reloads it. The whole unit
+       advances on one enable, so a stall holds every position at once. The
+       vertex is assembled at position P0+6, in the cycle after the y
+       projection is registered and before the next post can reload it.
    * - vertex
      - Two-entry vertex queue
      - 442
-     - Records leave in order and the reserved count bounds the pushes, so
-       setup sees the same records. The workload render rate stays at 499.
+     - Records leave in order and the reserved count, taken when a post
+       leaves the arithmetic for the store, bounds the pushes, so setup sees
+       the same records. The rate is measured, not derived: the workload run
+       (128 posts wide) gives 499 triangles per 1,000 cycles.
    * - normal
      - Sum of squares at position 2, one shared scaled register, rounding of
        the shifted value, six positions in place of nine, repeated table
        entries for mantissas below 64
      - 592
-     - floor((x + 2^(s-1)) / 2^s) equals floor((w + 1) / 2) with w = floor(x
-       / 2^(s-1)). A mantissa below 64 cannot occur, since v is at least 2^18.
+     - The unit rounds the magnitude of each difference and applies the sign
+       afterwards, which is rounding with ties away from zero. For a magnitude
+       x, floor((x + 2^(s-1)) / 2^s) equals floor((w + 1) / 2) with w =
+       floor(x / 2^(s-1)). A mantissa below 64 cannot occur, since v is at
+       least 2^18.
 
 8.3 Judged and not taken
 ------------------------
@@ -625,7 +636,10 @@ north of its pin edge, which is about 60% density for them. The cells are
 listed from the synthesized netlist by the registers that they feed, and
 buffers and ties that mostly meet them join the fence. The fence is released
 before the clock tree, so later repair is free to place cells. No cell of the
-unit then lies south of the macro, so no net of the unit has to cross it.
+unit then lies south of the macro. The normal unit's outputs reach the fence
+through the gap east of the macro, and in the placed block of release 1.1 one
+signal net of the unit has pins on both sides of the macro
+(``make check-vertex-side``).
 
 The chained ports stand on Metal3 in the middle
 band, every east output at the offset of the west input that it continues.

@@ -260,6 +260,10 @@ foreach sink $sinks {
   $iterm connect $scan_enable
 }
 
+# Repair after the tree rebuffered the port net onto clock gates, so it
+# stays as built, with the port behind its buffers.
+$scan_enable setDoNotTouch 1
+
 set report [open $build/reports/scan_chains.txt a]
 puts $report [format "scan_en  %d buffers in %d levels" $buffers $level]
 close $report

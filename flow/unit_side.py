@@ -120,8 +120,13 @@ def main():
             # Signal pins lie on the south edge, or on the north one when mirrored
             if inst == args.macro:
                 if pin.startswith(("A_", "B_")):
-                    north |= orient == "FS"
-                    south |= orient == "N"
+                    middle = (x0 + x1) / 2.0
+                    if orient == "FS":
+                        north = True
+                        highest = middle if highest is None else max(highest, middle)
+                    else:
+                        south = True
+                        lowest = middle if lowest is None else max(lowest, middle)
                 continue
             if inst not in components:
                 continue
@@ -135,7 +140,7 @@ def main():
                     lowest = x if lowest is None else max(lowest, x)
         if north and south:
             crossing += 1
-            detours.append(2.0 * (x1 - max(lowest, highest if highest is not None else lowest)))
+            detours.append(2.0 * (x1 - max(lowest, highest)))
 
     print("macro %s at (%.2f, %.2f) to (%.2f, %.2f), pins %s" % (args.macro, x0, y0, x1, y1,
           "north" if orient == "FS" else "south"))
