@@ -145,3 +145,93 @@ flow step that covers it. Runs are those of the top-level testbench.
      - ``scan_out`` is defined only while ``scan_en`` is high, as the
        interface specification states.
      - Scan flush on the routed netlist (``make scan-flush``)
+
+2. Review of release 1.1
+========================
+
+The changed architecture of release 1.1 (Implementation Specification,
+sections 4.2, 4.3, 8.2, 9.2 and 14) was reviewed against the requirements and
+the revised plan alone, with the plan's arithmetic run in small scripts. The
+findings below were checked against the RTL. Where the RTL already held, the
+plan had stated the change incompletely, and only its text was fixed. Unit
+runs are those of ``make diff-units``, which drives each reworked unit and its
+release version with the same random stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Normal rounding as written, floor((w + 1) / 2), rounds -0.5 up: gx = 1,
+       gy = 0 gives nx = 0 against the model's -1.
+     - serious as written
+     - None in the RTL, which rounds the magnitude and applies the sign. Plan
+       text corrected.
+     - ``diff-units`` (normal, tiny and level height fields), bench
+   * - V2
+     - The third edge value taken as the area less the other two biased
+       values misses the bias: vertices (149,221), (23,239), (27,88) cover
+       pixel (4,14) wrongly.
+     - serious as written
+     - None in the RTL, which also subtracts the count of edges that are not
+       top-left. Plan text corrected.
+     - ``diff-units`` (raster), bench quads and workload
+   * - V3
+     - A y screen value read without its register at P0+7 or P0+8 takes the
+       next post's x projection.
+     - serious as written
+     - None in the RTL: the vertex is assembled at P0+6 and the whole unit
+       advances on one enable. Plan text corrected.
+     - ``diff-units`` (vertex, random ready), bench
+   * - V4
+     - A two-entry vertex queue with the slot taken at the arithmetic's entry
+       and the push at P0+8 gives about 397 triangles per 1,000 cycles.
+     - serious as written
+     - None: the slot is reserved when a post leaves the arithmetic, and the
+       rate is measured. Plan text states both.
+     - workload (499 triangles per 1,000 cycles)
+   * - V5
+     - The capture register was stated for repeats two cycles apart only; a
+       repeat three cycles apart needs the word for two cycles.
+     - minor
+     - None in the RTL, which has two capture stages. Plan text corrected.
+     - quads (distances 1 to 3), ``diff-units`` (raster)
+   * - V6
+     - Second-pass pixels taken from the lanes without a register must stay
+       aligned with a stalled read.
+     - minor
+     - A stalled read holds the beat and the lanes' first stages, and the
+       later stages move in every cycle. Stated in the plan.
+     - ``diff-units`` (raster, same-pair conflicts), workload
+   * - V7
+     - The fence does not stop the normal unit's outputs and the pose copies
+       from crossing the macro row.
+     - minor
+     - Pose copies are in the fence. The placed block has one signal net of
+       the unit with pins on both sides of the macro. Stated in the plan.
+     - ``make check-vertex-side``
+   * - V8
+     - The albedo numerator reaches 255 x 8,191 exactly.
+     - minor
+     - Wording: "at most". It fits 22 bits.
+     - ``diff-units`` (setup)
+   * - V9
+     - The 26-bit dot product needs the sun vector's range, which section 5
+       did not state.
+     - minor
+     - Stated: 16-bit signed.
+     - Interface Specification, SUN_X to SUN_Z
+
+The review also worked these cases and found them to hold: the reciprocal's
+range over all 32,768 mantissas and its shared multipliers in setup and the
+vertex unit, the setup rounding bias, the 34-bit depth numerator, the area and
+box identities, 27-bit edge values with the bias, the raster saturation widths,
+the 46-bit walk and its constant low bits, the rsqrt table, bank alternation
+at row turns, read-before-reload of every shared register without downstream
+holds, reset in mid-pass, peak fragments per cycle with two-pixel beats, and
+forwarding at distances one and two.
