@@ -85,6 +85,19 @@ endef
 # The time limit ends a run that hangs without advancing its cycles.
 run_port_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) +port_record=$(3) > $(4) 2>&1
 
+# Unit comparison bench: $(call build_diff_bench,SOURCES,TOP,DIR)
+build_diff_bench = rm -rf $(3) && mkdir -p $(3) && { $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps \
+  -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --top-module $(2) \
+  -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(3) -o bench > $(3)/build.log 2>&1 \
+  || { tail -n 30 $(3)/build.log; false; }; }
+
+# One seed of a unit comparison, its exit status beside the log:
+# $(call run_diff_bench,DIR,SEED,PLUSARGS,LOG)
+run_diff_bench = timeout 300 $(1)/bench +verilator+seed+$(2) +verilator+quiet +seed=$(2) $(3) > $(4) 2>&1; echo $$? > $(4).status
+
+# The simulator's own line at the end of a run
+DIFF_IGNORE := ^- .*: Verilog \$$finish
+
 # One stage of the hand-off views: $(call run_view,STAGE,LOG,VARIABLES)
 define run_view
 	mkdir -p $(VIEWS)/logs
