@@ -367,6 +367,63 @@ compare-release-bad: $(COMPARE)/release/runs.done checks/compare_ports.py
 	grep -q '^workload  *FAIL .*readout window 0: [0-9]* of 4096 words differ' $(COMPARE)/bad/compare.txt
 
 # ======================================================================
+# Unit comparison with the release RTL
+# ======================================================================
+
+# Each reworked unit runs beside its release version, renamed with a
+# suffix, on the same seeded random stimulus, which reaches planes and
+# ranges that the bench cases leave out (SUN_X is 0 in every case).
+DIFF       := build/diff
+DIFF_UNITS := setup raster vertex normal
+DIFF_SEEDS := 1 2 3 4
+DIFF_BUG   := tests/cases/diff/nx_rounding.patch
+DIFF_RTL    = $(filter-out rtl/arawana_pir.sv,$(RTL_FILES))
+
+.PHONY: diff-units diff-units-bad
+
+$(DIFF)/release/done: $(COMPARE_BENCH)
+	rm -rf $(DIFF)/release
+	mkdir -p $(DIFF)/release
+	git archive $(RELEASE) rtl | tar -x -C $(DIFF)/release
+	sed -i -E 's/\<(pir_[a-z0-9_]+)\>/\1_release/g' $(DIFF)/release/rtl/*.sv
+	touch $@
+
+# Runs of one version against the release: $(call diff_runs,RTL,DIR,UNITS,SEEDS)
+define diff_runs
+	mkdir -p $(2)
+	for unit in $(3); do \
+	  $(call build_diff_bench,$(KIT_MODELS) $(1) $$(ls $(DIFF)/release/rtl/*.sv | grep -v arawana_pir) checks/diff/diff_$${unit}_tb.sv,diff_$${unit}_tb,$(2)/$${unit}) || exit 1; \
+	  for seed in $(4); do \
+	    extra=""; \
+	    if [ $$unit = raster ]; then \
+	      $(PYTHON) checks/diff/raster_stimulus.py --seed $$seed $(2)/raster_$$seed.txt || exit 1; \
+	      extra="+stimulus=$(2)/raster_$$seed.txt"; \
+	    fi; \
+	    $(call run_diff_bench,$(2)/$${unit},$$seed,$$extra,$(2)/$${unit}_$$seed.log); \
+	  done; \
+	done
+endef
+
+diff-units: $(DIFF)/release/done checks/diff/diff_summary.py
+	$(call diff_runs,$(DIFF_RTL),$(DIFF)/current,$(DIFF_UNITS),$(DIFF_SEEDS))
+	$(PYTHON) checks/diff/diff_summary.py $(DIFF)/current --units "$(DIFF_UNITS)" --seeds "$(DIFF_SEEDS)" \
+	  --ignore '$(DIFF_IGNORE)' | tee $(DIFF)/current/summary.txt
+	grep -q '^DIFF UNITS PASS' $(DIFF)/current/summary.txt
+
+# The comparison must fail on lanes that drop the nx rounding increment,
+# which no bench case can see.
+diff-units-bad: $(DIFF)/release/done checks/diff/diff_summary.py
+	rm -rf $(DIFF)/bad
+	mkdir -p $(DIFF)/bad
+	cp -r rtl $(DIFF)/bad/rtl
+	patch -s -p1 -d $(DIFF)/bad < $(DIFF_BUG)
+	$(call diff_runs,$(addprefix $(DIFF)/bad/,$(DIFF_RTL)),$(DIFF)/bad/runs,raster,1)
+	! $(PYTHON) checks/diff/diff_summary.py $(DIFF)/bad/runs --units raster --seeds 1 \
+	  --ignore '$(DIFF_IGNORE)' > $(DIFF)/bad/summary.txt
+	cat $(DIFF)/bad/summary.txt
+	grep -q '^raster  *seed 1 *FAIL' $(DIFF)/bad/summary.txt
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
