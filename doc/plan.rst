@@ -38,7 +38,7 @@ pir_normal         Two-row height store, central differences, normal            
 pir_vertex         Q1.14 rotation, translation, perspective divide, row store   1 post/3 cycles
 pir_setup          Edge, depth and attribute planes, culling                    1 triangle/2 cycles
 pir_raster         Serpentine bounding-box walk in 2x2 quads, coverage          1 quad/cycle
-pir_lane           Attribute interpolation, shading, one per pixel of a quad   1 fragment/cycle
+pir_lane           Attribute interpolation, shading, one per pixel of a quad    1 fragment/cycle
 pir_zbuf           Bank interleave, read-modify-write, forwarding, clear        1 quad/cycle
 pir_readout        Shade readout in raster order                                1 pixel/cycle
 pir_recip_serial   Reciprocal by table and one Newton step, one multiplier      1 divisor/2 cycles
@@ -604,9 +604,10 @@ products and 5,000 in the vertex products, none of which the model lets narrow.
 The core is sized for 53% utilization of standard cells and macros at the
 start of placement, with a height 1.5 times its width. The cell area is the
 synthesized area plus the growth of each flop into its scan twin, plus one
-scan-enable buffer for every seven sinks. For the frozen RTL (section 12)
-this gives a core of 1,739.04 um by 2,608.20 um inside a die of 1,748.64 um
-by 2,623.32 um, and 53.0% at the start of placement.
+scan-enable buffer for every seven sinks. For the RTL of release 1.1
+(section 12) this gives a core of 1,678.08 um by 2,517.48 um inside a die of
+1,687.68 um by 2,532.60 um (4,274,224 um2, against 4,587,242 um2 in release
+1.0), and 53.0% at the start of placement.
 
 9.2 Bands
 ---------
@@ -682,12 +683,14 @@ agreement of the Liberty views with the routed netlist.
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit fa9fea7, the last change to ``rtl/``. Its
-synthesis at the slow corner gives 88,323 logic cells (90,498 with buffers
-and ties), 10,417 flops, 1,716 clock gates and 1,307,987 um2 of cell area,
-beside 919,065 um2 of macros. With 53% utilization and an aspect of 1.5 the
-die is 1,748.64 um by 2,623.32 um. From here on an RTL change needs a reason
-from a report, a review finding or a failing test.
+Release 1.0 froze the RTL at commit fa9fea7 with 88,323 logic cells. The
+area recovery of section 8 changed setup, the rasterizer, z-buffer and
+lanes, and the vertex and normal units, and the RTL of release 1.1 is
+frozen at commit c8d744a. Its synthesis at the slow corner gives 77,803
+logic cells (79,321 with buffers and ties), 9,471 flops, 1,560 clock gates
+and 1,158,866 um2 of cell area, beside 919,065 um2 of macros. From here on
+an RTL change needs a reason from a report, a review finding or a failing
+test.
 
 13. Clock trees
 ===============
@@ -719,6 +722,9 @@ With the vertex unit on the previous-row macro's pin side (section 9.2) the
 first round closes the block at global route.
 After detailed routing a last repair on the extracted block, an ECO of the
 routed database, buffers or reroutes any net that still misses, aiming at
-0.4 ns of setup in its own extraction, which reads close to the sign-off
-command and 0.25 to 0.45 ns better than the flow's own extracted report.
+0.4 ns of setup in its own extraction at nominal capacitance. The flow's
+own extracted report scales capacitance by 1.12 at the slow corner and 0.88
+at the fast one, as sign-off does, and times with the same cell library as
+sign-off. On the 1.0 layout that factor held about 60 ps of margin at the
+worst endpoint against sign-off's extraction.
 Fill cells and the supply connections then complete the block.
