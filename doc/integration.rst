@@ -28,8 +28,8 @@ arawana_pir.v                  Routed netlist, fill cells removed
 arawana_pir_slow.lib           Timing model at slow_1p08V_125C
 arawana_pir_typical.lib        Timing model at typ_1p20V_25C
 arawana_pir_fast.lib           Timing model at fast_1p32V_m40C
-arawana_pir_{slow,typical,fast}.spef
-                               Parasitics of each corner's extraction
+arawana_pir_*.spef             Parasitics of each corner's extraction (slow, typical,
+                               fast)
 arawana_pir.func.sdc           Constraints of the functional mode
 arawana_pir.shift.sdc          Constraints of the shift mode
 =============================  ==========================================================
@@ -40,7 +40,8 @@ are written from the functional constraints without their driving cells, so
 the chip's own drivers count once. ``make check-views`` compares every
 port's arcs of each model with the routed netlist and its SPEF at the same
 corner. The worst differences, all on the setup arc of ``rst_n``, are
-25.8 ps at slow, 16.1 ps at typical and 11.0 ps at fast, against 50 ps.
+5.6 ps at slow, 2.7 ps at typical and 1.2 ps at fast, against 50 ps, on
+release 1.1.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block and uses no
 TopMetal2. Every input that reaches a gate carries its gate area, every
@@ -51,18 +52,19 @@ the block's share of each net. The 13 inputs that the block does not read
 ``cfg_wstrb[3]``) are bare pins without antenna data. ``make
 check-abstract`` checks these properties.
 
-Two inputs, ``scan_in[6]`` and ``dem_in_tdata[8]``, carry a repair diode
-inside the block, which their diffusion area shows. Without a diode the
-highest cumulative ratio inside the block is 133.7 on ``dem_in_tdata[1]``,
-against the technology LEF's 200, so a long chip wire to that pin may need
-a diode of its own. Abutted neighbours join by zero-length wires and add
+In release 1.1 two inputs, ``scan_in[5]`` and ``scan_in[6]``, carry a
+repair diode inside the block, which their diffusion area shows. On release
+1.0 the highest cumulative ratio inside the block without a diode was 133.7
+on ``dem_in_tdata[1]``, against the technology LEF's 200, so a long chip wire
+to such a pin may need a diode of its own; that figure was not measured
+again on release 1.1. Abutted neighbours join by zero-length wires and add
 nothing.
 
 2. Outline and Abutment
 =======================
 
-The block measures 1,748.64 um by 2,623.32 um and is placed R0, with
-instances side by side along the x axis at a pitch of 1,748.64 um. Signal
+The block measures 1,687.68 um by 2,532.60 um and is placed R0, with
+instances side by side along the x axis at a pitch of 1,687.68 um. Signal
 pins lie on three edges, as the table below shows. The exact order and
 offsets are in the Arawana-PIR Pin Order document.
 
@@ -98,15 +100,16 @@ The static drop analysis of sign-off takes one feed point at every crossing
 of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
 every 200 um, the first 100 um above the south edge. The chip's real pitch
 must be confirmed at integration. The drop of the block alone at other
-pitches, from ``make ir-pitches``, is given below. The chip's own drop to
-the feed points comes on top.
+pitches, from ``make ir-pitches``, is given below. The wider pitches were
+run on release 1.0 and not again on release 1.1, whose block is smaller and
+draws less. The chip's own drop to the feed points comes on top.
 
 ==================  ====================  ========================
 TopMetal2 pitch     Worst static drop     Run
 ==================  ====================  ========================
-200 um              0.035% (0.43 mV)      Release sign-off
-400 um              0.041% (0.49 mV)      ``make ir-pitches``
-800 um              0.090% (1.08 mV)      ``make ir-pitches``
+200 um              0.028% (0.34 mV)      Release 1.1 sign-off
+400 um              0.041% (0.49 mV)      Release 1.0, ir-pitches
+800 um              0.090% (1.08 mV)      Release 1.0, ir-pitches
 ==================  ====================  ========================
 
 The TopMetal1 straps carry the current along the block's height, so the
@@ -119,9 +122,9 @@ limits of the technology LEF by ``make check-current``, from the supply
 currents of the release sign-off run. It covers the Metal1 rails, the
 Metal2 to Metal4 stubs at the SRAM supply pins, the Metal5 and TopMetal1
 straps, and every via array from Via1 to TopVia1. The worst segment is a
-Metal1 rail at 0.179 mA/um, 18% of its 1 mA/um limit. A TopMetal1 strap
-reaches 0.38 mA/um, 2.5% of its limit, even with all its current taken at
-one end. TopVia2 and the chip's TopMetal2 are not covered.
+Metal1 rail at 0.253 mA/um, 25% of its 1 mA/um limit, on release 1.1. A
+TopMetal1 strap reaches 0.37 mA/um, 2.5% of its limit, even with all its
+current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
 
 4. Clocks
 =========
@@ -135,12 +138,12 @@ instances fed by equal chip wires balance within the block's own skew.
 ===========  ========  ===========  ===========  ===========  ===========
 Clock        Corner    Earliest     Latest       Mean         Spread
 ===========  ========  ===========  ===========  ===========  ===========
-``clk``      slow      2.115 ns     2.610 ns     2.344 ns     0.495 ns
-``cfg_clk``  slow      2.227 ns     2.558 ns     2.388 ns     0.331 ns
-``clk``      typical   1.315 ns     1.670 ns     1.479 ns     0.355 ns
-``cfg_clk``  typical   1.363 ns     1.575 ns     1.466 ns     0.212 ns
-``clk``      fast      0.877 ns     1.128 ns     0.989 ns     0.251 ns
-``cfg_clk``  fast      0.884 ns     1.030 ns     0.957 ns     0.145 ns
+``clk``      slow      2.081 ns     2.531 ns     2.330 ns     0.450 ns
+``cfg_clk``  slow      2.187 ns     2.471 ns     2.328 ns     0.285 ns
+``clk``      typical   1.307 ns     1.583 ns     1.456 ns     0.276 ns
+``cfg_clk``  typical   1.355 ns     1.533 ns     1.444 ns     0.178 ns
+``clk``      fast      0.877 ns     1.062 ns     0.967 ns     0.185 ns
+``cfg_clk``  fast      0.896 ns     1.018 ns     0.957 ns     0.122 ns
 ===========  ========  ===========  ===========  ===========  ===========
 
 5. Resets
@@ -181,15 +184,15 @@ ratio.
 ========  ===============  ===============  ============  ====================
 Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
 ========  ===============  ===============  ============  ====================
-typical   59.36            3.65             6.2%          6.48
-slow      48.78            2.99             6.1%          5.35
-fast      72.12            4.48             6.2%          8.69
+typical   53.63            3.55             6.6%          6.49
+slow      44.01            2.89             6.6%          5.35
+fast      65.25            4.34             6.7%          8.69
 ========  ===============  ===============  ============  ====================
 
 Of the idle power, about 65% is the ungated part of the clock tree and most
 of the rest the registers on it. The sign-off command's own estimate of the
-whole block over the workload, SRAMs included, is 54.1 mW at its default
-corner.
+whole block over the workload, SRAMs included, is 49.7 mW at its default
+corner. All figures of this section are those of release 1.1.
 
 8. What Was Not Checked
 =======================

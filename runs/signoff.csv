@@ -9,15 +9,15 @@ arawana_pir,bench_render_cycles,64520
 arawana_pir,bench_render_triangles_per_kcycle,499
 arawana_pir,bench_sweep_cycles,16393
 arawana_pir,bench_sweep_posts_per_kcycle,999
-arawana_pir,cell_area_um2,1.59855e+06
-arawana_pir,core_area_um2,4.53576e+06
-arawana_pir,die_area_um2,4.58724e+06
+arawana_pir,cell_area_um2,1.4017e+06
+arawana_pir,core_area_um2,4.22453e+06
+arawana_pir,die_area_um2,4.27422e+06
 arawana_pir,excepted_endpoints,0
 arawana_pir,exceptions,1
-arawana_pir,hold_slack_ns,0.063001
+arawana_pir,hold_slack_ns,0.06311
 arawana_pir,period_ns,8.333
-arawana_pir,power_mw,54.1222
-arawana_pir,setup_slack_ns,0.516619
-arawana_pir,synth_cells,90498
-arawana_pir,timed_endpoints,58479
-arawana_pir,wire_length_um,5.45921e+06
+arawana_pir,power_mw,49.6881
+arawana_pir,setup_slack_ns,0.343314
+arawana_pir,synth_cells,79321
+arawana_pir,timed_endpoints,53283
+arawana_pir,wire_length_um,4.64612e+06
