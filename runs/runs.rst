@@ -32,7 +32,7 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 010   9afddc3   release PASS    +0.517  0       +0.209       +0.063       0         0      1,598,552  010-release
 011   a2e19d7   extra DRC       --      --      --           --           --        0      --         011-drc-extra
 012   9afddc3   routed, flow    +0.279  0       +0.158       +0.035       0         0      1,598,552  012-rc-correlation
-====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =====013   c8d744a   synthesis       --      --      --           --           --        --     1,158,866  013-area-recovery
+013   c8d744a   synthesis       --      --      --           --           --        --     1,158,866  013-area-recovery
 014   b6f9ed8   routed, flow    +0.179  0       +0.209       +0.060       0         0      --         014-floorplan
 015   5bc76b0   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  015-release
-====  ===============
+====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
