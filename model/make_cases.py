@@ -5,6 +5,7 @@
 
 import os
 import sys
+import textwrap
 import time
 from fractions import Fraction
 from math import isqrt
@@ -400,6 +401,233 @@ def overrun():
 
 
 # ======================================================================
+# Sun off the row axis
+# ======================================================================
+
+def ridges(columns, rows, seed, base, amplitude, period, direction, noise):
+    """Ridges of triangular profile, rising along a*i + b*j and falling back."""
+    random = Random(seed)
+    a, b = direction
+    heights = []
+    for j in range(rows):
+        row = []
+        for i in range(columns):
+            phase = (a * i + b * j) % period
+            rise  = min(phase, period - phase)
+            h = base + 2 * amplitude * rise // period + random.between(-noise, noise)
+            row.append(model.clamp(h, 0, 0xFFFF))
+        heights.append(row)
+    return heights
+
+
+def add_terrain(first, second, base):
+    return [[model.clamp(a + b - base, 0, 0xFFFF) for a, b in zip(row_a, row_b)]
+            for row_a, row_b in zip(first, second)]
+
+
+def sun_vector(x, y, z):
+    """Sun registers: the vector, the tangent of its elevation and the sweep
+    direction. The sweep walks away from the sun, so a sun on the south side
+    (SUN_Y > 0) takes the reverse sweep."""
+    horizontal = isqrt(x * x + y * y)
+    tangent = model.clamp(div_round(abs(z) * SUN_TAN_SCALE, max(horizontal, 1)), 0, 0xFFFF)
+    return dict(SUN_X=x, SUN_Y=y, SUN_Z=z, SUN_TAN=tangent, SWEEP_DIR=int(y > 0))
+
+
+def sun_terrain(seed, direction):
+    columns = rows = 26
+    crests = ridges(columns, rows, seed=seed, base=6000, amplitude=1800, period=14,
+                    direction=direction, noise=40)
+    bumps = hills(columns, rows, seed=seed + 1, base=6000, count=3, radius=(5, 9),
+                  amplitude=(-900, 1500), noise=0)
+    return add_terrain(crests, bumps, 6000), albedo_map(columns, rows, seed=seed + 2, tile=3)
+
+
+SUN_POSE = dict(heading=(-3, 2), pitch=(3, 1), roll=(1, 0), distance=16000, span_pixels=62,
+                znear=256)
+
+SUN_REASONS = {
+    "REGION":   "24 x 24 posts inside a 26 x 26 model, so that normals at the region's edge read posts outside it",
+    "DEM_ROWS": "rows of the model; a reverse sweep starts its row count here",
+    "POSE":     "heading (-3, 2) turns the camera about the vertical axis, so the screen's x axis mixes the model's x and y and every plane has an x gradient; pitch (3, 1) looks across the ridges at 18 degrees, so that near ridges hide the slopes behind them and the depth test decides pixels",
+    "FOCAL":    "with CENTER_X and CENTER_Y, fitted so that the region spans 62 of the 64 pixels",
+    "ZNEAR":    "256 height units, in front of every post",
+    "CHAIN_POS": "position 0, the bench reads the window back at once",
+}
+
+
+def sun_case(purpose, terrain_seed, direction, sun, targets, reasons):
+    heights, albedos = sun_terrain(terrain_seed, direction)
+    region = (1, 1, 24, 24)
+    values = pose_registers(heights, region, **SUN_POSE)
+    values.update(sun_vector(*sun))
+    return dict(purpose=purpose, heights=heights, albedos=albedos, region=region,
+                values=values, sun_case=True, targets=targets,
+                reasons=dict(SUN_REASONS, **reasons))
+
+
+@case
+def sun_max():
+    return sun_case(
+        "Sun vector at the largest positive value of every component, over ridges "
+        "that rise along x and y.",
+        terrain_seed=91, direction=(1, 1), sun=(32767, 32767, 32767), targets=("nx",),
+        reasons=dict(
+            SUN_X="32767, the largest positive Q1.14 value; the x product reaches 256 x 32767",
+            SUN_Y="32767, so that the dot product is largest for a normal of (1, 1, 1)/sqrt(3), a 55 degree slope falling toward +x and +y, where it reaches 256 x 32767 x sqrt(3), 1.7 times the clamp's reach",
+            SUN_Z="32767, the third component at its largest; a flat post alone gives 2 x 256 after rounding and clamps",
+            SUN_TAN="tangent of the sun's elevation, 32767 over the horizontal length 46339, in Q8.8",
+            SWEEP_DIR="1, the sun is on the south side (SUN_Y > 0), so the rows are sent in descending order",
+            TERRAIN="ridges along i + j with slopes of 256 height units per post on both faces, so that one face's normal points toward the sun and the other's away",
+        ))
+
+
+@case
+def sun_min():
+    return sun_case(
+        "Sun vector at the most negative value of every component, over ridges "
+        "that rise along x and y.",
+        terrain_seed=101, direction=(1, 1), sun=(-32768, -32768, -32768), targets=("nx",),
+        reasons=dict(
+            SUN_X="-32768, the most negative Q1.14 value; the x product reaches -256 x -32768",
+            SUN_Y="-32768, so that the dot product is most negative for a normal of (1, 1, 1)/sqrt(3), -256 x 32768 x sqrt(3), the lowest value a unit normal can give",
+            SUN_Z="-32768, which the register allows; flat posts then shade 0, and only faces steeper than 45 degrees toward -x and -y get a positive dot product, some of them past the clamp",
+            SUN_TAN="tangent of the elevation from the magnitudes, 32768 over 46341, in Q8.8; the sweep reads no sign of SUN_Z",
+            SWEEP_DIR="0, SUN_Y is negative, so the rows arrive in ascending order",
+            TERRAIN="ridges along i + j as in sun_max, from another seed",
+        ))
+
+
+@case
+def sun_small_pos():
+    return sun_case(
+        "Sun from the north at 45 degrees with SUN_X at +1, over ridges along the rows.",
+        terrain_seed=111, direction=(1, 3), sun=(1, -8192, 8192), targets=("z", "nx"),
+        reasons=dict(
+            SUN_X="+1, the smallest positive value; the x product is nx itself, at most 256, and decides the rounding wherever the rest is an odd multiple of 8192",
+            SUN_Y="-8192, so that -8192 x ny + 8192 x nz is a multiple of 8192; where nz - ny is odd the sum without the x term is a rounding tie, which nx breaks, and nx = 0 leaves the tie itself",
+            SUN_Z="8192, half of 1.0, so that a lambert factor of 128 or less never clamps and every rounding step shows",
+            SUN_TAN="1.0 in Q8.8, the tangent of the 45 degree elevation",
+            SWEEP_DIR="0, the sun is on the north side (SUN_Y < 0)",
+            TERRAIN="ridges along i + 3j, steep along y and gentle along x, so that nx stays small and often 0",
+        ))
+
+
+@case
+def sun_small_neg():
+    return sun_case(
+        "Sun from the south at 45 degrees with SUN_X at -1, over ridges along the rows.",
+        terrain_seed=121, direction=(1, 3), sun=(-1, 8192, 8192), targets=("z", "nx"),
+        reasons=dict(
+            SUN_X="-1, the smallest negative value; the x product is -nx and decides the rounding wherever the rest is an odd multiple of 8192",
+            SUN_Y="8192, so that where ny + nz is odd the sum without the x term is a rounding tie, which -nx breaks, and nx = 0 leaves the tie itself",
+            SUN_Z="8192, so that the lambert factor stays at or below 128 and never clamps",
+            SUN_TAN="1.0 in Q8.8, the tangent of the 45 degree elevation",
+            SWEEP_DIR="1, the sun is on the south side (SUN_Y > 0), so the rows are sent in descending order",
+            TERRAIN="ridges along i + 3j as in sun_small_pos, from another seed",
+        ))
+
+
+@case
+def sun_tie():
+    return sun_case(
+        "Sun from the north at 42 degrees with SUN_X at 8192, which puts every odd nx "
+        "on a rounding tie, over ridges along the rows.",
+        terrain_seed=131, direction=(1, 3), sun=(8192, -16384, 16384), targets=("z", "nx"),
+        reasons=dict(
+            SUN_X="8192, half of 1.0; the x product is an odd multiple of 8192 for every odd nx, while the y and z products are multiples of 16384, so that every fragment with an odd nx is a rounding tie, rounded away from zero",
+            SUN_Y="-16384, a multiple of 16384, so that the y product never moves a tie",
+            SUN_Z="16384, 1.0; a flat post gives exactly 256, the clamp's limit, and faces turned toward the sun pass it",
+            SUN_TAN="tangent of the elevation, 16384 over the horizontal length 18318, in Q8.8",
+            SWEEP_DIR="0, the sun is on the north side (SUN_Y < 0)",
+            TERRAIN="ridges along i + 3j as in sun_small_pos, from another seed",
+        ))
+
+
+def reason_group(register):
+    if register.startswith("REGION_"):
+        return "REGION"
+    if register.startswith("POSE_"):
+        return "POSE"
+    if register in ("FOCAL", "CENTER_X", "CENTER_Y"):
+        return "FOCAL"
+    return register
+
+
+# Model variants for the sun cases
+ATTRIBUTE_NAMES = list(model.ATTRIBUTES)
+
+
+def gradient_variant(target, source):
+    """Setup whose plane target takes the x gradient of plane source."""
+    def variant(p):
+        t = SETUP(p)
+        if t is not None:
+            planes = dict(t["planes"])
+            planes[target] = (planes[target][0], t["planes"][source][1], planes[target][2])
+            t = dict(t, planes=planes)
+        return t
+    return variant
+
+
+SETUP = model.setup
+
+
+def variant_pixels(folder, window, setup=None, values=None):
+    """Window pixels that differ when the frame runs with another setup or registers."""
+    model.setup = setup if setup is not None else SETUP
+    try:
+        if values is None:
+            other, _, _ = model.run_case(folder)
+        else:
+            parameters = model.Parameters(values)
+            sweep_stream = model.read_stream(os.path.join(folder, "dem_sweep.hex"))
+            render_stream = model.read_stream(os.path.join(folder, "dem.hex"))
+            other, _, _ = model.run_frame(values, sweep_stream, render_stream)
+    finally:
+        model.setup = SETUP
+    return sum(a != b for a, b in zip(window, other))
+
+
+def lambert_figures(trace, values):
+    """Dot products of the covered fragments, from the interpolated normals."""
+    sun = (values["SUN_X"], values["SUN_Y"], values["SUN_Z"])
+    triangles = {record["index"]: record for record in trace["triangle"]}
+    dots = []
+    for fragment in trace["fragment"]:
+        t = triangles[fragment["triangle"]]["setup"]
+        X, Y = 16 * fragment["px"] + 8, 16 * fragment["py"] + 8
+        n = []
+        for name in ("nx", "ny", "nz"):
+            a0, gx, gy = t["planes"][name]
+            lo, hi = model.ATTRIBUTES[name]
+            n.append(model.clamp(a0 + model.rnd(gx * (X - t["x0"]) + gy * (Y - t["y0"]), 12), lo, hi))
+        dot = sum(n[k] * sun[k] for k in range(3))
+        rest = dot - n[0] * sun[0]
+        dots.append((dot, rest))
+    half = 1 << 13
+    return dict(
+        low=min(dot for dot, _ in dots),
+        high=max(dot for dot, _ in dots),
+        negative=sum(1 for dot, _ in dots if model.rnd(dot, 14) < 0),
+        clamped=sum(1 for dot, _ in dots if model.rnd(dot, 14) > 256),
+        ties=sum(1 for dot, _ in dots if dot % (2 * half) == half),
+        decided=sum(1 for dot, rest in dots
+                    if model.clamp(model.rnd(dot, 14), 0, 256) != model.clamp(model.rnd(rest, 14), 0, 256)),
+        reach=256 * isqrt(sum(s * s for s in sun)))
+
+
+def sun_figures(folder, values, window, trace):
+    figures = lambert_figures(trace, values)
+    figures["no_x"] = variant_pixels(folder, window, values=dict(values, SUN_X=0))
+    figures["flipped_x"] = variant_pixels(folder, window, values=dict(values, SUN_X=min(-values["SUN_X"], 32767)))
+    figures["variants"] = [(target, source, variant_pixels(folder, window, gradient_variant(target, source)))
+                           for target in ATTRIBUTE_NAMES for source in ATTRIBUTE_NAMES
+                           if target != source]
+    return figures
+
+
+# ======================================================================
 # Generation
 # ======================================================================
 
@@ -520,6 +748,20 @@ def generate(name, definition):
         wide_posts = model.region_posts(render_stream, parameters, parameters.reverse)
         checks.append(("a sweep of the render's stream gives the same mask",
                        model.sweep(wide_posts, parameters) == mask))
+    if definition.get("sun_case"):
+        sun = sun_figures(folder, values, window, trace)
+        figures["sun"] = sun
+        checks.append(("the window changes with SUN_X set to 0", sun["no_x"] > 0))
+        checks.append(("the window changes with SUN_X of the other sign", sun["flipped_x"] > 0))
+        checks.append(("some fragments fail the depth test", statistics["fragments"] > statistics["passed"]))
+        for target, source, pixels in sun["variants"]:
+            if target in definition["targets"]:
+                checks.append((f"the window changes when plane {target} takes the x gradient of {source}",
+                               pixels > 0))
+        cleared = [[0] * values["REGION_W"] for _ in range(values["REGION_H"])]
+        shadowless = model.render_frame(values, render_stream, cleared, model.new_statistics())
+        checks.append(("the window changes when the mask is cleared",
+                       any(a != b for a, b in zip(window, shadowless))))
     write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start,
                   render_values, render_writes)
     return statistics, figures, checks
@@ -558,8 +800,16 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
         "",
         "Registers:",
     ]
-    for register, address, _, _ in model.REGISTERS:
+    reasons = definition.get("reasons")
+    for index, (register, address, _, _) in enumerate(model.REGISTERS):
         lines.append("  %-10s 0x%03X  %d" % (register, address, values[register]))
+        if reasons is None:
+            continue
+        group = reason_group(register)
+        following = model.REGISTERS[index + 1][0] if index + 1 < len(model.REGISTERS) else None
+        if following is None or reason_group(following) != group:
+            lines += textwrap.wrap(reasons[group], 72, initial_indent="      ",
+                                   subsequent_indent="      ")
     if render_writes:
         lines += [
             "",
@@ -591,6 +841,37 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
             label = "miss at %s beat%s" % (", ".join("%d" % beats for beats in missed),
                                            "s" if missed != (1,) else "")
             lines.append("  %-20s  %d mask bits, %d window pixels differ" % (label, lost, pixels))
+    if "sun" in figures:
+        sun = figures["sun"]
+        lines += [
+            "",
+            "Sun figures, over the covered fragments:",
+            "  dot product           %d to %d, %.2f to %.2f of 256 x |sun|"
+            % (sun["low"], sun["high"], sun["low"] / sun["reach"], sun["high"] / sun["reach"]),
+            "  lambert below 0       %d fragments" % sun["negative"],
+            "  lambert above 256     %d fragments, clamped" % sun["clamped"],
+            "  rounding ties         %d fragments" % sun["ties"],
+            "  x term decides        %d fragments change their lambert factor without it"
+            % sun["decided"],
+            "  SUN_X set to 0        %d window pixels differ" % sun["no_x"],
+            "  SUN_X of other sign   %d window pixels differ" % sun["flipped_x"],
+            "  failed depth tests    %d fragments" % (statistics["fragments"] - statistics["passed"]),
+            "",
+            "Window pixels that differ when one plane takes another's x gradient:",
+            "  %-8s" % "" + "".join("%8s" % name for name in ATTRIBUTE_NAMES),
+        ]
+        for target in ATTRIBUTE_NAMES:
+            row = {source: pixels for t, source, pixels in sun["variants"] if t == target}
+            lines.append("  %-8s" % target + "".join("%8s" % (row[name] if name in row else "-")
+                                                     for name in ATTRIBUTE_NAMES))
+        lines += [
+            "",
+            "Terrain: " + definition["reasons"]["TERRAIN"] + ".",
+            "The sweep reads SUN_TAN and SWEEP_DIR and no component of the sun",
+            "vector (Interface Specification, sections 4.2 and 4.4). Its mask",
+            "reaches the window through the albedo of shadowed posts, and the",
+            "window changes when the mask is cleared.",
+        ]
     lines += [
         "",
         "The sweep figures assume posts at one per cycle and a write three beats",
@@ -645,6 +926,19 @@ def check_purpose(name, statistics, figures, checks):
         require(figures["cell"] >= 12, "peak: cells too small")
     if name == "overrun":
         require(figures["cycles_per_post"] > 4, "overrun: render not slower than 4 cycles a post")
+    if "sun" in figures:
+        sun = figures["sun"]
+        require(figures["invalid"] == 0, f"{name}: a vertex is invalid")
+        require(statistics["shadowed"] > 0, f"{name}: no shadows")
+        require(sun["negative"] > 0, f"{name}: no negative dot product")
+        if name == "sun_max":
+            require(sun["high"] >= 0.95 * sun["reach"], "sun_max: dot product short of its reach")
+        if name == "sun_min":
+            require(sun["low"] <= -0.95 * sun["reach"], "sun_min: dot product short of its reach")
+        if name in ("sun_max", "sun_min", "sun_tie"):
+            require(sun["clamped"] > 0, f"{name}: no lambert factor clamped")
+        if name in ("sun_small_pos", "sun_small_neg", "sun_tie"):
+            require(sun["ties"] > 0, f"{name}: no rounding tie")
     if name.startswith("narrow") or name in ("small", "reverse"):
         require(statistics["shadowed"] > 0, f"{name}: no shadows")
 
