@@ -208,6 +208,10 @@ consumes the queue at up to one post every three cycles. Setup takes one
 triangle every two cycles, so the render rate is set by setup, which needs one
 post every four cycles. The chain is never slowed.
 
+Two shading lanes shade the covered pixels of a quad, two in a cycle, so
+``FRAG_PEAK`` reads 2 after a pass in which any two pixels shaded together were
+both covered, and never more.
+
 The processor must pace the region posts of a render pass. It sends a region
 row only while ``STATUS.ROOM`` is set in every instance that receives that row.
 ROOM is set while the queue has at least ``REGION_W`` free entries. Four

@@ -32,6 +32,9 @@ module arawana_pir_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h5049_5231;
 
+  // Fragments shaded in one cycle at most (4.3)
+  localparam int SHADING_LANES = 2;
+
   // Commands
   localparam logic [3:0] CMD_SWEEP   = 4'b0001;
   localparam logic [3:0] CMD_RENDER  = 4'b0010;
@@ -293,7 +296,7 @@ module arawana_pir_tb;
   initial if (selected("quads"))         begin test_single_frame("quads");     finish_test(); end
   initial if (selected("peak"))          begin test_peak();                    finish_test(); end
   initial if (selected("conflicts"))     begin test_conflicts();               finish_test(); end
-  initial if (selected("reverse"))       begin test_single_frame("reverse");   finish_test(); end
+  initial if (selected("reverse"))       begin test_reverse();                 finish_test(); end
   initial if (selected("readout_chain")) begin test_readout_chain();           finish_test(); end
 
 endmodule

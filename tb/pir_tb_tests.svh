@@ -7,6 +7,7 @@
       "workload":      return 300000;
       "readout_chain": return 150000;
       "conflicts":     return 150000;
+      "reverse":       return 150000;
       default:         return 100000;
     endcase
   endfunction
@@ -147,7 +148,7 @@
                ((longint'(tri_expected) - longint'(tri_first_value)) * 1000) / render_cycles);
     end
     reg_read(ADDR_FRAG_PEAK, value);
-    $display("FIGURE frag_peak %0d", value[2:0]);
+    $display("FIGURE workload_frag_peak %0d", value[2:0]);
 
     do_readout(0, 1'b0, 1'b1);
 
@@ -804,8 +805,21 @@
     run_frame("peak");
     reg_read(ADDR_FRAG_PEAK, value);
     $display("FIGURE frag_peak %0d", value[2:0]);
-    if (value[2:0] < 2 || value[2:0] > 4)
-      fail($sformatf("FRAG_PEAK reads %0d after the peak case, expected the lane count, 2 to 4", value[2:0]));
+    if (value[2:0] != SHADING_LANES)
+      fail($sformatf("FRAG_PEAK reads %0d after the peak case, expected the lane count %0d (4.3)", value[2:0], SHADING_LANES));
+  endtask
+
+  // Sweep direction, then the sun off the row axis at its extremes and
+  // on rounding ties. The bench holds twelve runs at most, so the sun
+  // frames follow the reverse sweep in one run.
+  task automatic test_reverse();
+    init_reset();
+    run_frame("reverse");
+    run_frame("sun_max");
+    run_frame("sun_min");
+    run_frame("sun_small_pos");
+    run_frame("sun_small_neg");
+    run_frame("sun_tie");
   endtask
 
   // ====================================================================
