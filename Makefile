@@ -710,18 +710,37 @@ rc-correlation-bad: checks/rc_correlation.py checks/slack_compare.py
 
 SIGNOFF_RUN := build/signoff/$(TOP)
 
-.PHONY: signoff own-checks signoff-release drc-extra
+.PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra
 
 # The whole design from the sources to GDS and views, the sign-off command,
-# then the project's own checks, of which the strap current reads the
-# sign-off run's supply currents.
+# then every own check, of which the strap current reads the sign-off run's
+# supply currents. A failure of any of them fails the target at the end.
 signoff: final views doc/placement.png
-	signoff run $(SIGNOFF) -j 8 --out $(SIGNOFF_RUN)
-	$(MAKE) own-checks IR_RUN=$(SIGNOFF_RUN)
+	status=0; \
+	signoff run $(SIGNOFF) -j 8 --out $(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_RUN) || status=1; \
+	exit $$status
+
+# Every check runs even when an earlier one failed, prints one line and
+# keeps its log. The routed netlist's scan flush runs under its own name.
+OWN_CHECKS := check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract \
+              check-cells check-current power-ratio scan-flush-routed
+OWN_LOGS   := $(CHECKS)/own
 
 own-checks:
-	$(MAKE) check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract check-cells check-current power-ratio
-	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW)/final.v
+	rm -rf $(OWN_LOGS)
+	mkdir -p $(OWN_LOGS)
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check, see $(OWN_LOGS)/$$check.log"; \
+	  fi; \
+	done | tee $(OWN_LOGS)/summary.txt
+	test "$$(grep -c '^PASS' $(OWN_LOGS)/summary.txt)" = "$(words $(OWN_CHECKS))"
+
+scan-flush-routed:
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW)/final.v
 
 # The release bars on the same build, which leave nothing open
 signoff-release:
