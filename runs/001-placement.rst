@@ -2,9 +2,9 @@
 .. 001-placement.rst    First placement of the full block
 .. ----------------------------------------------------------------------
 
-==============================
-Run 002: First Full Placement
-==============================
+================================
+Record 001: First Full Placement
+================================
 
 The whole RTL of commit 013a634, with ``LANES`` at 2, was taken through
 synthesis, floorplan, scan replacement, power grid, global placement, scan

@@ -2,9 +2,9 @@
 .. 002-sizing.rst    Lane count from the first synthesis
 .. ----------------------------------------------------------------------
 
-==========================
-Sizing of the Shading Lanes
-==========================
+=======================================
+Record 002: Sizing of the Shading Lanes
+=======================================
 
 The block was synthesized at the slow corner with ``LANES`` at 2, 3 and 4
 from the RTL of commit 013a634, each with the project's synthesis script,

@@ -2,9 +2,9 @@
 .. 003-render-rate.rst    Render throughput below its goal
 .. ----------------------------------------------------------------------
 
-============================
-Render Rate Below 490 Goal
-============================
+======================================
+Record 003: Render Rate Below 490 Goal
+======================================
 
 The first bench run of the whole block, on the RTL before commit b07f14a,
 passed the workload run but printed::

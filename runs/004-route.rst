@@ -2,9 +2,9 @@
 .. 004-route.rst    Clock trees, routing and the first routed sign-off
 .. ----------------------------------------------------------------------
 
-====================================
-Run 003: Clock Trees and Routing
-====================================
+===================================
+Record 004: Clock Trees and Routing
+===================================
 
 The placed block of the frozen RTL (commit fa9fea7) was taken through the
 clock tree, global and detailed routing, fill and GDS by ``make final``,

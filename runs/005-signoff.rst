@@ -2,9 +2,9 @@
 .. 005-signoff.rst    Whole sign-off runs of the routed block
 .. ----------------------------------------------------------------------
 
-=============================
-Run 004: Whole Sign-off
-=============================
+==========================
+Record 005: Whole Sign-off
+==========================
 
 The sign-off command was run whole on the routed block of commit 004be3d,
 in both modes at the kit's three corners, with 8 cores. The first run took

@@ -2,9 +2,9 @@
 .. 006-power.rst    Idle against full-load power from the workload
 .. ----------------------------------------------------------------------
 
-=======================================
-Run 005: Idle and Full-Load Power
-=======================================
+====================================
+Record 006: Idle and Full-Load Power
+====================================
 
 The routed netlist of commit 004be3d ran the bench's workload run in the
 simulator with the kit's cell and SRAM models, so the clock gates switched

@@ -2,9 +2,9 @@
 .. 007-clock-tree.rst    Clock trees rebuilt from the routed figures
 .. ----------------------------------------------------------------------
 
-==================================
-Run 006: Clock Trees from Routing
-==================================
+====================================
+Record 007: Clock Trees from Routing
+====================================
 
 The routed block of commit 004be3d had ``clk`` arriving between 2.149 and
 2.699 ns at the slow corner, 1 ps inside the specification's 2.7 ns, with

@@ -2,9 +2,9 @@
 .. 008-mutants.rst    Surviving mutants of the sign-off draw
 .. ----------------------------------------------------------------------
 
-========================
-Run 007: Mutant Survivors
-========================
+============================
+Record 008: Mutant Survivors
+============================
 
 The sign-off command's mutant check draws 30 mutants over all modules and
 20 in control logic. On the frozen RTL six survived the bench of commit

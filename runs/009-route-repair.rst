@@ -2,9 +2,9 @@
 .. 009-route-repair.rst    Nets round the previous-row SRAM, routed repair
 .. ----------------------------------------------------------------------
 
-=====================================
-Run 008: Repair on the Routed Block
-=====================================
+======================================
+Record 009: Repair on the Routed Block
+======================================
 
 The repair rounds on the global routes swing widely on this block (clock
 tree record). The worst paths all run from ``vertex.stage_valid`` into the

@@ -2,9 +2,9 @@
 .. 010-release.rst    Clean rebuilds and the release run
 .. ----------------------------------------------------------------------
 
-====================================
-Runs 009 and 010: Clean Rebuilds
-====================================
+==========================
+Record 010: Clean Rebuilds
+==========================
 
 Both runs started from a fresh clone with an empty build folder and ran
 ``make signoff``, which rebuilds synthesis, layout, GDS and views, runs the

@@ -2,9 +2,9 @@
 .. 011-drc-extra.rst    The kit's extra DRC rules on the routed block
 .. ----------------------------------------------------------------------
 
-==============================
-Run 011: Extra DRC Rules
-==============================
+===========================
+Record 011: Extra DRC Rules
+===========================
 
 The sign-off command leaves the kit's extra rules out of a regular run when
 the configuration says so, and out of every ``--release`` run of a design

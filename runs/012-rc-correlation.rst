@@ -2,9 +2,9 @@
 .. 012-rc-correlation.rst    Flow extraction against sign-off's
 .. ----------------------------------------------------------------------
 
-==========================================
-Run 012: Flow Extraction Against Sign-off
-==========================================
+============================================
+Record 012: Flow Extraction Against Sign-off
+============================================
 
 On the release layout (commit 9afddc3, rebuilt with ``make final`` to a
 routed DEF equal to the release build's) the flow's extracted report

@@ -2,9 +2,9 @@
 .. 013-area-recovery.rst    Logic cells of release 1.1
 .. ----------------------------------------------------------------------
 
-======================================
-Run 013: Area Recovery at One Function
-======================================
+=========================================
+Record 013: Area Recovery at One Function
+=========================================
 
 Release 1.0 synthesizes to 88,323 logic cells at LANES = 2, against a
 planned size of 64,000 in the specification's limits. The run breaks the
@@ -83,7 +83,7 @@ catches 26 of 30 (release 27 of 30) and 20 of 20 in control logic (release
   needs v of at least 2^34, and v is below 2 x 65,535^2 + 2^18, so the
   mutant is equivalent.
 - 19 and 21: the read register of z-bank 2 and the readout clock gate's
-  test pin, survivors of release 1.0 as well (run 008).
+  test pin, survivors of release 1.0 as well (record 008).
 - 31, ``pir_setup.sv``: one bit of a plane index inverted, which swaps the
   x gradient of one plane with another's. Both variants that this can
   give for the depth and nx planes were built and pass all twelve runs:

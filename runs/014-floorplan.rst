@@ -2,9 +2,9 @@
 .. 014-floorplan.rst    Outline and vertex fence of release 1.1
 .. ----------------------------------------------------------------------
 
-==========================================
-Run 014: Outline and Vertex Unit Placement
-==========================================
+=============================================
+Record 014: Outline and Vertex Unit Placement
+=============================================
 
 The recovered netlist of run 013 was laid out on an outline derived again
 from 53% starting utilization and an aspect of 1.5, with the previous-row

@@ -2,9 +2,9 @@
 .. 015-release.rst    Release build of release 1.1
 .. ----------------------------------------------------------------------
 
-==============================
-Run 015: Release 1.1 Build
-==============================
+=============================
+Record 015: Release 1.1 Build
+=============================
 
 The run started from a fresh clone of commit 5bc76b0 with an empty build
 folder. It ran ``make synth``, ``make final`` and ``make views``, then the

@@ -16,6 +16,8 @@ stage reached does not have. Run 008 is a trial from commit 1752a78 with
 TopMetal1 at full capacity in global routing, before the routed repair.
 Run 012 rebuilt the release layout, to the same routed DEF, to compare the
 flow's extraction with sign-off's.
+Records are numbered in the order they were written, and the Record
+column ties each run to the record that describes it.
 
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
 Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overflow  DRC    Area       Record
