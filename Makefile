@@ -715,9 +715,12 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 # The whole design from the sources to GDS and views, the sign-off command,
 # then every own check, of which the strap current reads the sign-off run's
 # supply currents. A failure of any of them fails the target at the end.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
+SIGNOFF_FLAGS :=
+
 signoff: final views doc/placement.png
 	status=0; \
-	signoff run $(SIGNOFF) -j 8 --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
