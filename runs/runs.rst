@@ -37,4 +37,6 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 013   c8d744a   synthesis       --      --      --           --           --        --     1,158,866  013-area-recovery
 014   b6f9ed8   routed, flow    +0.179  0       +0.209       +0.060       0         0      --         014-floorplan
 015   5bc76b0   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  015-release
+016   e61b3f4   bench, mutants  --      --      --           --           --        --     --         016-sun-cases
+017   bd542f9   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  017-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============

@@ -1,6 +1,6 @@
 name,figure,value
 arawana_pir,bench_cycles,92680
-arawana_pir,bench_frag_peak,1
+arawana_pir,bench_frag_peak,2
 arawana_pir,bench_idle_end_ns,772258
 arawana_pir,bench_idle_start_ns,722254
 arawana_pir,bench_load_end_ns,687518
@@ -9,6 +9,7 @@ arawana_pir,bench_render_cycles,64520
 arawana_pir,bench_render_triangles_per_kcycle,499
 arawana_pir,bench_sweep_cycles,16393
 arawana_pir,bench_sweep_posts_per_kcycle,999
+arawana_pir,bench_workload_frag_peak,1
 arawana_pir,cell_area_um2,1.4017e+06
 arawana_pir,core_area_um2,4.22453e+06
 arawana_pir,die_area_um2,4.27422e+06
