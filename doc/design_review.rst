@@ -225,7 +225,7 @@ release version with the same random stimulus.
        did not state.
      - minor
      - Stated: 16-bit signed.
-     - Interface Specification, SUN_X to SUN_Z
+     - Bench run reverse, cases sun_max and sun_min
 
 The review also worked these cases and found them to hold: the reciprocal's
 range over all 32,768 mantissas and its shared multipliers in setup and the

@@ -8,8 +8,9 @@ Arawana-PIR Integration Notes
 
 Arawana-PIR is placed four times in a row, each instance abutting its
 neighbours, with the chained post and readout streams passing straight from
-one instance to the next. The figures below come from the release build named
-in the README (section Release 1.0), unless a row names another run.
+one instance to the next. The figures below come from the release 1.1 build
+of commit 5bc76b0 unless they name another run. Release 1.2, built from
+commit bd542f9, has the same routed DEF byte for byte and the same figures.
 
 1. Hand-off Views
 =================
@@ -39,9 +40,9 @@ corner loaded, so no corner's delays leak into another's model. The models
 are written from the functional constraints without their driving cells, so
 the chip's own drivers count once. ``make check-views`` compares every
 port's arcs of each model with the routed netlist and its SPEF at the same
-corner. The worst differences, all on the setup arc of ``rst_n``, are
+corner. The worst differences, on clock-to-output arcs of ``scan_out``, are
 5.6 ps at slow, 2.7 ps at typical and 1.2 ps at fast, against 50 ps, on
-release 1.1.
+releases 1.1 and 1.2.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block and uses no
 TopMetal2. Every input that reaches a gate carries its gate area, every
@@ -100,16 +101,16 @@ The static drop analysis of sign-off takes one feed point at every crossing
 of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
 every 200 um, the first 100 um above the south edge. The chip's real pitch
 must be confirmed at integration. The drop of the block alone at other
-pitches, from ``make ir-pitches``, is given below. The wider pitches were
-run on release 1.0 and not again on release 1.1, whose block is smaller and
-draws less. The chip's own drop to the feed points comes on top.
+pitches, from ``make ir-pitches``, is given below, all on the release 1.2
+layout, which is that of release 1.1. The chip's own drop to the feed
+points comes on top.
 
 ==================  ====================  ========================
 TopMetal2 pitch     Worst static drop     Run
 ==================  ====================  ========================
-200 um              0.028% (0.34 mV)      Release 1.1 sign-off
-400 um              0.041% (0.49 mV)      Release 1.0, ir-pitches
-800 um              0.090% (1.08 mV)      Release 1.0, ir-pitches
+200 um              0.028% (0.34 mV)      Release 1.2 sign-off
+400 um              0.031% (0.38 mV)      Release 1.2, ir-pitches
+800 um              0.096% (1.15 mV)      Release 1.2, ir-pitches
 ==================  ====================  ========================
 
 The TopMetal1 straps carry the current along the block's height, so the

@@ -350,12 +350,12 @@ south edge before it is distributed. The minimum lengths cover the reset
 register, the distribution, the 2:1 clock relation and the command and event
 handshakes between the clocks.
 
-==========  ===============  =============================================================
-Reset       Minimum length   Clears
-==========  ===============  =============================================================
-rst_n       4 clk cycles     Passes, render pipeline, readout, chains, counters, STATUS
-cfg_rst_n   2 cfg_clk cycles Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
-==========  ===============  =============================================================
+==========  ================  =============================================================
+Reset       Minimum length    Clears
+==========  ================  =============================================================
+rst_n       4 clk cycles      Passes, render pipeline, readout, chains, counters, STATUS
+cfg_rst_n   2 cfg_clk cycles  Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
+==========  ================  =============================================================
 
 At power-up both resets must be asserted together, overlapping for at least
 one ``cfg_clk`` edge, since each domain's reset assumes that the other domain

@@ -667,7 +667,10 @@ each test case's stimulus and expected window. The top-level testbench in
 ``tb/`` is written from the Interface Specification and checks only the
 ports. Its runs and the review findings that each covers are listed in the
 design review table. The workload run prints the two throughput figures and
-gives the activity for power.
+gives the activity for power. Five cases drive the sun vector off the row
+axis, with SUN_X at both signs, at its extremes, at 1 and at a value that
+puts every odd nx on a rounding tie, over ridged terrain seen from a turned
+camera, so that the nx path and every plane's x gradient reach the window.
 
 11. Sign-off
 ============

@@ -14,16 +14,16 @@ run now catches both. The other four change no output in any sequence that
 can follow a reset, for the reasons below. They stay listed as survivors in
 the README. The design and the draw were not changed.
 
-=====  =======  ====================================================================  ==================
-No.    Draw     Mutant                                                                Outcome
-=====  =======  ====================================================================  ==================
-3      all      ``pir_sweep.sv:211``, ``pack_row_end`` stuck at 1                     Caught, reset_core
-102    control  ``pir_sweep.sv:229``, ``pack_i[4:0] == 31`` stuck at 1                 Caught, reset_core
-4      all      ``pir_zbuf.sv:481``, ``!quad_valid`` stuck at 1 in ``pipeline_empty``  Equivalent at ports
-18     all      ``pir_sram_512x64.sv:41``, bank 2 ``en`` stuck at 1 in read register   Equivalent at ports
-20     all      ``pir_clock_gate.sv:13``, test enable of ``readout_gate`` inverted     Equivalent at ports
-108    control  ``pir_recip.sv:71``, vertex ``seed_2`` also loads in a stall           Equivalent at ports
-=====  =======  ====================================================================  ==================
+===  =======  =====================================================================  ===================
+No.  Draw     Mutant                                                                 Outcome
+===  =======  =====================================================================  ===================
+3    all      ``pir_sweep.sv:211``, ``pack_row_end`` stuck at 1                      Caught, reset_core
+102  control  ``pir_sweep.sv:229``, ``pack_i[4:0] == 31`` stuck at 1                 Caught, reset_core
+4    all      ``pir_zbuf.sv:481``, ``!quad_valid`` stuck at 1 in ``pipeline_empty``  Equivalent at ports
+18   all      ``pir_sram_512x64.sv:41``, bank 2 ``en`` stuck at 1 in read register   Equivalent at ports
+20   all      ``pir_clock_gate.sv:13``, test enable of ``readout_gate`` inverted     Equivalent at ports
+108  control  ``pir_recip.sv:71``, vertex ``seed_2`` also loads in a stall           Equivalent at ports
+===  =======  =====================================================================  ===================
 
 New test
 --------

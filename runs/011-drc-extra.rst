@@ -28,16 +28,17 @@ Besides the main front-end and back-end rules and the well rules, the
 following rule groups of the kit's extra decks were run. No rule gave a
 marker.
 
-=======================================================  ======  =======
-Rule groups                                              Rules   Markers
-=======================================================  ======  =======
-Front end: seal ring, pSD, contact bars, n-well, bipolar
-devices, pads, resistors, MIM, gate, thick oxide, fill
-blocks and the rest of the extra front-end set            178     0
-Latch-up: LU.a, LU.c, LU.c1, LU.d, LU.d1                    5       0
-Metal slits (Slt) and metal and via rules of the extra
-back-end set, Metal1 to TopMetal2                          87      0
-=======================================================  ======  =======
+The extra front-end set covers the seal ring, pSD, contact bars, n-well,
+bipolar devices, pads, resistors, MIM, gate, thick oxide and fill blocks,
+among others.
+
+========================================================  =====  =======
+Rule groups                                               Rules  Markers
+========================================================  =====  =======
+Extra front-end set                                       178    0
+Latch-up (LU.a, LU.c, LU.c1, LU.d, LU.d1)                 5      0
+Metal slits and extra back-end set, Metal1 to TopMetal2   87     0
+========================================================  =====  =======
 
 The SRAMs are the kit's black boxes and were not checked inside. The
 density rules were not run, since no configuration turns them on. The

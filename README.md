@@ -10,68 +10,72 @@ its window to the readout chain.
 
 <img src="doc/placement.png" width="320" alt="Placement of arawana_pir">
 
-The picture shows the routed block of the release 1.1 build: the eight SRAMs in
-blue (four z-banks against the east edge, the front-end memories in the
-south), standard cells in grey and clock tree buffers in red.
-`doc/layout.png` shows the routed metal of the same build.
+The picture shows the routed block of the release 1.2 build, whose layout is
+that of release 1.1: the eight SRAMs in blue (four z-banks against the east
+edge, the front-end memories in the south), standard cells in grey and clock
+tree buffers in red. `doc/layout.png` shows the routed metal of the same
+build.
 
 ## Status
 
-Release 1.1 is signed off. It recovers area at the same function: on a
-fresh clone of commit 5bc76b0, `make synth` gave 77,803 logic cells against
-88,323 in release 1.0, the block was laid out on a smaller outline, and
-`signoff run signoff/arawana_pir.toml` ended with **SIGNOFF PASS** (28
-checks passed, the record check writing `runs/signoff.csv`), and
-`--release` passed on the same build (29 checks), with every own check
-passing but the cell target (`runs/015-release.rst`). The
-figures of release 1.0 come from the release build of commit 9afddc3
-(`runs/010-release.rst`). The commits after 5bc76b0 change only
-documents, run records, files recorded from that build
-(`runs/signoff.csv`, `doc/pins.rst` and the pictures), the open items of
-`tb/pending`, and checks that the build does not run (`make diff-units`).
+Release 1.2 is signed off. It adds bench cases with the sun vector off the
+row axis and changes no RTL, script or setting of the layout. On a fresh
+clone of commit bd542f9, `make signoff` ended the sign-off command with
+**SIGNOFF PASS** (28 checks passed, the record check writing
+`runs/signoff.csv`) and passed every own check but the cell target, and
+`make signoff-release` passed on the same build (`runs/017-release.rst`).
+Its routed DEF equals that of release 1.1 byte for byte, so every layout
+figure is the same, and only the peak fragment figure moved, now taken
+from the peak run. The figures of release 1.1 come from the release build
+of commit 5bc76b0 (`runs/015-release.rst`). The commits after bd542f9
+change only documents, run records and `runs/signoff.csv`, recorded from
+that build.
 
-| Target (the specification's) | Limit | Release 1.0 (9afddc3) | Release 1.1 (5bc76b0) | Source |
+| Target (the specification's) | Limit | Release 1.1 (5bc76b0) | Release 1.2 (bd542f9) | Source |
 |---|---|---|---|---|
-| Setup, 8.333 ns, 0.25 ns uncertainty, 5% OCV | slack at least 0 | +0.517 ns slow, +2.003 typical, +2.697 fast (func); +16.411 slow (shift) | +0.343 ns slow, +2.076 typical, +2.726 fast (func); +16.216 slow (shift) | sign-off |
-| Hold, 0.05 ns uncertainty | slack at least 0 | +0.209 slow, +0.112 typical, +0.063 fast | +0.217 slow, +0.114 typical, +0.063 fast (both modes) | sign-off |
-| Chained ports, 2.9 ns outside; AXI4-Lite, 7.5 ns | budgets met | met | met, both modes, every corner | sign-off |
-| West-to-east latency | exactly 3 cycles | 3 | 3 on every beat | bench runs chains and workload |
+| Setup, 8.333 ns, 0.25 ns uncertainty, 5% OCV | slack at least 0 | +0.343 ns slow, +2.076 typical, +2.726 fast (func); +16.216 slow (shift) | +0.343 ns slow, +2.076 typical, +2.726 fast (func); +16.216 slow (shift) | sign-off |
+| Hold, 0.05 ns uncertainty | slack at least 0 | +0.217 slow, +0.114 typical, +0.063 fast (both modes) | +0.217 slow, +0.114 typical, +0.063 fast (both modes) | sign-off |
+| Chained ports, 2.9 ns outside; AXI4-Lite, 7.5 ns | budgets met | met, both modes, every corner | met, both modes, every corner | sign-off |
+| West-to-east latency | exactly 3 cycles | 3 on every beat | 3 on every beat | bench runs chains and workload |
 | Sweep throughput | at least 990 posts per 1,000 cycles | 999 | 999 | bench workload |
 | Render throughput | at least 490 triangles per 1,000 cycles | 499 | 499 | bench workload |
-| Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.115 to 2.610, cfg_clk 2.227 to 2.558 ns | clk 2.081 to 2.531 ns, cfg_clk 2.187 to 2.471 ns (at least 81 ps inside) | `make check-clocks` |
-| Clock skew, slow corner | at most 0.6 ns | clk 0.495, cfg_clk 0.331 ns | clk 0.450 ns, cfg_clk 0.285 ns | `make check-clocks` |
-| Idle standard-cell power | at most 15% of full load | 6.2% typical, 6.1% slow | 6.6% typical (3.55 of 53.63 mW), 6.6% slow, 6.7% fast | `make power-ratio` |
-| Starting utilization | 53% | 53.0%, 55.5% routed | 53.0% at the start of placement, 54.9% routed | floorplan check, sign-off |
-| Aspect ratio | 1.5 | 1.500 | 1.500 (core 1,678.08 x 2,517.48 um) | floorplan check |
-| Outline | at most 4,600,000 um2 | 4,587,242 um2 | 4,274,224 um2 | sign-off |
+| Peak fragments per cycle | the lane count, 2 | 2 (figure read from the workload run as 1) | 2, required exactly by the peak run | bench peak |
+| Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.081 to 2.531 ns, cfg_clk 2.187 to 2.471 ns | clk 2.081 to 2.531 ns, cfg_clk 2.187 to 2.471 ns (at least 81 ps inside) | `make check-clocks` |
+| Clock skew, slow corner | at most 0.6 ns | clk 0.450 ns, cfg_clk 0.285 ns | clk 0.450 ns, cfg_clk 0.285 ns | `make check-clocks` |
+| Idle standard-cell power | at most 15% of full load | 6.6% typical (3.55 of 53.63 mW), 6.6% slow, 6.7% fast | 6.6% typical (3.55 of 53.63 mW), 6.6% slow, 6.7% fast | `make power-ratio` |
+| Starting utilization | 53% | 53.0% at the start of placement, 54.9% routed | 53.0% at the start of placement, 54.9% routed | floorplan check, sign-off |
+| Aspect ratio | 1.5 | 1.500 (core 1,678.08 x 2,517.48 um) | 1.500 (core 1,678.08 x 2,517.48 um) | floorplan check |
+| Outline | at most 4,600,000 um2 | 4,274,224 um2 | 4,274,224 um2 | sign-off |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off, `make check-abstract` |
 | Straight routes between neighbours | east pin at the west pin's offset and layer | 54 pairs on Metal3 | 54 pairs on Metal3 | floorplan check |
-| Static IR drop | 3% per rail | 0.035% (0.43 mV) | 0.028% (0.34 mV) at assumed TopMetal2 crossings | sign-off |
-| Grid current density | technology LEF DC limits | at most 18% (Metal1 rail) | at most 25% of the limit (a Metal1 rail); straps at most 2.5% | `make check-current` |
-| Liberty against the routed netlist | within 50 ps at each corner | 25.8, 16.1, 11.0 ps | worst 5.6 ps slow, 2.7 ps typical, 1.2 ps fast | `make check-views` |
-| DRC, LVS | clean | 0 markers, LVS clean, extra rules 0 | 0 markers, LVS clean; kit's extra rules: 0 markers | sign-off, `make drc-extra` |
-| Cells | planned 64,000 (estimate about 32,000) | 88,323 logic cells | 77,803 logic cells at LANES = 2, 13,803 over the plan | `make check-cells` |
+| Static IR drop | 3% per rail | 0.028% (0.34 mV) | 0.028% (0.34 mV) at assumed TopMetal2 crossings every 200 um; 0.031% at 400 um, 0.096% at 800 um | sign-off, `make ir-pitches` |
+| Grid current density | technology LEF DC limits | at most 25% of the limit (a Metal1 rail) | at most 25% of the limit (a Metal1 rail); straps at most 2.5% | `make check-current` |
+| Liberty against the routed netlist | within 50 ps at each corner | worst 5.6 ps slow, 2.7 ps typical, 1.2 ps fast | worst 5.6 ps slow, 2.7 ps typical, 1.2 ps fast | `make check-views` |
+| DRC, LVS | clean | 0 markers, LVS clean; kit's extra rules: 0 markers | 0 markers, LVS clean; kit's extra rules: 0 markers | sign-off, `make drc-extra` |
+| Cells | planned 64,000 (estimate about 32,000) | 77,803 logic cells | 77,803 logic cells at LANES = 2, 13,803 over the plan | `make check-cells` |
 
-On release 1.1 coverage is 99.10% of lines and 98.31% of branches, and the
-mutant check catches 26 of 30 mutants and 20 of 20 in control logic. The
+On release 1.2 coverage is 99.10% of lines and 98.31% of branches, and the
+mutant check catches 27 of 30 mutants and 20 of 20 in control logic. The
 reset simulation and the scan flush through all eight chains of the routed
-netlist pass. `make compare-release` finds every port's transactions of
-all twelve bench runs equal to those of the release 1.0 RTL, and `make
-diff-units` finds each reworked unit equal to its release version on
-random stimulus that the bench cases do not reach.
+netlist pass. Five cases set SUN_X to +32767, -32768, +1, -1 and 8192 over
+ridged terrain seen from a turned camera, and pass against the model
+(`runs/016-sun-cases.rst`). `make compare-release` finds every port's
+transactions of all twelve bench runs, the sun frames included, equal to
+those of the release 1.0 RTL.
 
 ## What is closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), both
 review tables (`doc/design_review.rst`), the reference model and its cases,
-the RTL of release 1.1 (frozen at commit c8d744a), the locked testbench
-with all twelve runs passing, constraints for `func` and `shift`, the new
-outline with the vertex unit on the previous-row macro's pin side
-(`runs/014-floorplan.rst`), grid, scan, clock trees, routing, GDS, the
-hand-off views and their checks, integration notes (`doc/integration.rst`)
-and pin order (`doc/pins.rst`), the whole sign-off run with its release
-bars, the kit's extra DRC rules, and every own check except the cell
-target below.
+the RTL of release 1.1 (frozen at commit c8d744a, unchanged in 1.2), the
+testbench with all twelve runs passing, the sun vector off the row axis,
+mutant 31, constraints for `func` and `shift`, the outline with the vertex
+unit on the previous-row macro's pin side (`runs/014-floorplan.rst`), grid,
+scan, clock trees, routing, GDS, the hand-off views and their checks,
+integration notes (`doc/integration.rst`) and pin order (`doc/pins.rst`),
+the whole sign-off run with its release bars, the kit's extra DRC rules,
+the drop at wider TopMetal2 pitches on the release layout, and every own
+check except the cell target below.
 
 Open:
 - The cell target is missed: 77,803 logic cells against the planned 64,000
@@ -83,17 +87,18 @@ Open:
   4,000 in the lanes' dot products (`doc/plan.rst`, section 8;
   `runs/013-area-recovery.rst`). `tb/pending` lists the miss. A fourth
   attempt, start distances and edge start values formed in setup, gave a
-  further 1,655 cells on a working copy and is left for the next release.
-- Four mutants survive. Mutant 16 (a normalization pair that no input
-  reaches) is equivalent. Mutants 19 and 21 are survivors of release 1.0
-  (`runs/008-mutants.rst`). Mutant 31 swaps one plane's x gradient with
-  another's, which no bench case shows, because SUN_X is 0 in every case
-  and the depth swap changes no z test. The bench is locked, so a killing
-  case goes in after release 1.1; `make diff-units` sees such changes.
+  further 1,655 cells on a working copy and is not in a release.
+- Three mutants survive. Mutant 16 (a normalization pair that no input
+  reaches) is equivalent. Mutant 19 (bank 2's read register loading after
+  idle cycles) changes no port from power-up. Mutant 21 (the readout clock
+  gate's test pin inverted) changes no port after reset; scan insertion
+  moves the pin onto `scan_en`, so the scan flush passes on it, and the
+  equivalence proof of its placed netlist ends undecided, which fails
+  (`runs/016-sun-cases.rst`).
+- The depth and albedo clamps of the lanes are reached by no bench case.
 - The drop is taken at feed points where TopMetal2 straps, assumed every
   200 um, cross the TopMetal1 pins. The chip's real pitch must be
-  confirmed at integration. The drop at 400 and 800 um pitches was measured
-  on release 1.0 only (`doc/integration.rst`).
+  confirmed at integration.
 - The control unit's parameter copies are ungated, which costs idle power,
   though the ratio is far under its limit.
 - The flow's own extracted report reads setup about 0.16 ns below sign-off
@@ -110,20 +115,22 @@ equivalence proof, the reset simulation, the scan flush, the early sign-off
 run on the placed design, and the own checks' bad cases.
 
 `make signoff` builds the whole design from its sources to GDS and views,
-runs the sign-off command and then the own checks: floorplan, vertex unit
+runs the sign-off command and then every own check: floorplan, vertex unit
 side, reset simulation, views at all three corners, clocks, abstract,
 cells, strap current density, idle power at three corners, and the scan
-flush on the routed netlist. It fails on any failure, and on release 1.1
-the cell check fails on the planned size, so `make -k own-checks` runs the
-rest. `make signoff-release` runs the release bars on the same build, `make
-drc-extra` the kit's extra DRC rules (half an hour, outside CI), and `make
-ir-pitches` the drop at other TopMetal2 pitches. `make compare-release`
-compares every port's transactions with the release 1.0 RTL over the
-twelve bench runs, and `make diff-units` each reworked unit with its
-release version on random stimulus; both have `-bad` targets that show
-them failing on a planted change. Other targets: `make synth`, `make
-place`, `make final`, `make views`, `make bench`, `make clock-sinks`,
-`make rc-correlation`.
+flush on the routed netlist. It prints one line for each own check, keeps
+their logs in `build/checks/own`, and fails at the end if the sign-off
+command or any check failed; on release 1.2 only the cell check fails, on
+the planned size. `make signoff SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv` from the run's figures. `make signoff-release` runs the
+release bars on the same build, `make drc-extra` the kit's extra DRC rules
+(half an hour, outside CI), and `make ir-pitches` the drop at other
+TopMetal2 pitches. `make compare-release` compares every port's
+transactions with the release 1.0 RTL over the twelve bench runs, and
+`make diff-units` each reworked unit with its release version on random
+stimulus; both have `-bad` targets that show them failing on a planted
+change. Other targets: `make synth`, `make place`, `make final`, `make
+views`, `make bench`, `make clock-sinks`, `make rc-correlation`.
 
 The project needs the installed `signoff` command, the IHP SG13G2 kit under
 `$PDK_ROOT`, the open flow's platform under `$FLOW_HOME`, KLayout, and the
@@ -133,14 +140,15 @@ that the flow makes.
 
 ## Releases
 
-Releases are named by their commits. Release 1.1 was built from a fresh
-clone of commit 5bc76b0; later commits change no source, script or setting
-of the build, only `runs/signoff.csv`, which the record check compares and
-which now holds that build's figures. To rebuild it, check out the newest commit
-and run `make signoff` (it stops at the cell check, as above), then `make
--k own-checks` and `make signoff-release`. Release 1.0 was built from
-commit 9afddc3, with the figures of `runs/010-release.rst`; the clone must
-hold the repository's history for the release comparisons.
+Releases are named by their commits. Release 1.2 was built from a fresh
+clone of commit bd542f9; later commits change no source, script or setting
+of the build, only documents, run records and `runs/signoff.csv`, which the
+record check compares and which now holds that build's figures. To rebuild
+it, check out the newest commit and run `make signoff` (it ends failing on
+the cell check alone, as above) and `make signoff-release`. Release 1.1
+was built from commit 5bc76b0 and release 1.0 from commit 9afddc3, with
+the figures of `runs/015-release.rst` and `runs/010-release.rst`; the clone
+must hold the repository's history for the release comparisons.
 
 The hand-off files of a build are:
 
