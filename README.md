@@ -96,6 +96,11 @@ Open:
   equivalence proof of its placed netlist ends undecided, which fails
   (`runs/016-sun-cases.rst`).
 - The depth and albedo clamps of the lanes are reached by no bench case.
+- With `scan_en` raised in the RTL, the open clock gates give setup's
+  `phase` register extra edges, and `render_start` does not clear it, so a
+  render's pairing of cycles can shift (a QUEUE_LEVEL read during a pass
+  gives 84 against 83). Windows stay equal, and the `func` mode holds
+  `scan_en` at 0 (`runs/016-sun-cases.rst`).
 - The drop is taken at feed points where TopMetal2 straps, assumed every
   200 um, cross the TopMetal1 pins. The chip's real pitch must be
   confirmed at integration.
