@@ -43,14 +43,18 @@ define check_unmatched
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
 endef
 
-# eqcheck of the last layout netlist against the RTL, scan held off
-define run_equivalence
-	$(EQUIVALENCE) --top $(TOP) --netlist $(FLOW)/place.v --stages $(FLOW)/synth/stages \
-	  --work $(FLOW)/eqcheck $(addprefix --lib ,$(SLOW_LIBS)) --clock clk --clock cfg_clk \
+# eqcheck of a layout netlist against the RTL, scan held off:
+# $(call prove_netlist,NETLIST,STAGES,WORK,RTL,LOG)
+define prove_netlist
+	$(EQUIVALENCE) --top $(TOP) --netlist $(1) --stages $(2) \
+	  --work $(3) $(addprefix --lib ,$(SLOW_LIBS)) --clock clk --clock cfg_clk \
 	  --hold scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1200 \
-	  $(RTL_FILES) > $(FLOW)/eqcheck.log 2>&1 || { tail -n 30 $(FLOW)/eqcheck.log; false; }
-	tail -n 1 $(FLOW)/eqcheck.log
+	  $(4) > $(5) 2>&1 || { tail -n 30 $(5); false; }
+	tail -n 1 $(5)
 endef
+
+# The last layout netlist of the flow
+run_equivalence = $(call prove_netlist,$(FLOW)/place.v,$(FLOW)/synth/stages,$(FLOW)/eqcheck,$(RTL_FILES),$(FLOW)/eqcheck.log)
 
 # ======================================================================
 # Own checks
@@ -80,6 +84,21 @@ define build_port_bench
 	  -Itb -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
 	  || { tail -n 30 $(2)/build.log; false; }
 endef
+
+# Bench of a patched copy, whose include files come from the copy:
+# $(call build_bench,SOURCES,INCLUDE_DIR,DIR). Registers start random,
+# as in the sign-off bench run.
+define build_bench
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module arawana_pir_tb \
+	  -I$(2) -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(3) -o bench > $(3)/build.log 2>&1 \
+	  || { tail -n 30 $(3)/build.log; false; }
+endef
+
+# One run of that bench: $(call run_bench,DIR,PLUSARGS,LOG)
+run_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
 
 # One run with its port record: $(call run_port_bench,DIR,PLUSARGS,RECORD,LOG)
 # The time limit ends a run that hangs without advancing its cycles.
