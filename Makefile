@@ -485,7 +485,7 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SDCS) $(
 # The unread inputs are read from the block's unread_input allowances.
 check-abstract: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).def checks/check_abstract.py
 	$(PYTHON) checks/check_abstract.py $(VIEWS)/$(TOP).lef --def $(VIEWS)/$(TOP).def \
-	  --block signoff/$(TOP).block.toml > $(VIEWS)/check_abstract.txt || { cat $(VIEWS)/check_abstract.txt; false; }
+	  --block signoff/$(TOP).common.toml > $(VIEWS)/check_abstract.txt || { cat $(VIEWS)/check_abstract.txt; false; }
 	cat $(VIEWS)/check_abstract.txt
 
 # The check must fail on an abstract with an input without gate area, a
