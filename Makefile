@@ -806,3 +806,6 @@ power-ratio-bad: checks/check_power_ratio.py
 	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
 	cat $(POWER)/power_ratio_bad.txt
 	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt
+
+# Release 1.3, the mask coverage ECO
+include eco/eco.mk
