@@ -100,6 +100,17 @@ endef
 # One run of that bench: $(call run_bench,DIR,PLUSARGS,LOG)
 run_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
 
+# Random sequence driver compiled with the port recorder, registers
+# starting as in the port bench: $(call build_random_bench,SOURCES,DIR)
+define build_random_bench
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module port_random_tb \
+	  -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
+	  || { tail -n 30 $(2)/build.log; false; }
+endef
+
 # One run with its port record: $(call run_port_bench,DIR,PLUSARGS,RECORD,LOG)
 # The time limit ends a run that hangs without advancing its cycles.
 run_port_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) +port_record=$(3) > $(4) 2>&1
