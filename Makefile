@@ -367,6 +367,81 @@ compare-release-bad: $(COMPARE)/release/runs.done checks/compare_ports.py
 	grep -q '^workload  *FAIL .*readout window 0: [0-9]* of 4096 words differ' $(COMPARE)/bad/compare.txt
 
 # ======================================================================
+# Port comparison of surviving mutants
+# ======================================================================
+
+# The design and each surviving mutant of the sign-off draw repeat the
+# bench runs and seeded random command sequences with the recorder bound
+# to the block's ports. Odd seeds hold scan_en at 0 and even seeds toggle
+# it, which opens the clock gates. Every port must match the design's.
+MUTANTS          := mutant_19_bank2_read_register mutant_21_readout_gate_test_enable
+MUTANT_BUG       := bank2_read_bit_flip
+MUTANT_COMPARE   := build/mutants
+MUTANT_SEEDS     := 1 2 3 4 5 6 7 8
+MUTANT_CYCLES    := 500000
+RANDOM_BENCH     := checks/port_random_tb.sv checks/port_recorder.sv
+MUTANT_RUNS      := $(COMPARE_RUNS) $(addprefix random_,$(MUTANT_SEEDS))
+
+.PHONY: compare-mutants compare-mutants-bad
+
+# Random sequences of one RTL version into its runs folder:
+# $(call random_version,RTL_FILES,DIR)
+define random_version
+	$(call build_random_bench,$(KIT_MODELS) $(1) $(RANDOM_BENCH),$(2)/random)
+	for seed in $(MUTANT_SEEDS); do \
+	  scan=$$([ $$((seed % 2)) = 0 ] && echo +toggle_scan); \
+	  $(call run_port_bench,$(2)/random,+seed=$$seed +cycles=$(MUTANT_CYCLES) $$scan +period_ns=$(COMPARE_PERIOD),$(2)/runs/random_$$seed.rec,$(2)/runs/random_$$seed.log) \
+	    || echo "exit status $$?" >> $(2)/runs/random_$$seed.log; \
+	done
+endef
+
+# Bench runs and random sequences compared with the design's:
+# $(call compare_mutant,NAME)
+define compare_mutant
+	( status=0; \
+	  $(PYTHON) checks/compare_ports.py --reference design --runs "$(COMPARE_RUNS)" \
+	    $(MUTANT_COMPARE)/design/runs $(MUTANT_COMPARE)/$(1)/runs > $(MUTANT_COMPARE)/$(1)/compare.txt || status=1; \
+	  $(PYTHON) checks/compare_ports.py --reference design --finished "SEQUENCE DONE" --runs "$(addprefix random_,$(MUTANT_SEEDS))" \
+	    $(MUTANT_COMPARE)/design/runs $(MUTANT_COMPARE)/$(1)/runs >> $(MUTANT_COMPARE)/$(1)/compare.txt || status=1; \
+	  exit $$status )
+endef
+
+$(MUTANT_COMPARE)/design/runs.done: $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+	rm -rf $(MUTANT_COMPARE)/design
+	mkdir -p $(MUTANT_COMPARE)/design
+	$(call compare_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
+	$(call random_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
+	touch $@
+
+# A patch that needs an offset or fuzz no longer describes its mutant.
+$(MUTANT_COMPARE)/%/runs.done: tests/cases/mutants/%.patch $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+	rm -rf $(MUTANT_COMPARE)/$*
+	mkdir -p $(MUTANT_COMPARE)/$*
+	cp -r rtl $(MUTANT_COMPARE)/$*/rtl
+	patch -p1 -F0 -d $(MUTANT_COMPARE)/$* < $< > $(MUTANT_COMPARE)/$*/patch.log || { cat $(MUTANT_COMPARE)/$*/patch.log; false; }
+	! grep -i 'offset\|fuzz' $(MUTANT_COMPARE)/$*/patch.log
+	$(call compare_version,$(addprefix $(MUTANT_COMPARE)/$*/,$(RTL_FILES)),$(MUTANT_COMPARE)/$*)
+	$(call random_version,$(addprefix $(MUTANT_COMPARE)/$*/,$(RTL_FILES)),$(MUTANT_COMPARE)/$*)
+	touch $@
+
+compare-mutants: $(MUTANT_COMPARE)/design/runs.done $(foreach mutant,$(MUTANTS),$(MUTANT_COMPARE)/$(mutant)/runs.done) checks/compare_ports.py
+	echo "cycles compared: $$(awk '$$1 == "END" { sum += $$2 } END { print sum }' $(MUTANT_COMPARE)/design/runs/*.rec) for each mutant"
+	status=0; \
+	for mutant in $(MUTANTS); do \
+	  $(call compare_mutant,$$mutant) || status=1; \
+	  echo "$$mutant"; \
+	  cat $(MUTANT_COMPARE)/$$mutant/compare.txt; \
+	done; \
+	exit $$status
+
+# The comparison must see a planted change in bank 2's read data.
+compare-mutants-bad: $(MUTANT_COMPARE)/design/runs.done $(MUTANT_COMPARE)/$(MUTANT_BUG)/runs.done checks/compare_ports.py
+	! $(call compare_mutant,$(MUTANT_BUG))
+	cat $(MUTANT_COMPARE)/$(MUTANT_BUG)/compare.txt
+	grep -q '^COMPARE FAIL' $(MUTANT_COMPARE)/$(MUTANT_BUG)/compare.txt
+	grep -q '^workload  *FAIL .*readout window 0: [0-9]* of 4096 words differ' $(MUTANT_COMPARE)/$(MUTANT_BUG)/compare.txt
+
+# ======================================================================
 # Unit comparison with the release RTL
 # ======================================================================
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import bisect
 import os
 import sys
 
@@ -149,13 +150,13 @@ def read_record(path):
     return record
 
 
-def bench_verdict(path):
+def bench_verdict(path, finished="BENCH PASS"):
     try:
         with open(path, errors="replace") as source:
             lines = [line.strip() for line in source]
     except OSError:
         return "no log"
-    verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
+    verdicts = [line for line in lines if line in (finished, "BENCH FAIL")]
     if not verdicts:
         return "no verdict"
     return verdicts[-1]
@@ -173,6 +174,7 @@ def transactions(record):
     before its address was taken, which places it between writes.
     """
     writes = []
+    write_edges = []
     reads = []
     open_addresses = []
     open_data = []
@@ -189,13 +191,18 @@ def transactions(record):
         waiting_writes.clear()
         waiting_reads.clear()
 
+    # Writes by the edge of their request, for counting those before a read
+    def add_write(item):
+        writes.append(item)
+        bisect.insort(write_edges, item["edge"])
+
     def pair_write(edge):
         while open_addresses and open_data:
             address_edge, address = open_addresses.pop(0)
             data_edge, data, strobes = open_data.pop(0)
             item = {"address": address, "data": data, "strobes": strobes, "edge": max(address_edge, data_edge),
                     "outcome": None}
-            writes.append(item)
+            add_write(item)
             if discard_edge in (address_edge, data_edge):
                 item["outcome"] = "discarded"
             else:
@@ -210,11 +217,11 @@ def transactions(record):
             if state[1] == 1 and new_state[1] == 0:
                 flush("no response, cfg_rst_n")
                 for address_edge, address in open_addresses:
-                    writes.append({"address": address, "data": None, "strobes": None, "edge": address_edge,
-                                   "outcome": "address half only"})
+                    add_write({"address": address, "data": None, "strobes": None, "edge": address_edge,
+                               "outcome": "address half only"})
                 for data_edge, data, strobes in open_data:
-                    writes.append({"address": None, "data": data, "strobes": strobes, "edge": data_edge,
-                                   "outcome": "data half only"})
+                    add_write({"address": None, "data": data, "strobes": strobes, "edge": data_edge,
+                               "outcome": "data half only"})
                 open_addresses.clear()
                 open_data.clear()
             state = new_state
@@ -228,10 +235,10 @@ def transactions(record):
             if waiting_writes:
                 waiting_writes.pop(0)["outcome"] = "resp %d" % event[2]
             else:
-                writes.append({"address": None, "data": None, "strobes": None, "edge": edge,
-                               "outcome": "response without request"})
+                add_write({"address": None, "data": None, "strobes": None, "edge": edge,
+                           "outcome": "response without request"})
         elif kind == "AR":
-            complete = sum(1 for item in writes if item["edge"] < edge)
+            complete = bisect.bisect_left(write_edges, edge)
             item = {"address": event[2], "data": None, "place": complete, "outcome": None}
             reads.append(item)
             if edge == discard_edge:
@@ -252,7 +259,7 @@ def transactions(record):
     level = 0
     for edge, value in clipped(record.irq, record.start):
         if value and not level:
-            rises.append(sum(1 for item in writes if item["edge"] < edge))
+            rises.append(bisect.bisect_left(write_edges, edge))
         level = value
     return writes, reads, rises
 
@@ -532,7 +539,13 @@ def main():
     parser.add_argument("release", help="folder with RUN.rec and RUN.log of the release RTL")
     parser.add_argument("current", help="folder with RUN.rec and RUN.log of the RTL under test")
     parser.add_argument("--runs", required=True, help="run names, separated by spaces or commas")
+    parser.add_argument("--finished", default="BENCH PASS", help="line that a run prints when it ends well")
+    parser.add_argument("--reference", default="release", help="name of the first version in the report")
     args = parser.parse_args()
+
+    # The report names the first version by the given name
+    def named(text):
+        return text.replace("release", args.reference)
 
     runs = args.runs.replace(",", " ").split()
     if not runs:
@@ -544,8 +557,8 @@ def main():
         problems = []
         records = {}
         for label, folder in (("release", args.release), ("current", args.current)):
-            verdict = bench_verdict(os.path.join(folder, run + ".log"))
-            if verdict != "BENCH PASS":
+            verdict = bench_verdict(os.path.join(folder, run + ".log"), args.finished)
+            if verdict != args.finished:
                 problems.append("%s bench: %s" % (label, verdict))
             try:
                 records[label] = read_record(os.path.join(folder, run + ".rec"))
@@ -558,21 +571,21 @@ def main():
             problems.extend(differences)
         if problems:
             failed += 1
-            print("%-*s  FAIL  %s" % (width, run, " | ".join(problems)))
+            print(named("%-*s  FAIL  %s" % (width, run, " | ".join(problems))))
             for note in notes:
-                print("%-*s        note: %s" % (width, "", note))
+                print(named("%-*s        note: %s" % (width, "", note)))
         else:
             if identical:
                 verdict = "identical in every cycle"
             else:
                 verdict = "equal as judged, " + (", ".join(notes) or "configuration port timing differs")
-            print("%-*s  PASS  %s; %s" % (width, run, counts, verdict))
+            print(named("%-*s  PASS  %s; %s" % (width, run, counts, verdict)))
 
     print()
     if failed:
-        print("COMPARE FAIL  %d of %d runs fail the comparison with the release RTL" % (failed, len(runs)))
+        print(named("COMPARE FAIL  %d of %d runs fail the comparison with the release RTL" % (failed, len(runs))))
         sys.exit(1)
-    print("COMPARE PASS  %d runs match the release RTL at every port" % len(runs))
+    print(named("COMPARE PASS  %d runs match the release RTL at every port" % len(runs)))
 
 
 if __name__ == "__main__":

@@ -544,6 +544,90 @@ def sun_tie():
         ))
 
 
+# ======================================================================
+# Attribute clamps of the lanes
+# ======================================================================
+
+# Nadir view: pitch of 90 degrees, no roll
+NADIR = (0, 1)
+
+
+def camera_registers(R, position, focal, center, znear):
+    T = translation(R, position)
+    values = dict(FOCAL=focal, CENTER_X=center[0], CENTER_Y=center[1], ZNEAR=znear,
+                  POSE_TX=T[0], POSE_TY=T[1], POSE_TZ=T[2])
+    for k in range(3):
+        for c in range(3):
+            values[f"POSE_R{k}{c}"] = R[k][c]
+    return values
+
+
+def cliff_terrain(columns, rows, seed, cliff):
+    """Column 0 at height 0 and column 1 at the cliff's height, so that every
+    cell between them lies in one plane, with hills beyond."""
+    random = Random(seed)
+    heights = [[0, cliff] + [random.between(30000, 58000) for _ in range(columns - 2)]
+               for _ in range(rows)]
+    albedos = [[random.between(120, 240) for _ in range(columns)] for _ in range(rows)]
+    return heights, albedos
+
+
+@case
+def clamp_depth():
+    cliff = 60000
+    heights, albedos = cliff_terrain(5, 8, seed=7, cliff=cliff)
+    x, y = 483, 467
+    position = [x, y, cliff * x // 256 + 141]
+    values = camera_registers(camera((12, 11), NADIR, (1, 0)), position, focal=43908,
+                              center=(543, 619), znear=256)
+    values.update(sun_registers(1, 2, toward_north=True))
+    return dict(
+        purpose="Depth planes past both ends of the depth clamp, from slivers of a cliff "
+                "seen edge-on.",
+        heights=heights, albedos=albedos, region=(0, 0, 5, 8), values=values,
+        clamp="z", reasons=dict(
+            REGION="5 x 8 posts, the whole model; the cliff runs along the region's columns 0 and 1",
+            DEM_ROWS="rows of the model",
+            SWEEP_DIR="0, the sun is on the north side (SUN_Y < 0)",
+            SUN_TAN="2.0 in Q8.8, the tangent of the sun's elevation, so that the cliff casts a short shadow",
+            POSE="the camera looks straight down with heading (12, 11) and stands 141 height units above the plane of the cliff posts, 1.9 post spacings from column 0 along the rows; every triangle between columns 0 and 1 then projects onto one line, and the rounding of the screen positions leaves slivers with a cross product of 2 to 13 subpixels squared whose depth gradients pass the 32-bit limit of setup",
+            FOCAL="43908, with CENTER_X and CENTER_Y, puts the hills beyond the cliff into the window and the centre of pixel (52, 37) inside two of the slivers, which share the post at the cliff's top",
+            ZNEAR="256 height units, in front of every post",
+            SUN_X="0, the sun lies in the plane of the columns",
+            SUN_Y="negative, with SUN_Z, a sun from the north at 63 degrees, so that the hills are lit",
+            SUN_Z="positive, with SUN_Y",
+            CHAIN_POS="position 0, the bench reads the window back at once",
+            TERRAIN="column 0 at height 0 and column 1 at 60000, a cliff whose cells all lie in one plane through the camera, and hills between 30000 and 58000 beyond it",
+        ))
+
+
+@case
+def clamp_albedo():
+    heights = [[2014, 2016, 2000], [2015, 2019, 1998]]
+    albedos = [[1, 0, 254], [0, 255, 255]]
+    values = camera_registers(camera((1, 20), (10, 2), (5, -5)), [268, -624, 2150],
+                              focal=10750, center=(-87, 222), znear=256)
+    values.update(sun_registers(3, 2, toward_north=True))
+    return dict(
+        purpose="Albedo planes past both ends of the albedo clamp, from nearly flat "
+                "planes whose first vertex lies far outside the window.",
+        heights=heights, albedos=albedos, region=(0, 0, 3, 2), values=values,
+        clamp="q", reasons=dict(
+            REGION="3 x 2 posts, two cells whose four triangles cover the window",
+            DEM_ROWS="rows of the model",
+            SWEEP_DIR="0, the sun is on the north side (SUN_Y < 0)",
+            SUN_TAN="the tangent of the sun's elevation in Q8.8; the terrain is nearly flat and no post is shadowed, so that the albedo planes keep their values",
+            POSE="heading (1, 20) looks along the rows at a pitch of 11 degrees and a roll of 45 degrees, close to the terrain, so that the cells are long on the screen and lie across its diagonal, and every vertex lies up to 3,500 subpixels from the centre of the window in x and in y",
+            FOCAL="10750, with CENTER_X and CENTER_Y, places the window at the middle column, where the plane of albedos (1, 0, 0) in the first cell and the plane of albedos (254, 255, 255) in the second cell end far from their first vertices; a gradient rounded to Q.12 then misses the plane by more than half a unit there",
+            ZNEAR="256 height units, in front of every post",
+            SUN_X="0, the sun lies in the plane of the columns",
+            SUN_Y="negative, with SUN_Z, a sun from the north at 34 degrees",
+            SUN_Z="positive, with SUN_Y",
+            CHAIN_POS="position 0, the bench reads the window back at once",
+            TERRAIN="heights within 20 units of 2000, albedos 1, 0, 254 in the first row and 0, 255, 255 in the second",
+        ))
+
+
 def reason_group(register):
     if register.startswith("REGION_"):
         return "REGION"
@@ -625,6 +709,59 @@ def sun_figures(folder, values, window, trace):
                            for target in ATTRIBUTE_NAMES for source in ATTRIBUTE_NAMES
                            if target != source]
     return figures
+
+
+# Model variant and figures for the clamp cases
+FRAGMENT = model.fragment
+
+ATTRIBUTE_BITS = {"z": 20, "q": 8}
+
+
+def unclamped(t, name, px, py):
+    a0, gx, gy = t["planes"][name]
+    X, Y = 16 * px + 8, 16 * py + 8
+    return a0 + model.rnd(gx * (X - t["x0"]) + gy * (Y - t["y0"]), 12)
+
+
+def wrapping_fragment(name):
+    """Fragment whose attribute name keeps its low bits in place of the clamp."""
+    low, high = model.ATTRIBUTES[name]
+    bits = ATTRIBUTE_BITS[name]
+
+    def variant(t, px, py, sun):
+        value = unclamped(t, name, px, py)
+        if low <= value <= high:
+            return FRAGMENT(t, px, py, sun)
+        planes = dict(t["planes"])
+        planes[name] = (value & ((1 << bits) - 1), 0, 0)
+        return FRAGMENT(dict(t, planes=planes), px, py, sun)
+    return variant
+
+
+def clamp_figures(folder, window, trace, name):
+    """Covered fragments whose attribute passes either end of its clamp."""
+    low, high = model.ATTRIBUTES[name]
+    triangles = {record["index"]: record for record in trace["triangle"]}
+    below = above = below_written = above_written = 0
+    least, most = low, high
+    for fragment in trace["fragment"]:
+        value = unclamped(triangles[fragment["triangle"]]["setup"], name, fragment["px"], fragment["py"])
+        least = min(least, value)
+        most = max(most, value)
+        if value < low:
+            below += 1
+            below_written += fragment["passed"]
+        if value > high:
+            above += 1
+            above_written += fragment["passed"]
+    model.fragment = wrapping_fragment(name)
+    try:
+        other, _, _ = model.run_case(folder)
+    finally:
+        model.fragment = FRAGMENT
+    return dict(name=name, low=low, high=high, below=below, above=above, least=least, most=most,
+                below_written=below_written, above_written=above_written,
+                wrapped=sum(a != b for a, b in zip(window, other)))
 
 
 # ======================================================================
@@ -762,6 +899,16 @@ def generate(name, definition):
         shadowless = model.render_frame(values, render_stream, cleared, model.new_statistics())
         checks.append(("the window changes when the mask is cleared",
                        any(a != b for a, b in zip(window, shadowless))))
+    if definition.get("clamp"):
+        attribute = definition["clamp"]
+        clamp = clamp_figures(folder, window, trace, attribute)
+        figures["clamp"] = clamp
+        checks.append((f"covered fragments take {attribute} below {clamp['low']} before the clamp",
+                       clamp["below"] > 0))
+        checks.append((f"covered fragments take {attribute} above {clamp['high']} before the clamp",
+                       clamp["above"] > 0))
+        checks.append((f"the window changes when {attribute} keeps its low bits in place of the clamp",
+                       clamp["wrapped"] > 0))
     write_summary(folder, name, definition, values, statistics, figures, checks, frame_row_start,
                   render_values, render_writes)
     return statistics, figures, checks
@@ -871,6 +1018,21 @@ def write_summary(folder, name, definition, values, statistics, figures, checks,
             "vector (Interface Specification, sections 4.2 and 4.4). Its mask",
             "reaches the window through the albedo of shadowed posts, and the",
             "window changes when the mask is cleared.",
+        ]
+    if "clamp" in figures:
+        clamp = figures["clamp"]
+        lines += [
+            "",
+            "Clamp figures, over the covered fragments:",
+            "  %-20s  %d to %d before the clamp to %d .. %d"
+            % (clamp["name"] + " range", clamp["least"], clamp["most"], clamp["low"], clamp["high"]),
+            "  below the clamp       %d fragments, %d of them pass the depth test"
+            % (clamp["below"], clamp["below_written"]),
+            "  above the clamp       %d fragments, %d of them pass the depth test"
+            % (clamp["above"], clamp["above_written"]),
+            "  low bits kept         %d window pixels differ" % clamp["wrapped"],
+            "",
+            "Terrain: " + definition["reasons"]["TERRAIN"] + ".",
         ]
     lines += [
         "",

@@ -787,11 +787,16 @@
   // 7 to 11. single frames
   // ====================================================================
 
+  // Narrow sweeps, then planes that pass the lanes' depth and albedo
+  // clamps. The bench holds twelve runs at most, so the clamp frames
+  // follow the narrow sweeps in one run.
   task automatic test_narrow();
     init_reset();
     run_frame("narrow1");
     run_frame("narrow2");
     run_frame("narrow3");
+    run_frame("clamp_depth");
+    run_frame("clamp_albedo");
   endtask
 
   task automatic test_single_frame(input string name);
