@@ -207,19 +207,25 @@ $(ECO)/design.json: $(ECO_SRC)/applied
 # Equivalence of the ECO netlist with the patched RTL
 # ======================================================================
 
-# Clock gates are taken as enables, so a new flop on a gated leaf is a
-# mismatch. The bad case moves the extent's valid flop onto a leaf behind
-# the sweep unit's gate, and the proof must fail.
+# Two proofs in series: the patched synthesis against the patched RTL,
+# then the ECO's routed netlist against that synthesis. Proved directly
+# against the RTL, the routed netlist left points undecided within the
+# budget. Clock gates are taken as enables, so a new flop on a gated leaf
+# is a mismatch. The bad case moves the extent's valid flop onto a leaf
+# behind the sweep unit's gate: the second proof must fail and name that
+# flop's clock as the point that differs.
 .PHONY: eco-equivalence eco-equivalence-bad
 
 eco-equivalence: $(ECO_FLOW)/final.odb
-	$(call prove_netlist,$(ECO_FLOW)/final.v,$(ECO_FLOW)/synth/stages,$(ECO_FLOW)/eqcheck,$(ECO_RTL),$(ECO_FLOW)/eqcheck.log)
+	$(call prove_netlist,$(ECO_NETLIST),$(ECO_FLOW)/synth/stages,$(ECO)/eqcheck_synth,$(ECO_RTL),$(ECO)/eqcheck_synth.log)
+	$(call prove_netlist,$(ECO_FLOW)/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/eqcheck_final,$(ECO_NETLIST),$(ECO)/eqcheck_final.log)
 
 eco-equivalence-bad: $(ECO_FLOW)/final.odb checks/reclock.py
 	mkdir -p $(ECO)/gated_leaf
 	$(PYTHON) checks/reclock.py $(ECO_FLOW)/final.v $(ECO)/gated_leaf/final.v \
 	  --instance 'control.mask_extent_valid$$_DFFE_PP_' --like 'sweep.decide_first_row$$_DFFE_PP_'
-	! $(call prove_netlist,$(ECO)/gated_leaf/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/gated_leaf/eqcheck,$(ECO_RTL),$(ECO)/gated_leaf/eqcheck.log)
+	! $(call prove_netlist,$(ECO)/gated_leaf/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/gated_leaf/eqcheck,$(ECO_NETLIST),$(ECO)/gated_leaf/eqcheck.log)
+	grep 'points that differ.*control.mask_extent_valid$$_DFFE_PP_:clock' $(ECO)/gated_leaf/eqcheck.log
 
 # ======================================================================
 # Own checks on the ECO layout
@@ -228,6 +234,7 @@ eco-equivalence-bad: $(ECO_FLOW)/final.odb checks/reclock.py
 # The views, clock, abstract, current, power and scan checks are the
 # release's own targets, run by a second make on the ECO's files. The
 # ECO's routed database is taken as it stands there.
+ECO_SIGNOFF     := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_RUN := build/signoff/$(TOP)_eco
 ECO_OWN_LOGS    := $(ECO)/checks/own
 ECO_TAKEN       := $(ECO_NETLIST) $(ECO_FLOW)/reports/scan_chains.txt $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FINAL).gds $(ECO_FLOW)/synth/summary.txt
@@ -279,3 +286,35 @@ eco-own-checks:
 	  fi; \
 	done | tee $(ECO_OWN_LOGS)/summary.txt
 	test "$$(grep -c '^PASS' $(ECO_OWN_LOGS)/summary.txt)" = "$(words $(ECO_OWN_CHECKS))"
+
+# ======================================================================
+# Sign-off runs of the ECO alone
+# ======================================================================
+
+.PHONY: eco-bench-signoff eco-early eco-drc-extra
+
+# The patched bench, coverage and mutants, as CI runs them
+eco-bench-signoff: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
+
+# Constraints of the ECO on its synthesized netlist
+eco-early: $(ECO_NETLIST) $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF) --early $(ECO_NETLIST) -j $(THREADS) --out build/signoff/eco_early
+
+# The kit's extra DRC rules on the ECO layout, once for the release
+eco-drc-extra: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.drc.toml --only drc -j 4 --out build/signoff/eco_drc_extra
+
+# The ECO's part of continuous integration
+ci: eco-src eco-model-test eco-cases eco-bench-signoff eco-bench-12 eco-early
+
+# Worst setup and hold into and out of the ECO's registers at each corner
+ECO_PATHS := $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/eco_paths_$(corner).txt)
+
+$(ECO_FLOW)/reports/eco_paths_%.txt: FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/reports/eco_paths_%.txt: $(ECO_FLOW)/final.odb $(call stamp,flow/eco_paths.tcl)
+	$(call run_layout,eco_paths,eco_paths_$*,FLOW_BUILD=$(ECO_FLOW) THREADS=$(BACKEND_THREADS) CORNER=$* LAYOUT=$(ECO_FLOW)/final.def OUTPUT=$@)
+	cat $@
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)

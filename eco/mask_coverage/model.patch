@@ -1,7 +1,7 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-23 22:16:41.773690643 +0000
-+++ b/model/make_cases.py	2026-12-23 22:27:01.080779432 +0000
-@@ -679,6 +679,8 @@
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -816,6 +816,8 @@
  
  
  def generate(name, definition):
@@ -10,7 +10,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      folder = os.path.join(CASES, name)
      os.makedirs(folder, exist_ok=True)
      values = registers(definition)
-@@ -902,6 +904,467 @@
+@@ -1064,6 +1066,467 @@
      write_lines(os.path.join(folder, "case.txt"), lines)
  
  
@@ -479,8 +479,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  # Purpose of each case
  # ======================================================================
 diff -ruN a/model/pir_model.py b/model/pir_model.py
---- a/model/pir_model.py	2026-12-23 22:16:41.773800919 +0000
-+++ b/model/pir_model.py	2026-12-23 22:17:21.255560999 +0000
+--- a/model/pir_model.py
++++ b/model/pir_model.py
 @@ -317,9 +317,10 @@
      return mask
  
@@ -736,8 +736,8 @@ diff -ruN a/model/pir_model.py b/model/pir_model.py
      render_values = None
      if os.path.exists(render_path):
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 22:16:41.773879497 +0000
-+++ b/model/test_model.py	2026-12-23 22:23:50.370332923 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -5,6 +5,7 @@
  
  import os

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/arawana_pir.sv b/rtl/arawana_pir.sv
---- a/rtl/arawana_pir.sv	2026-12-23 22:09:19.080103618 +0000
-+++ b/rtl/arawana_pir.sv	2026-12-23 22:09:27.749960015 +0000
+--- a/rtl/arawana_pir.sv
++++ b/rtl/arawana_pir.sv
 @@ -225,6 +225,9 @@
    logic                chain_err;
    logic                tri_count_pulse;
@@ -32,8 +32,8 @@ diff -ruN a/rtl/arawana_pir.sv b/rtl/arawana_pir.sv
      .post_ready   (post_ready),
      .post_height  (post_height),
 diff -ruN a/rtl/pir_control.sv b/rtl/pir_control.sv
---- a/rtl/pir_control.sv	2026-12-23 22:09:19.080366561 +0000
-+++ b/rtl/pir_control.sv	2026-12-23 22:09:19.200945879 +0000
+--- a/rtl/pir_control.sv
++++ b/rtl/pir_control.sv
 @@ -70,6 +70,11 @@
    input  logic               tri_count_pulse,
    output logic               render_abort,
@@ -74,8 +74,8 @@ diff -ruN a/rtl/pir_control.sv b/rtl/pir_control.sv
    // its clock one cycle after it goes idle so that its done pulse falls.
    assign sweep_clock_enable   = rst | render_abort
 diff -ruN a/rtl/pir_normal.sv b/rtl/pir_normal.sv
---- a/rtl/pir_normal.sv	2026-12-23 22:09:19.080524546 +0000
-+++ b/rtl/pir_normal.sv	2026-12-23 22:09:19.201157936 +0000
+--- a/rtl/pir_normal.sv
++++ b/rtl/pir_normal.sv
 @@ -11,6 +11,11 @@
    input  logic [7:0]        region_w,
    input  logic [7:0]        region_h,

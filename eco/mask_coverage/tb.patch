@@ -1,6 +1,6 @@
 diff -ruN a/tb/pir_tb_tasks.svh b/tb/pir_tb_tasks.svh
---- a/tb/pir_tb_tasks.svh	2026-12-23 22:16:41.774164250 +0000
-+++ b/tb/pir_tb_tasks.svh	2026-12-23 22:20:36.845877060 +0000
+--- a/tb/pir_tb_tasks.svh
++++ b/tb/pir_tb_tasks.svh
 @@ -378,6 +378,7 @@
    localparam int MAX_POSTS = 32768;
    localparam logic [35:0] POST_END = 36'hF_FFFF_FFFF;
@@ -35,8 +35,8 @@ diff -ruN a/tb/pir_tb_tasks.svh b/tb/pir_tb_tasks.svh
  
      dem_posts = 0;
 diff -ruN a/tb/pir_tb_tests.svh b/tb/pir_tb_tests.svh
---- a/tb/pir_tb_tests.svh	2026-12-23 22:16:41.774241204 +0000
-+++ b/tb/pir_tb_tests.svh	2026-12-23 22:23:04.242817892 +0000
+--- a/tb/pir_tb_tests.svh
++++ b/tb/pir_tb_tests.svh
 @@ -7,7 +7,7 @@
        "workload":      return 300000;
        "readout_chain": return 150000;
@@ -240,7 +240,7 @@ diff -ruN a/tb/pir_tb_tests.svh b/tb/pir_tb_tests.svh
    endtask
  
    // ====================================================================
-@@ -810,8 +919,9 @@
+@@ -815,8 +924,9 @@
    endtask
  
    // Sweep direction, then the sun off the row axis at its extremes and
@@ -252,7 +252,7 @@ diff -ruN a/tb/pir_tb_tests.svh b/tb/pir_tb_tests.svh
    task automatic test_reverse();
      init_reset();
      run_frame("reverse");
-@@ -820,6 +930,9 @@
+@@ -825,6 +935,9 @@
      run_frame("sun_small_pos");
      run_frame("sun_small_neg");
      run_frame("sun_tie");
@@ -262,7 +262,7 @@ diff -ruN a/tb/pir_tb_tests.svh b/tb/pir_tb_tests.svh
    endtask
  
    // ====================================================================
-@@ -1226,6 +1339,8 @@
+@@ -1231,6 +1344,8 @@
      conflicts_irq_race();
      conflicts_sticky_race();
      conflicts_region_error();
