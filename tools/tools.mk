@@ -75,13 +75,14 @@ run_xcheck = $(FOUR_STATE) --top reset_xcheck_tb $(1) $(3) > $(2) 2>&1
 run_scan_flush = $(FOUR_STATE) --top scan_flush_tb $(1) $(3) > $(2) 2>&1
 
 # Bench compiled with the port recorder: $(call build_port_bench,SOURCES,DIR)
-# Registers start random, with the seed of the sign-off bench run.
+# Registers start random, with the seed of the sign-off bench run. Its
+# include files come from PORT_BENCH_INCLUDE, tb by default.
 define build_port_bench
 	rm -rf $(2)
 	mkdir -p $(2)
 	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module arawana_pir_tb \
-	  -Itb -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
+	  -I$(or $(PORT_BENCH_INCLUDE),tb) -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
 	  || { tail -n 30 $(2)/build.log; false; }
 endef
 
