@@ -381,6 +381,8 @@ MUTANT_SEEDS     := 1 2 3 4 5 6 7 8
 MUTANT_CYCLES    := 500000
 RANDOM_BENCH     := checks/port_random_tb.sv checks/port_recorder.sv
 MUTANT_RUNS      := $(COMPARE_RUNS) $(addprefix random_,$(MUTANT_SEEDS))
+MUTANT_SOURCE    := rtl
+MUTANT_DESIGN    := $(RTL_FILES)
 
 .PHONY: compare-mutants compare-mutants-bad
 
@@ -406,18 +408,18 @@ define compare_mutant
 	  exit $$status )
 endef
 
-$(MUTANT_COMPARE)/design/runs.done: $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+$(MUTANT_COMPARE)/design/runs.done: $(MUTANT_DESIGN) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
 	rm -rf $(MUTANT_COMPARE)/design
 	mkdir -p $(MUTANT_COMPARE)/design
-	$(call compare_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
-	$(call random_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
+	$(call compare_version,$(MUTANT_DESIGN),$(MUTANT_COMPARE)/design)
+	$(call random_version,$(MUTANT_DESIGN),$(MUTANT_COMPARE)/design)
 	touch $@
 
 # A patch that needs an offset or fuzz no longer describes its mutant.
-$(MUTANT_COMPARE)/%/runs.done: tests/cases/mutants/%.patch $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+$(MUTANT_COMPARE)/%/runs.done: tests/cases/mutants/%.patch $(MUTANT_DESIGN) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
 	rm -rf $(MUTANT_COMPARE)/$*
 	mkdir -p $(MUTANT_COMPARE)/$*
-	cp -r rtl $(MUTANT_COMPARE)/$*/rtl
+	cp -r $(MUTANT_SOURCE) $(MUTANT_COMPARE)/$*/rtl
 	patch -p1 -F0 -d $(MUTANT_COMPARE)/$* < $< > $(MUTANT_COMPARE)/$*/patch.log || { cat $(MUTANT_COMPARE)/$*/patch.log; false; }
 	! grep -i 'offset\|fuzz' $(MUTANT_COMPARE)/$*/patch.log
 	$(call compare_version,$(addprefix $(MUTANT_COMPARE)/$*/,$(RTL_FILES)),$(MUTANT_COMPARE)/$*)

@@ -318,3 +318,20 @@ $(ECO_FLOW)/reports/eco_paths_%.txt: $(ECO_FLOW)/final.odb $(call stamp,flow/eco
 
 .PHONY: eco-paths
 eco-paths: $(ECO_PATHS)
+
+# ======================================================================
+# Port comparison of the ECO's surviving mutants
+# ======================================================================
+
+# Mutants 4 and 104 of the draw on the patched RTL write partly packed
+# mask words. Their ports are compared with the patched design's over
+# the patched bench's runs and the random sequences, which cut sweeps by
+# both resets and by REGION_ERR.
+ECO_MUTANTS := eco_mutant_4_pack_row_end eco_mutant_104_word_end
+
+.PHONY: eco-compare-mutants eco-compare-mutants-bad
+
+eco-compare-mutants eco-compare-mutants-bad: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) MUTANT_SOURCE=$(ECO_SRC)/rtl MUTANT_DESIGN='$(ECO_RTL)' \
+	  MUTANTS='$(ECO_MUTANTS)' MUTANT_COMPARE=$(ECO)/mutants \
+	  COMPARE_BENCH='$(ECO_SRC)/tb/arawana_pir_tb.sv checks/port_recorder.sv' PORT_BENCH_INCLUDE=$(ECO_SRC)/tb
