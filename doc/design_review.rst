@@ -235,3 +235,82 @@ the 46-bit walk and its constant low bits, the rsqrt table, bank alternation
 at row turns, read-before-reload of every shared register without downstream
 holds, reset in mid-pass, peak fragments per cycle with two-pixel beats, and
 forwarding at distances one and two.
+
+3. Review of release 1.3
+========================
+
+The mask coverage ECO of release 1.3 (Interface Specification, section 4.2,
+and Implementation Specification, section 15) was reviewed against the
+requirements, the two specifications of release 1.2 and the planned change
+alone. The cases below are frames of the patched bench, and Record 018 holds
+the runs that show each covering test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clean 64x64 sweep, ``rst_n`` alone for four cycles, then a render at
+       the same origin. Release 1.2 shades it from the sweep's mask, which
+       ``rst_n`` does not clear, while 1.3 lights every post with FRAME_ERR
+       clear. The change was planned to keep every render that 1.2 defined,
+       and this one it alters.
+     - serious
+     - The rule is kept and the change is stated as deliberate. The
+       interface specification, sections 4.2, 4.7 and 6.1, and the
+       integration notes state that the processor must sweep again after
+       any ``rst_n`` before a render that needs shadows.
+     - case ``mask_reset_core``, which fails on the release 1.2 RTL and
+       passes on 1.3 (Record 018)
+   * - E2
+     - A clean 128x128 sweep and render. The mask read for vertex row 127 is
+       issued while the normal unit's ``row`` is 128, so a compare on
+       ``row`` gives 128 < 128 and lights row 127, which 1.2 shades.
+     - serious
+     - The rule is written on the vertex's own mask row and column, and the
+       compare is made at vertex formation on ``form_row`` and
+       ``form_column``, which needs no delay stage.
+     - case ``mask_full``, window equal to release 1.2 (Record 018)
+   * - E3
+     - Extent flops on a gated leaf near the sweep or normal unit. Behind the
+       front-end gate they never load at a clean sweep's end, and behind the
+       sweep gate a SWEEP accepted after two idle cycles loses the
+       invalidation. A leaf drives at most eight sinks, so the 17 flops
+       cannot share one.
+     - serious
+     - The flops sit beside the control unit's region copies on ungated
+       ``clk`` leaves with free slots. Six existing leaves take them, and no
+       leaf buffer is added. The flops stand under the except list as new
+       clock sinks.
+     - ECO equivalence proof with clock gates taken as enables, ``make
+       check-clocks`` on the ECO layout, case ``mask_idle_err`` (Record 018)
+   * - E4
+     - Carrying the compare along the two mask read delay stages adds flops
+       in the normal unit on the front-end clock, which the scan, clock tree
+       and except plans did not count.
+     - minor
+     - The compare at vertex formation needs no delay stage. A stage added
+       later is counted, scanned and listed like the 17 flops.
+     - ``[frozen]`` except list of ``signoff/arawana_pir_eco.toml``, scan
+       flush of the ECO netlist (Record 018)
+   * - E5
+     - A 128x128 sweep whose model ends at region row 100, then a 64x64
+       render. Release 1.2 shades rows 0 to 63 from the cut sweep's mask,
+       and 1.3 lights them.
+     - minor
+     - Stated as a deliberate change in the interface specification,
+       section 4.2. The frame is already marked by FRAME_ERR.
+     - case ``mask_region_err`` (Record 018)
+
+The review also worked these cases and found them to hold: a narrow sweep
+followed by a wider render, renders smaller than or offset from the sweep,
+the extent of a reverse sweep, ``cfg_rst_n`` alone, commands at the moment a
+sweep ends, which busy blocks, the extent during a render, the first render
+row, which issues no mask read, ``region_err`` arriving four cycles before
+``sweep_done``, and the change's effect on utilization, idle power, bench
+and CI size.

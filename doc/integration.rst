@@ -11,6 +11,8 @@ neighbours, with the chained post and readout streams passing straight from
 one instance to the next. The figures below come from the release 1.1 build
 of commit 5bc76b0 unless they name another run. Release 1.2, built from
 commit bd542f9, has the same routed DEF byte for byte and the same figures.
+Release 1.3 is an ECO of the release 1.2 layout that changes which shadow
+mask bits a render uses (section 6).
 
 1. Hand-off Views
 =================
@@ -158,7 +160,24 @@ asserted together, overlapping for at least one ``cfg_clk`` edge
 register file and cancels a command that the ``clk`` side has not yet
 taken. The four instances may share both resets.
 
-6. Chain Position and Pacing
+6. Shadow Mask Coverage
+=======================
+
+A render takes its shadows only from the last sweep, and only when that
+sweep ended cleanly and no ``rst_n`` came after it (Interface Specification,
+section 4.2). The processor must therefore sweep again after any ``rst_n``
+before a render that needs shadows. This includes a reset of ``clk`` alone,
+which keeps the register file and the mask contents. A render in between is
+lit everywhere and sets no error bit, so its window cannot be told from a
+terrain without shadows.
+
+A sweep that sees ``dem_in_tlast`` before its last region post ends with
+REGION_ERR and leaves no shadows either, so the render after it is lit
+everywhere. That frame is already marked, because the sweep reports ERROR
+with SWEEP_DONE and every readout word of the window carries FRAME_ERR.
+Release 1.2 shaded both renders from whatever the mask held.
+
+7. Chain Position and Pacing
 ============================
 
 Each instance must be given its position in the chain in ``CHAIN_POS``
@@ -174,7 +193,7 @@ processor must pace the two streams as follows.
   left the east edge. Each instance appends its window once it has counted
   ``CHAIN_POS`` windows from the west.
 
-7. Power
+8. Power
 ========
 
 The standard-cell power below comes from the testbench's workload on the
@@ -195,7 +214,7 @@ of the rest the registers on it. The sign-off command's own estimate of the
 whole block over the workload, SRAMs included, is 49.7 mW at its default
 corner. All figures of this section are those of release 1.1.
 
-8. What Was Not Checked
+9. What Was Not Checked
 =======================
 
 The following were not checked inside the block and remain with chip

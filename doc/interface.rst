@@ -20,6 +20,9 @@ then appends the window to the readout chain. The arithmetic of every result is
 defined in the Arawana-PIR Implementation Specification, section 5, and by the
 reference model, which is normative where the two disagree.
 
+This edition describes release 1.3, which adds the mask coverage rule of
+section 4.2.
+
 2. Ports
 ========
 
@@ -192,13 +195,42 @@ and ends when its last region post has been processed. A pass that sees
 The sweep takes region posts at the stream rate of one post per cycle and
 never slows the chain. For each region column it keeps the current horizon
 height and distance, decides the post's shadow bit and writes the mask by model
-row. The mask of the last sweep is used by every later render pass.
+row. The sweep writes every 32-column mask word of each region row, with the
+bits of columns at or above ``REGION_W`` cleared, and no other word.
 
-The sweep writes every 32-column mask word of each region row, with the bits
-of columns at or above ``REGION_W`` cleared, and no other word. A render pass
-must therefore read only what the last sweep wrote: its ``REGION_H`` must not
-exceed the sweep's, and its ``REGION_W`` must not reach past the sweep's last
-mask word. Other mask bits are undefined.
+A render pass uses the mask only inside the sweep extent. A sweep that ends
+cleanly, with SWEEP_DONE and no REGION_ERR, sets the extent to its
+``REGION_W`` and ``REGION_H``, and the extent stays valid until the next SWEEP
+is accepted or ``rst_n`` is asserted. The vertex of region post (i, j) takes
+mask bit (i, j) when the extent is valid, i is less than the extent's width
+and j is less than its height. Every other vertex is lit (shadow 0), so a
+render with no valid extent is lit everywhere. The extent holds sizes only. Region offsets
+are not compared, and a reverse sweep gives the same extent as a forward one.
+No register shows the extent.
+
+The extent after each event is given below.
+
+==================================================  =============================================
+Event                                               Extent afterwards
+==================================================  =============================================
+``rst_n``, alone or with ``cfg_rst_n``              Invalid
+SWEEP accepted                                      Invalid
+Sweep ends with SWEEP_DONE and no REGION_ERR        Valid, with the ``REGION_W`` and ``REGION_H``
+                                                    copied at that sweep's acceptance
+Sweep ends with REGION_ERR, or is cut by ``rst_n``  Invalid
+``cfg_rst_n`` alone, RENDER, READOUT, ZCLEAR        Unchanged
+==================================================  =============================================
+
+Two outcomes differ from release 1.2 on purpose. After any ``rst_n`` the
+processor must sweep again before a render that needs shadows, because a
+render in between is lit everywhere. A render after a sweep ended by
+REGION_ERR is also lit everywhere, and that frame is already marked by
+FRAME_ERR. Release 1.2 took every vertex's shadow from the mask as it stood.
+A render after ``rst_n`` alone therefore used the last sweep's mask, which
+``rst_n`` does not clear, and a render after a sweep ended by REGION_ERR used
+the rows that the sweep had written. Bits outside the last sweep's rows and
+mask words were undefined. Every render that release 1.2 defined otherwise
+keeps its window, and no port, register address or field has changed.
 
 4.3 Render pass
 ---------------
@@ -257,9 +289,9 @@ ZCLEAR writes depth 0xFFFFF and shade 0 to every pixel in 512 cycles.
 The table gives the outcome wherever two requests can meet on one register or
 resource.
 
-=================================================  ===========================================================
+=================================================  ===============================================================
 Case                                               Outcome
-=================================================  ===========================================================
+=================================================  ===============================================================
 AXI write and read of one register in one cycle    The read returns the value before the write
 AXI write and read of different registers          Independent, in any order
 Command while a pass, readout or clear runs        Ignored, CMD_ERR set
@@ -273,9 +305,12 @@ Chain beat during rst_n                            Discarded (section 6.2)
 cfg_rst_n alone during a pass or readout           The pass or readout finishes on the clk copies
 rst_n alone during a pass                          The pass ends without DONE, the register file is kept
 rst_n alone during a sweep                         Mask words that the sweep had not finished keep their values
+rst_n between a sweep and a render                 The render is lit everywhere (section 4.2)
+Render after a sweep ended by REGION_ERR           The render is lit everywhere, and its window carries FRAME_ERR
+Render larger than the last clean sweep            Vertices outside that sweep's region are lit
 Region post when the post queue is full            Dropped, OVERRUN, render pass ends
 West beat while the own window is being sent       West beat passed first, CHAIN_ERR set
-=================================================  ===========================================================
+=================================================  ===============================================================
 
 5. Registers
 ============
@@ -353,15 +388,19 @@ handshakes between the clocks.
 ==========  ================  =============================================================
 Reset       Minimum length    Clears
 ==========  ================  =============================================================
-rst_n       4 clk cycles      Passes, render pipeline, readout, chains, counters, STATUS
+rst_n       4 clk cycles      Passes, render pipeline, readout, chains, counters, STATUS,
+                              mask extent
 cfg_rst_n   2 cfg_clk cycles  Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
 ==========  ================  =============================================================
 
 At power-up both resets must be asserted together, overlapping for at least
 one ``cfg_clk`` edge, since each domain's reset assumes that the other domain
-has a known state. A reset of ``clk`` alone keeps the register file. A reset of ``cfg_clk`` alone
-lets a running pass, readout or clear finish on the ``clk`` copies of its
-parameters, and its DONE event is lost if it arrives during the reset.
+has a known state. A reset of ``clk`` alone keeps the register file and the
+mask contents but invalidates the mask extent, so after any ``rst_n`` the
+processor must sweep again before a render that needs shadows. A reset of
+``cfg_clk`` alone lets a running pass, readout or clear finish on the ``clk``
+copies of its parameters, and its DONE event is lost if it arrives during the
+reset.
 
 6.2 Chains in reset
 -------------------

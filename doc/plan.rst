@@ -269,6 +269,8 @@ Screen coordinates are in 1/16 pixel. The centre of pixel (px, py) is at
 ``X = 16*px + 8``, ``Y = 16*py + 8``. The fields of an invalid vertex other
 than its valid bit are never used. The model axes (i east, j south, h up) are
 left-handed, so a pose that views the terrain from above has determinant -1.
+``shadow`` is the mask bit of post (i, j) where the sweep extent covers the
+post and 0 elsewhere (section 15.1).
 
 5.7 Triangles
 -------------
@@ -693,7 +695,8 @@ frozen at commit c8d744a. Its synthesis at the slow corner gives 77,803
 logic cells (79,321 with buffers and ties), 9,471 flops, 1,560 clock gates
 and 1,158,866 um2 of cell area, beside 919,065 um2 of macros. From here on
 an RTL change needs a reason from a report, a review finding or a failing
-test.
+test. Release 1.3 keeps this RTL and applies its change as a patch to a copy
+(section 15).
 
 13. Clock trees
 ===============
@@ -731,3 +734,182 @@ at the fast one, as sign-off does, and times with the same cell library as
 sign-off. On the 1.0 layout that factor held about 60 ps of margin at the
 worst endpoint against sign-off's extraction.
 Fill cells and the supply connections then complete the block.
+
+15. Mask coverage ECO
+=====================
+
+Release 1.3 defines the shadow of every vertex, so that no window depends on
+mask bits that the last sweep did not write (Interface Specification, section
+4.2). It is an ECO on the routed database of release 1.2. The frozen RTL,
+model and bench stay in ``rtl/``, ``model/`` and ``tb/``, and their changes
+are patches in ``eco/mask_coverage/`` that make applies to a copy in
+``build/eco/src`` (``make eco-src``). A patch that needs an offset or fuzz
+fails that step.
+
+15.1 Function
+-------------
+
+The sweep extent is ``None`` after the core reset and after a SWEEP
+acceptance, and becomes the sweep's ``(REGION_W, REGION_H)`` when a sweep
+finishes with no REGION_ERR. The shadow of the vertex of region post (i, j)
+is then as follows.
+
+.. code-block:: python
+
+   def vertex_shadow(mask, extent, i, j):     # extent is None or (W, H)
+       if extent is None:
+           return 0
+       W, H = extent
+       return mask[j][i] if i < W and j < H else 0
+
+Region offsets and the sweep direction do not enter, because the mask row is
+the model row less ``REGION_Y0`` in either direction. A sweep writes the
+bits at or above its ``REGION_W`` in the last word of each row as 0, so
+every render that release 1.2 defined keeps its window unless an ``rst_n``
+or a sweep cut by REGION_ERR came between.
+
+15.2 Extent registers
+---------------------
+
+The extent is held in three registers of the control unit, 17 flops in all.
+They are clocked by the ungated ``clk`` and cleared by the synchronous core
+reset, as listed below.
+
+===================  ====  ====================================  ================================
+Register             Bits  Loaded                                Cleared
+===================  ====  ====================================  ================================
+mask_extent_w        8     ``region_w`` when the sweep finishes  Core reset
+                           with ``sweep_fault`` clear
+mask_extent_h        8     ``region_h`` at the same edge         Core reset
+mask_extent_valid    1     1 at the same edge                    Core reset, SWEEP acceptance
+===================  ====  ====================================  ================================
+
+The load is ``finished[SWEEP]`` with ``sweep_fault`` clear. ``region_err``
+reaches the control unit four cycles before ``sweep_done``, so a cut sweep
+has set ``sweep_fault`` by the time it finishes. No command is accepted while
+a pass runs, so ``region_w`` and ``region_h`` still hold the sweep's copy at
+its end, and the extent cannot change during a render.
+
+15.3 Compare
+------------
+
+The compare sits in the normal unit at vertex formation. It takes the
+vertex's own mask column and row (``form_column``, ``form_row``) and gates
+``shadow`` into the carry's albedo field (``carry[0].q``) in the cycle that
+loads it. Both sides of the compare are registers, so no delay stage is
+added.
+
+The compare must never use the unit's row counter (``row``). The mask read
+of a vertex is issued while ``row`` is one ahead of the vertex row, so after
+a 128 by 128 sweep a compare on ``row`` gives 128 < 128 for vertex row 127
+and lights the sweep's last row.
+
+15.4 Clocking
+-------------
+
+The 17 flops are placed beside the control unit's region copies and clocked
+from ungated ``clk`` leaves only. A leaf drives at most eight sinks
+(section 13), so the flops need at least three leaves. The ECO gives each
+flop the nearest ungated leaf with a free slot. Six leaves of the release
+1.2 tree serve (``clknet_leaf_28_clk``, 29, 30, 35, 37 and 63, which had
+three to seven sinks and have eight at most now), and no leaf buffer is
+added. A gated leaf near the sweep or normal unit would fail
+the function. Behind the render front-end gate the flops miss the load,
+since that gate is shut at a clean sweep's end. Behind the sweep gate a
+SWEEP accepted after two idle cycles finds the gate shut, and the
+invalidation is lost. The equivalence proof takes clock gates as enables and
+shows either case as a mismatch. ``make check-clocks`` holds the tree with
+its new sinks to the bounds of section 6.1.
+
+15.5 Scan
+---------
+
+The 17 flops are scan flops and join the nearest chain of the ``clk``
+domain. They go between the two neighbouring flops of chain 0 that lie
+nearest their places, so chain 0 grows from 1,279 to 1,296 flops. Shift
+stays at 25 MHz, and the scan flush of the ECO netlist must pass through
+all eight chains. Each flop's scan enable comes from the nearest scan
+enable buffer with a free slot.
+
+15.6 Layout
+-----------
+
+The ECO starts from the routed database of release 1.2, which make rebuilds
+from the frozen sources. Its placement, clock tree, pins, pin order and
+outline are kept. The steps are listed below in order.
+
+#. The patched RTL is synthesized with the script and constraints of release
+   1.2. The fan-in cones of the changed registers (the 17 extent flops and
+   the eight albedo bits of ``carry[0]``) are copied from that netlist up
+   to registers, macros and ports, which keep their names across synthesis
+   runs (``flow/eco_cones.py``). A copied gate whose function and input nets
+   equal those of a start gate with room on its output takes that gate's
+   output instead.
+#. Start nets that the copies would load past the fanout limit of 8, and
+   copied nets with more than eight loads, get a buffer.
+#. Gates of the start netlist that drive nothing after the change are
+   removed.
+#. The extent flops are connected to ungated ``clk`` leaves (section 15.4),
+   stitched into their scan chain (section 15.5) and tied off at their
+   unused reset pins by one tie cell for each leaf.
+#. The new cells are placed at the centre of their pins and legalized into
+   free sites with every start cell locked (``flow/eco_layout.tcl``).
+#. Global and detailed routing run incrementally on the nets that changed,
+   followed by antenna checks and repair, fill and the router's check.
+   Timing is then extracted at every mode and corner, and repair would act
+   on the changed nets only.
+#. The ECO netlist is proved equal to the patched RTL in two proofs with
+   clock gates taken as enables: the patched synthesis against the patched
+   RTL, then the routed ECO netlist against that synthesis
+   (``make eco-equivalence``).
+
+The ECO has its own sign-off configuration, ``signoff/arawana_pir_eco.toml``,
+with the same locked limits as the block. Its ``[frozen]`` table compares the
+result with the start database and keeps ports, pins, pin order, outline,
+placement and clock tree. The added and removed cells and the new clock
+sinks stand under its ``except`` list, each with its reason. Goals bound the
+cells added, the cells moved and the nets rerouted, set from the planner's
+counts for the patched synthesis.
+
+15.7 Budgets
+------------
+
+The estimates below were made before the first ECO run.
+
+===============================  ==========================================  ==============================
+Item                             Estimate                                    Limit
+===============================  ==========================================  ==============================
+Cells added                      17 flops and 60 to 90 gates (two 8-bit      ECO goal
+                                 compares, load selects, the shadow gate)
+Utilization after routing        54.9% to about 55.0%                        None once placed
+Compare, registers to the gate   Under 2 ns of 8.333 ns                      Setup slack at least 0
+Shadow gate to ``carry[0].q``    Under 1 ns (one AND more)                   Setup slack at least 0
+Clock tree                       17 sinks on ungated leaves                  Section 6.1
+Scan                             One ``clk`` chain 17 flops longer           Every chain flushes at 25 MHz
+Idle power                       17 flops on the ungated clock               15% of full load (6.6% at 1.2)
+===============================  ==========================================  ==============================
+
+15.8 Verification
+-----------------
+
+The patched model applies section 15.1, and every existing case regenerates
+unchanged. The new cases below join existing runs of the patched bench,
+which keeps its twelve runs. A case whose window differs from the release 1.2
+reading must fail on the release 1.2 RTL, and ``make eco-bench-12`` runs
+every new case there to show it.
+
+=================  ================================================================  ===================
+Case               Sequence                                                          Window against 1.2
+=================  ================================================================  ===================
+mask_full          128 by 128 sweep and render, shadowed posts in the sweep's last   Equal
+                   row and last column
+mask_reset_core    Clean sweep, ``rst_n`` alone, render at the same origin           Differs
+mask_beyond        Render wider than the last sweep's last mask word and taller      Differs
+                   than its rows
+mask_region_err    Sweep ended by REGION_ERR, then a render                          Differs
+mask_reset_mid     ``rst_n`` cuts a sweep mid-region, then a render                  Differs
+mask_reset_cfg     Clean sweep, ``cfg_rst_n`` alone, render                          Equal
+mask_idle_err      Clean sweep, idle cycles, a SWEEP accepted and cut by             Differs
+                   REGION_ERR, then a render
+mask_reverse_tall  Reverse sweep, then a render taller than it                       Differs
+=================  ================================================================  ===================
