@@ -796,7 +796,7 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS :=
 
-signoff: final views doc/placement.png eco-final eco-views $(ECO)/design.json
+signoff: final views doc/placement.png eco-final eco-views eco-design
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF_RUN) || status=1; \

@@ -196,6 +196,9 @@ endif
 # ======================================================================
 
 # The design file of the patched copy, with its paths from the root
+.PHONY: eco-design
+eco-design: $(ECO)/design.json
+
 $(ECO)/design.json: $(ECO_SRC)/applied
 	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  fix = lambda p: p if p.startswith("tests/") else sys.argv[2] + "/" + p; \
