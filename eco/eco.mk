@@ -338,3 +338,11 @@ eco-compare-mutants eco-compare-mutants-bad: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) MUTANT_SOURCE=$(ECO_SRC)/rtl MUTANT_DESIGN='$(ECO_RTL)' \
 	  MUTANTS='$(ECO_MUTANTS)' MUTANT_COMPARE=$(ECO)/mutants \
 	  COMPARE_BENCH='$(ECO_SRC)/tb/arawana_pir_tb.sv checks/port_recorder.sv' PORT_BENCH_INCLUDE=$(ECO_SRC)/tb
+
+# Placement picture of the ECO block for the README, its new cells in green
+.PHONY: eco-picture
+eco-picture: doc/placement_eco.png
+
+doc/placement_eco.png: $(ECO_FLOW)/final.def $(call stamp,flow/placement_picture.py)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/placement_picture.py -rd def_file=$< -rd png_file=$@ \
+	  -rd highlight='^(eco_mask_|control\.mask_extent_)'

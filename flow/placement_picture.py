@@ -16,6 +16,11 @@ lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*_c
 skipped = ("sg13g2_fill_", "sg13g2_decap_")
 clock_buffer = re.compile(r"^clkbuf_|_root_delay")
 
+# Instances to mark, such as an ECO's new cells, drawn larger than their
+# size so that single cells show at the picture's scale
+marked = re.compile(globals().get("highlight", "")) if globals().get("highlight") else None
+mark_halo = 6.0
+
 # ======================================================================
 # Cell sizes
 # ======================================================================
@@ -84,10 +89,11 @@ outline_layer = layout.layer(1, 0)
 logic_layer = layout.layer(2, 0)
 macro_layer = layout.layer(3, 0)
 clock_layer = layout.layer(4, 0)
+mark_layer = layout.layer(5, 0)
 
 top.shapes(outline_layer).insert(pya.Box(*die))
 
-counts = {"logic": 0, "macro": 0, "clock": 0}
+counts = {"logic": 0, "macro": 0, "clock": 0, "marked": 0}
 missing = set()
 for instance, cell, x, y, orientation in placed:
     if cell.startswith(skipped):
@@ -108,10 +114,13 @@ for instance, cell, x, y, orientation in placed:
     else:
         top.shapes(logic_layer).insert(box)
         counts["logic"] += 1
+    if marked and marked.search(instance.replace("\\", "")):
+        top.shapes(mark_layer).insert(box.enlarged(round(mark_halo * units)))
+        counts["marked"] += 1
 
 if missing:
     raise RuntimeError("no LEF size for %s" % " ".join(sorted(missing)))
-print("placement picture: %(macro)d macros, %(logic)d cells, %(clock)d clock buffers" % counts)
+print("placement picture: %(macro)d macros, %(logic)d cells, %(clock)d clock buffers, %(marked)d marked" % counts)
 
 # ======================================================================
 # Picture
@@ -123,6 +132,7 @@ styles = [
     (2, 0xb4bccb, 0xb4bccb, 0, 1),
     (3, 0x3f6fb5, 0x16305a, 0, 2),
     (4, 0xe0301e, 0xe0301e, 0, 1),
+    (5, 0x1a9e3a, 0x0b5a1e, 0, 1),
     (1, 0x202020, 0x202020, 1, 2),
 ]
 
