@@ -12,7 +12,13 @@ one instance to the next. The figures below come from the release 1.1 build
 of commit 5bc76b0 unless they name another run. Release 1.2, built from
 commit bd542f9, has the same routed DEF byte for byte and the same figures.
 Release 1.3 is an ECO of the release 1.2 layout that changes which shadow
-mask bits a render uses (section 6).
+mask bits a render uses (section 6). It keeps the outline, pins, pin order,
+placement and clock tree, and its figures, from the release build of Record
+019, stay within a few ps of those below: views against the netlist at
+worst 5.5 ps slow, 2.7 ps typical and 1.2 ps fast, ``clk`` insertion 2.085
+to 2.531 ns with 0.446 ns of skew at slow, a static drop of 0.028%, and
+idle power at 6.7% of full load at typical. Its views are written by ``make
+eco-views`` into ``build/eco/views/``.
 
 1. Hand-off Views
 =================

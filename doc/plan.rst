@@ -889,6 +889,14 @@ Scan                             One ``clk`` chain 17 flops longer           Eve
 Idle power                       17 flops on the ungated clock               15% of full load (6.6% at 1.2)
 ===============================  ==========================================  ==============================
 
+The ECO came out as follows (Record 018). It added 17 flops, 113 gates and
+buffers and 6 tie cells, 136 in all, and removed 8 gates, more than the
+estimate because the patched synthesis maps the cones with 34 inverters. The
+routed utilization is 54.98%. The paths through the changed registers meet
+setup by 2.2 ns and more at the slow corner. ``clk`` has 2.085 to 2.531 ns
+of insertion and 0.446 ns of skew at the slow corner, chain 0 has 1,296
+flops and flushes, and idle power is 6.7% of full load at typical.
+
 15.8 Verification
 -----------------
 
