@@ -166,7 +166,10 @@ zeros and at ones and ``scan_en`` at 0 and toggled at random (56 runs, 1.58
 million cycles), and eight random sequences of about one million cycles
 each, with commands during passes, both resets at random cycles, unpaced
 render streams and random traffic on both chains. Runs from random start
-states were not compared, since each copy starts from its own state.
+states were not compared, since each copy starts from its own state. The
+comparison has since been kept as ``make compare-mutants``, with a planted
+change in bank 2's read data that ``make compare-mutants-bad`` sees differ
+(Record 018).
 
 Toggling ``scan_en`` in the RTL changes the design's own port timing, alike
 for all three copies. In the chains run a QUEUE_LEVEL read during a pass
