@@ -15,7 +15,10 @@ standard-cell area in um2 without macros. A dash marks a figure that the
 stage reached does not have. Run 008 is a trial from commit 1752a78 with
 TopMetal1 at full capacity in global routing, before the routed repair.
 Run 012 rebuilt the release layout, to the same routed DEF, to compare the
-flow's extraction with sign-off's.
+flow's extraction with sign-off's. Runs 018 and 020 are the mask coverage
+ECO of release 1.3 on the routed database of release 1.2; run 018 was made
+in the working tree with the sources of commit 44decce and failed only the
+record check, which had no ECO rows yet.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -39,4 +42,7 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 015   5bc76b0   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  015-release
 016   e61b3f4   bench, mutants  --      --      --           --           --        --     --         016-sun-cases
 017   bd542f9   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  017-release
+018   44decce   ECO, sign-off   +0.346  0       +0.216       +0.063       0         0      1,403,714  018-mask-eco
+019   513ebf1   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  019-release
+020   513ebf1   ECO release     +0.346  0       +0.216       +0.063       0         0      1,403,714  019-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============

@@ -22,3 +22,26 @@ arawana_pir,setup_slack_ns,0.343314
 arawana_pir,synth_cells,79321
 arawana_pir,timed_endpoints,53283
 arawana_pir,wire_length_um,4.64612e+06
+arawana_pir_eco,bench_cycles,92680
+arawana_pir_eco,bench_frag_peak,2
+arawana_pir_eco,bench_idle_end_ns,772258
+arawana_pir_eco,bench_idle_start_ns,722254
+arawana_pir_eco,bench_load_end_ns,687518
+arawana_pir_eco,bench_load_start_ns,143941
+arawana_pir_eco,bench_render_cycles,64520
+arawana_pir_eco,bench_render_triangles_per_kcycle,499
+arawana_pir_eco,bench_sweep_cycles,16393
+arawana_pir_eco,bench_sweep_posts_per_kcycle,999
+arawana_pir_eco,bench_workload_frag_peak,1
+arawana_pir_eco,cell_area_um2,1.40371e+06
+arawana_pir_eco,core_area_um2,4.22453e+06
+arawana_pir_eco,die_area_um2,4.27422e+06
+arawana_pir_eco,excepted_endpoints,0
+arawana_pir_eco,exceptions,1
+arawana_pir_eco,hold_slack_ns,0.063005
+arawana_pir_eco,period_ns,8.333
+arawana_pir_eco,power_mw,49.7987
+arawana_pir_eco,setup_slack_ns,0.346203
+arawana_pir_eco,synth_cells,79154
+arawana_pir_eco,timed_endpoints,53368
+arawana_pir_eco,wire_length_um,4.65882e+06
