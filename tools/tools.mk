@@ -53,6 +53,10 @@ define prove_netlist
 	tail -n 1 $(5)
 endef
 
+# A failed proof must name the register whose clock differs:
+# $(call proof_names_clock,REGISTER,LOG)
+proof_names_clock = grep 'points that differ.*$(1):clock' $(2)
+
 # The last layout netlist of the flow
 run_equivalence = $(call prove_netlist,$(FLOW)/place.v,$(FLOW)/synth/stages,$(FLOW)/eqcheck,$(RTL_FILES),$(FLOW)/eqcheck.log)
 
