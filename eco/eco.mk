@@ -220,15 +220,15 @@ $(ECO)/design.json: $(ECO_SRC)/applied
 .PHONY: eco-equivalence eco-equivalence-bad
 
 eco-equivalence: $(ECO_FLOW)/final.odb
-	$(call prove_netlist,$(ECO_NETLIST),$(ECO_FLOW)/synth/stages,$(ECO)/eqcheck_synth,$(ECO_RTL),$(ECO)/eqcheck_synth.log)
-	$(call prove_netlist,$(ECO_FLOW)/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/eqcheck_final,$(ECO_NETLIST),$(ECO)/eqcheck_final.log)
+	$(call prove_netlist,$(ECO_NETLIST),$(ECO_FLOW)/synth/stages,$(ECO)/proof_synth,$(ECO_RTL),$(ECO)/proof_synth.log)
+	$(call prove_netlist,$(ECO_FLOW)/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/proof_final,$(ECO_NETLIST),$(ECO)/proof_final.log)
 
 eco-equivalence-bad: $(ECO_FLOW)/final.odb checks/reclock.py
 	mkdir -p $(ECO)/gated_leaf
 	$(PYTHON) checks/reclock.py $(ECO_FLOW)/final.v $(ECO)/gated_leaf/final.v \
 	  --instance 'control.mask_extent_valid$$_DFFE_PP_' --like 'sweep.decide_first_row$$_DFFE_PP_'
-	! $(call prove_netlist,$(ECO)/gated_leaf/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/gated_leaf/eqcheck,$(ECO_NETLIST),$(ECO)/gated_leaf/eqcheck.log)
-	grep 'points that differ.*control.mask_extent_valid$$_DFFE_PP_:clock' $(ECO)/gated_leaf/eqcheck.log
+	! $(call prove_netlist,$(ECO)/gated_leaf/final.v,$(ECO_FLOW)/synth/stages,$(ECO)/gated_leaf/proof,$(ECO_NETLIST),$(ECO)/gated_leaf/proof.log)
+	$(call proof_names_clock,control.mask_extent_valid$$_DFFE_PP_,$(ECO)/gated_leaf/proof.log)
 
 # ======================================================================
 # Own checks on the ECO layout

@@ -47,8 +47,6 @@ Lines of the reports::
     PASS  typical  idle 3.611 mW is 6.7% of load 53.702 mW, limit 15%
     PASS  clk      insertion 2.085 to 2.531 ns at slow, target 2.0 to 2.7 ns, 85 and 169 ps inside
     SCAN FLUSH PASS  8 chains, 1360 shifts at a 40 ns period
-    Verdict: EQUIVALENT (exit 0)   (both proofs of make eco-equivalence)
-    diagnosis: points that differ, with registers paired by name or behaviour (1): control.mask_extent_valid$_DFFE_PP_:clock
 
 Before and after
 ----------------
@@ -78,6 +76,6 @@ Extra DRC rules                 0 markers (1.2)      0 markers
 Coverage rose on both from 99.10% and 98.31% with the clamp frames of the
 narrow run. ``make signoff`` ends with an error, as it must while the cell
 target is missed, after every own check has printed its line. On the same
-build, ``make eco-equivalence`` ended EQUIVALENT in both proofs, ``make
+build, ``make eco-equivalence`` proved both steps, ``make
 eco-equivalence-bad`` failed on the moved flop's clock as it must, and
 ``make eco-paths`` gave the figures of Record 018.

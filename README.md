@@ -194,7 +194,7 @@ clone of commit 513ebf1 (`runs/019-release.rst`). Later commits change no
 source, script or setting of either layout, only documents, run records,
 `runs/signoff.csv` (recorded from that build), the placement picture's
 marking of the ECO's cells and `doc/placement_eco.png`, which `make
-eco-picture` writes. To rebuild it, check out the newest commit and run
+eco-picture` writes, and the names of the equivalence proofs' work folders. To rebuild it, check out the newest commit and run
 `make signoff` (it ends failing on the two cell checks alone, as above),
 `make signoff-release` and `make eco-drc-extra`. Release 1.2 was built from
 commit bd542f9, release 1.1 from 5bc76b0 and release 1.0 from 9afddc3, with
