@@ -317,9 +317,10 @@ def sweep(posts, parameters, trace=None):
     return mask
 
 
-def mask_rows(mask):
-    """Mask rows as a sweep writes them, with the columns at or above REGION_W as 0."""
-    return [row + [0] * (MASK_COLUMNS - len(row)) for row in mask]
+def mask_rows(mask, rows=0):
+    """Mask rows as the render applies them, lit (0) outside the given bits."""
+    padded = [row + [0] * (MASK_COLUMNS - len(row)) for row in mask]
+    return padded + [[0] * MASK_COLUMNS for _ in range(rows - len(padded))]
 
 
 def mask_words(mask):
@@ -473,23 +474,15 @@ def render(posts, mask, parameters, zbuffer, statistics, trace=None):
 # ======================================================================
 
 def render_frame(values, render_stream, mask, statistics, trace=None):
-    """ZCLEAR and RENDER on the mask of the last sweep; returns the window."""
+    """ZCLEAR and RENDER with the given mask bits; returns the window."""
     parameters = Parameters(values)
 
-    # The render reads mask rows 0 to REGION_H-1 and columns 0 to REGION_W-1
-    # of the last sweep. A row or mask word that the sweep did not write
-    # holds nothing the model can predict. The sweep writes each word that
-    # holds a region column, with zeros above its last column.
-    if parameters.height > len(mask):
-        raise ValueError(f"the render reads {parameters.height} mask rows, "
-                         f"the sweep wrote {len(mask)}")
-    written = -(-len(mask[0]) // MASK_WORD) * MASK_WORD if mask else 0
-    if parameters.width > written:
-        raise ValueError(f"the render reads {parameters.width} mask columns, "
-                         f"the sweep wrote words up to column {written - 1}")
+    # The mask holds the bits of the last sweep that ended cleanly, rows 0 to
+    # its REGION_H-1 and columns 0 to its REGION_W-1. Every vertex outside
+    # them is lit, whatever the macro holds there.
     zbuffer = new_zbuffer()
     render_posts = region_posts(render_stream, parameters, False)
-    render(render_posts, mask_rows(mask), parameters, zbuffer, statistics, trace)
+    render(render_posts, mask_rows(mask, parameters.height), parameters, zbuffer, statistics, trace)
 
     statistics["columns"], statistics["rows"] = model_size(render_stream)
     return [zbuffer[y][x][1] for y in range(WINDOW) for x in range(WINDOW)]
@@ -513,6 +506,178 @@ def meta_words(statistics):
     keys = ["region_posts", "triangles", "drawn", "fragments", "passed",
             "shadowed", "columns", "rows"]
     return [statistics[key] for key in keys]
+
+
+# ======================================================================
+# Mask macro and event sequences
+# ======================================================================
+
+# Events of a case, run in order after the writes of regs.hex and before
+# ZCLEAR, RENDER and READOUT. An event word holds the code in bits 47:44,
+# a register address in bits 43:32 and a data word or count in bits 31:0.
+EVENT_REGS       = 0x0      # every write of regs.hex again
+EVENT_WRITE      = 0x1      # one register write
+EVENT_SWEEP      = 0x2      # SWEEP on the whole sweep stream, ending cleanly
+EVENT_SWEEP_CUT  = 0x3      # SWEEP cut by rst_n once N posts of the stream are taken
+EVENT_SWEEP_LAST = 0x4      # SWEEP on the first N posts, tlast on the last one
+EVENT_RESET      = 0x5      # rst_n alone for N clk cycles
+EVENT_CFG_RESET  = 0x6      # cfg_rst_n alone for N cfg_clk cycles
+EVENT_IDLE       = 0x7      # N clk cycles without a command
+EVENTS_END       = 0xFFFFFFFFFFFF
+
+EVENT_NAMES = {EVENT_REGS: "regs", EVENT_WRITE: "write", EVENT_SWEEP: "sweep",
+               EVENT_SWEEP_CUT: "sweep_cut", EVENT_SWEEP_LAST: "sweep_last",
+               EVENT_RESET: "reset", EVENT_CFG_RESET: "cfg_reset", EVENT_IDLE: "idle"}
+
+# Stream posts on either side of an rst_n cut whose mask words may or may
+# not have been written. The chain, the post filter and the sweep pipeline
+# hold about ten posts, and the bench lowers rst_n a few posts after its
+# count.
+CUT_MARGIN = 16
+
+
+class MaskMacro:
+    """Mask words as the sweeps of a sequence left them, and the extent of
+    the last sweep that ended cleanly since rst_n."""
+
+    def __init__(self):
+        self.words  = [None] * MASK_WORDS           # None: no known value
+        self.extent = None                          # (REGION_W, REGION_H)
+
+    def write(self, mask, width, completed, low, high):
+        """Words of a sweep whose posts before index low were processed,
+        and those before index high perhaps. A word that may or may not
+        have been written keeps its value only if both give the same."""
+        for address, index in completed.items():
+            if index >= high:
+                continue
+            j, k = divmod(address, MASK_COLUMNS // MASK_WORD)
+            value = 0
+            for i in range(MASK_WORD * k, min(MASK_WORD * (k + 1), width)):
+                value |= mask[j][i] << (i % MASK_WORD)
+            if index < low:
+                self.words[address] = value
+            elif self.words[address] != value:
+                self.words[address] = None
+
+    def bit(self, i, j):
+        address = 4 * j + i // MASK_WORD
+        if self.words[address] is None:
+            raise ValueError(f"mask word {address} (post {i}, {j}) holds no known value")
+        return (self.words[address] >> (i % MASK_WORD)) & 1
+
+    def applied(self, width, height):
+        """Bits that a render applies: those inside the extent, lit elsewhere."""
+        covered_w, covered_h = self.extent if self.extent else (0, 0)
+        return [[self.bit(i, j) if i < covered_w and j < covered_h else 0 for i in range(width)]
+                for j in range(height)]
+
+    def read(self, width, height):
+        """Bits that a release 1.2 render took: every bit of the region."""
+        return [[self.bit(i, j) for i in range(width)] for j in range(height)]
+
+
+def region_beats(stream, parameters, reverse):
+    """Stream index and region post (i, j, height, albedo) of one pass, up to
+    its last region post or tlast."""
+    total   = parameters.width * parameters.height
+    started = False
+    row = column = 0
+    taken = []
+    for index, (tdata, tlast) in enumerate(stream):
+        if tdata & FRAME_START:
+            started = True
+            column  = 0
+            row     = parameters.rows - 1 if reverse else 0
+        elif not started:
+            continue
+        elif tdata & ROW_START:
+            column = 0
+            row    = row - 1 if reverse else row + 1
+        else:
+            column += 1
+
+        i = column - parameters.x0
+        j = row - parameters.y0
+        if 0 <= i < parameters.width and 0 <= j < parameters.height:
+            taken.append((index, (i, j, tdata & 0xFFFF, (tdata >> 16) & 0xFF)))
+            if len(taken) == total:
+                break
+        if tlast:
+            break
+    return taken
+
+
+def completed_words(posts, width):
+    """Arrival index of the post that completes each mask word."""
+    return {4 * j + i // MASK_WORD: index for index, (i, j, _, _) in enumerate(posts)
+            if i % MASK_WORD == MASK_WORD - 1 or i == width - 1}
+
+
+def sweep_event(macro, values, code, count, sweep_stream, trace=None):
+    parameters = Parameters(values)
+    total = parameters.width * parameters.height
+    macro.extent = None
+
+    if code == EVENT_SWEEP_LAST:
+        taken = region_beats(sweep_stream[:count], parameters, parameters.reverse)
+        if len(taken) == total:
+            raise ValueError(f"a stream of {count} posts holds the whole region")
+        low  = sum(1 for beat, _ in taken if beat < count - 1)
+        high = len(taken)
+    else:
+        taken = region_beats(sweep_stream, parameters, parameters.reverse)
+        if len(taken) < total:
+            raise RegionError(f"stream ended after {len(taken)} of {total} region posts")
+        low = high = total
+        if code == EVENT_SWEEP_CUT:
+            low  = sum(1 for beat, _ in taken if beat < count - CUT_MARGIN)
+            high = sum(1 for beat, _ in taken if beat < count + CUT_MARGIN)
+            if high == total:
+                raise ValueError(f"rst_n after {count} posts may come after the last region post")
+
+    posts = [post for _, post in taken[:high]]
+    mask = sweep(posts, parameters, trace)
+    macro.write(mask, parameters.width, completed_words(posts, parameters.width), low, high)
+    if code == EVENT_SWEEP:
+        macro.extent = (parameters.width, parameters.height)
+    return mask
+
+
+def play_events(writes, events, sweep_stream, trace=None):
+    """Registers and mask macro after the writes and the events."""
+    values = decode_writes(writes)
+    macro  = MaskMacro()
+    for code, address, data in events:
+        if code == EVENT_REGS:
+            values = decode_writes(writes, values)
+        elif code == EVENT_WRITE:
+            values = decode_writes([(address, data)], values)
+        elif code in (EVENT_SWEEP, EVENT_SWEEP_CUT, EVENT_SWEEP_LAST):
+            sweep_event(macro, values, code, data, sweep_stream, trace)
+        elif code == EVENT_RESET:
+            macro.extent = None
+        elif code == EVENT_CFG_RESET:
+            values = decode_writes([])
+        elif code != EVENT_IDLE:
+            raise ValueError(f"unknown event code {code}")
+    return values, macro
+
+
+def run_sequence(writes, events, sweep_stream, render_stream, trace=None, legacy=False):
+    """Writes and events, then ZCLEAR and RENDER; returns window, statistics
+    and the mask bits that the render applied. With legacy set, the render
+    takes every bit of the macro, as release 1.2 did."""
+    values, macro = play_events(writes, events, sweep_stream, trace)
+    parameters = Parameters(values)
+    statistics = new_statistics()
+    if legacy:
+        mask = macro.read(parameters.width, parameters.height)
+    else:
+        mask = macro.applied(parameters.width, parameters.height)
+    statistics["shadowed"] = sum(map(sum, mask))
+    window = render_frame(values, render_stream, mask, statistics, trace)
+    return window, statistics, mask
 
 
 # ======================================================================
@@ -546,13 +711,28 @@ def read_stream(path):
     return stream
 
 
-def run_case(folder, trace=None):
+def read_events(path):
+    events = []
+    for word in read_hex(path):
+        if word == EVENTS_END:
+            break
+        events.append((word >> 44, (word >> 32) & 0xFFF, word & 0xFFFFFFFF))
+    return events
+
+
+def run_case(folder, trace=None, legacy=False):
     """Frame of a case folder. regs_render.hex, where present, holds register
-    writes made after the sweep has finished and before ZCLEAR and RENDER."""
-    values = decode_writes(read_regs(os.path.join(folder, "regs.hex")))
+    writes made after the sweep has finished and before ZCLEAR and RENDER.
+    events.hex, where present, replaces the single sweep by its events."""
+    writes = read_regs(os.path.join(folder, "regs.hex"))
+    values = decode_writes(writes)
     render_stream = read_stream(os.path.join(folder, "dem.hex"))
     sweep_path = os.path.join(folder, "dem_sweep.hex")
     sweep_stream = read_stream(sweep_path) if os.path.exists(sweep_path) else render_stream
+    events_path = os.path.join(folder, "events.hex")
+    if os.path.exists(events_path):
+        return run_sequence(writes, read_events(events_path), sweep_stream, render_stream,
+                            trace, legacy)
     render_path = os.path.join(folder, "regs_render.hex")
     render_values = None
     if os.path.exists(render_path):

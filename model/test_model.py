@@ -5,6 +5,7 @@
 
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pir_model as model                                   # noqa: E402
@@ -168,24 +169,113 @@ def test_render_after_narrower_sweep():
     flipped = [[1 - row[0], 0, 0] for row in mask]
     assert window != model.render_frame(render_values, stream, flipped, model.new_statistics())
 
-    # Rows the sweep did not write are not predicted
+    # Rows below the sweep's are lit
+    taller = dict(render_values, REGION_H=7)
+    window, _, _ = model.run_frame(values, stream, stream, None, taller)
+    assert window == model.render_frame(taller, stream, padded + [[0, 0, 0]], model.new_statistics())
+    assert window != model.render_frame(taller, stream, padded + [[1, 1, 1]], model.new_statistics())
+
+    # So are columns beyond the mask words that the sweep wrote
+    wide = make_cases.steps(40, 7, seed=4, base=5000, rise=300, spread=1500)
+    wide_stream = make_cases.post_stream(wide, [[200] * 40 for _ in range(7)])
+    wider = dict(render_values, REGION_W=33)
+    window, _, mask = model.run_frame(values, wide_stream, wide_stream, None, wider)
+    assert window == model.render_frame(wider, wide_stream, [row + [0] * 32 for row in mask],
+                                        model.new_statistics())
+    assert window != model.render_frame(wider, wide_stream, [row + [1] * 32 for row in mask],
+                                        model.new_statistics())
+
+
+# ======================================================================
+# Mask extent
+# ======================================================================
+
+def sequence_case():
+    """Register writes and stream of a 10 x 10 region with shadows."""
+    heights = make_cases.hills(12, 12, seed=5, base=3000, count=3, radius=(3, 5),
+                               amplitude=(1500, 2500), noise=8)
+    albedos = make_cases.albedo_map(12, 12, seed=6, tile=3)
+    values = {name: 0 for name, _, _, _ in model.REGISTERS}
+    values.update(REGION_X0=1, REGION_Y0=1, REGION_W=10, REGION_H=10, DEM_ROWS=12)
+    values.update(make_cases.pose_registers(heights, (1, 1, 10, 10), heading=(10, 1), pitch=(1, 1),
+                                            roll=(1, 0), distance=9000, span_pixels=60, znear=0))
+    values.update(make_cases.sun_registers(2, 1, toward_north=True))
+    writes = [model.encode_field(name, values[name]) for name, _, _, _ in model.REGISTERS]
+    return writes, make_cases.post_stream(heights, albedos)
+
+
+SWEEP      = (model.EVENT_SWEEP, 0, 0)
+SWEEP_CUT  = (model.EVENT_SWEEP_CUT, 0, 60)
+SWEEP_LAST = (model.EVENT_SWEEP_LAST, 0, 60)
+RESET      = (model.EVENT_RESET, 0, 4)
+CFG_RESET  = (model.EVENT_CFG_RESET, 0, 2)
+REGS       = (model.EVENT_REGS, 0, 0)
+IDLE       = (model.EVENT_IDLE, 0, 50)
+
+
+def test_extent_events():
+    writes, stream = sequence_case()
+
+    def window(events, legacy=False):
+        return model.run_sequence(writes, events, stream, stream, legacy=legacy)[0]
+
+    # One clean sweep is the single frame
+    values = model.decode_writes(writes)
+    clean, statistics, _ = model.run_sequence(writes, [SWEEP], stream, stream)
+    assert statistics["shadowed"] > 0
+    assert clean == model.run_frame(values, stream, stream)[0]
+    lit = model.render_frame(values, stream, [], model.new_statistics())
+    assert lit != clean
+
+    # rst_n, a sweep cut by rst_n and a sweep ended by tlast leave the extent invalid
+    assert window([SWEEP, RESET]) == lit
+    assert window([SWEEP, RESET], legacy=True) == clean
+    assert window([SWEEP, SWEEP_CUT]) == lit
+    assert window([SWEEP, IDLE, SWEEP_LAST]) == lit
+    assert window([SWEEP, IDLE, SWEEP_LAST], legacy=True) == clean
+
+    # cfg_rst_n keeps it, and a clean sweep after rst_n sets it again
+    assert window([SWEEP, CFG_RESET, REGS]) == clean
+    assert window([RESET, SWEEP]) == clean
+    assert window([]) == lit
+
+
+def test_cut_sweep_words():
+    writes, stream = sequence_case()
+
+    # Alone, a cut sweep leaves the words near the cut unknown, and a
+    # release 1.2 reading of them is refused
+    _, macro = model.play_events(writes, [SWEEP_CUT], stream)
+    assert macro.extent is None
+    assert macro.words[0] is not None and macro.words[4 * 9] is None
     try:
-        model.run_frame(values, stream, stream, None, dict(render_values, REGION_H=7))
+        model.run_sequence(writes, [SWEEP_CUT], stream, stream, legacy=True)
         raised = False
     except ValueError:
         raised = True
-    assert raised, "a render below the swept rows was predicted"
+    assert raised, "a release 1.2 reading of unwritten words was given"
 
-    # Nor are columns beyond the mask words that the sweep wrote
-    wide = make_cases.steps(40, 7, seed=4, base=5000, rise=300, spread=1500)
-    wide_stream = make_cases.post_stream(wide, [[200] * 40 for _ in range(7)])
-    try:
-        model.run_frame(values, wide_stream, wide_stream, None,
-                        dict(render_values, REGION_W=33))
-        raised = False
-    except ValueError as error:
-        raised = "mask columns" in str(error)
-    assert raised, "a render beyond the swept mask words was predicted"
+    # After the same sweep whole, the cut writes the same bits
+    _, before = model.play_events(writes, [SWEEP], stream)
+    _, after = model.play_events(writes, [SWEEP, SWEEP_CUT], stream)
+    assert after.words == before.words and after.extent is None
+
+
+def test_mask_case_without_its_reset_fails():
+    definition = make_cases.mask_reset_core()
+    definition["events"] = [event for event in definition["events"] if event[0] != "reset"]
+    saved = make_cases.CASES
+    with tempfile.TemporaryDirectory() as folder:
+        make_cases.CASES = folder
+        try:
+            statistics, figures, checks = make_cases.generate("mask_reset_core", definition)
+            make_cases.check_purpose("mask_reset_core", statistics, figures, checks)
+            failed = False
+        except SystemExit:
+            failed = True
+        finally:
+            make_cases.CASES = saved
+    assert failed, "mask_reset_core without its rst_n kept its purpose"
 
 
 def test_generated_cases_match():

@@ -225,6 +225,9 @@ module arawana_pir #(
   logic                chain_err;
   logic                tri_count_pulse;
   logic                render_abort;
+  logic [7:0]          mask_extent_w;
+  logic [7:0]          mask_extent_h;
+  logic                mask_extent_valid;
   logic [1:0]          chain_pos;
   logic                frame_err;
   logic [11:0]         region_x0;
@@ -299,6 +302,9 @@ module arawana_pir #(
     .chain_err            (chain_err),
     .tri_count_pulse      (tri_count_pulse),
     .render_abort         (render_abort),
+    .mask_extent_w        (mask_extent_w),
+    .mask_extent_h        (mask_extent_h),
+    .mask_extent_valid    (mask_extent_valid),
     .sweep_clock_enable   (sweep_clock_enable),
     .front_clock_enable   (front_clock_enable),
     .render_clock_enable  (render_clock_enable),
@@ -477,6 +483,9 @@ module arawana_pir #(
     .render_start (render_start),
     .region_w     (region_w),
     .region_h     (region_h),
+    .mask_extent_w     (mask_extent_w),
+    .mask_extent_h     (mask_extent_h),
+    .mask_extent_valid (mask_extent_valid),
     .post_valid   (post_valid),
     .post_ready   (post_ready),
     .post_height  (post_height),

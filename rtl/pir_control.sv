@@ -70,6 +70,11 @@ module pir_control (
   input  logic               tri_count_pulse,
   output logic               render_abort,
 
+  // Extent of the last sweep that ended cleanly since the core reset
+  output logic [7:0]         mask_extent_w,
+  output logic [7:0]         mask_extent_h,
+  output logic               mask_extent_valid,
+
   // Clock gate enables
   output logic               sweep_clock_enable,
   output logic               front_clock_enable,
@@ -250,6 +255,26 @@ module pir_control (
         chain_pos <= cfg_chain_pos;
         frame_err <= sweep_fault | render_fault;
       end
+    end
+  end
+
+  // Mask extent. A SWEEP's acceptance invalidates it, and a sweep pass
+  // that finishes with no REGION_ERR loads the region copy, which holds
+  // that sweep's width and height until the next acceptance. A pass cut
+  // by REGION_ERR or by the core reset leaves it invalid. These registers
+  // sit on the ungated clk, since the sweep and front-end gates are shut
+  // both at a sweep's end and at an acceptance after idle cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_extent_valid <= 1'b0;
+      mask_extent_w     <= 8'd0;
+      mask_extent_h     <= 8'd0;
+    end else if (accepted[SWEEP]) begin
+      mask_extent_valid <= 1'b0;
+    end else if (finished[SWEEP] & ~sweep_fault) begin
+      mask_extent_valid <= 1'b1;
+      mask_extent_w     <= region_w;
+      mask_extent_h     <= region_h;
     end
   end
 

@@ -11,6 +11,11 @@ module pir_normal (
   input  logic [7:0]        region_w,
   input  logic [7:0]        region_h,
 
+  // Extent of the last clean sweep, from the control unit
+  input  logic [7:0]        mask_extent_w,
+  input  logic [7:0]        mask_extent_h,
+  input  logic              mask_extent_valid,
+
   // Post queue
   input  logic              post_valid,
   output logic              post_ready,
@@ -268,6 +273,7 @@ module pir_normal (
   logic        form_last_column;
   logic        form_top_row;
   logic        form_extra_row;
+  logic        form_covered;
   logic [15:0] height_left;
   logic [15:0] height_right;
   logic [15:0] height_up;
@@ -299,6 +305,13 @@ module pir_normal (
     end
   end
 
+  // The mask bit counts only where the last clean sweep wrote it: mask
+  // column form_column and mask row form_row, the vertex's own post. Every
+  // other vertex is lit.
+  assign form_covered  = mask_extent_valid
+                       & ({1'b0, form_column} < mask_extent_w)
+                       & ({1'b0, form_row} < mask_extent_h);
+
   assign height_center = current_post[15:0];
   assign height_left   = form_first_column ? height_center : previous_post[15:0];
   assign height_right  = form_last_column  ? height_center : next_post[15:0];
@@ -314,7 +327,7 @@ module pir_normal (
       carry[0].negative_x  <= ~difference_x[16] & (difference_x[15:0] != 16'd0);
       carry[0].negative_y  <= ~difference_y[16] & (difference_y[15:0] != 16'd0);
       carry[0].height      <= height_center;
-      carry[0].q           <= shadow ? 8'd0 : current_post[23:16];
+      carry[0].q           <= (shadow & form_covered) ? 8'd0 : current_post[23:16];
       carry[0].column      <= form_column;
       carry[0].row         <= form_row;
       carry[0].row_end     <= form_last_column;

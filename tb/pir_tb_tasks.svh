@@ -378,6 +378,7 @@
   localparam int MAX_POSTS = 32768;
   localparam logic [35:0] POST_END = 36'hF_FFFF_FFFF;
   localparam logic [43:0] REG_END  = 44'hFFF_FFFF_FFFF;
+  localparam logic [47:0] EVENT_END = 48'hFFFF_FFFF_FFFF;
 
   string       case_name = "";
   logic [43:0] case_regs   [0:255];
@@ -386,6 +387,7 @@
   logic [35:0] case_sweep  [0:MAX_POSTS-1];
   logic [11:0] case_window [0:4095];
   logic [31:0] case_meta   [0:7];
+  logic [47:0] case_events [0:63];
   int          dem_posts   = 0;
   int          sweep_posts = 0;
   int          region_x0, region_y0, region_w, region_h;
@@ -414,6 +416,7 @@
     foreach (case_sweep[i])  case_sweep[i]  = POST_END;
     foreach (case_window[i]) case_window[i] = '0;
     foreach (case_meta[i])   case_meta[i]   = '0;
+    foreach (case_events[i]) case_events[i] = EVENT_END;
     $readmemh({dir, "regs.hex"},      case_regs);
     $readmemh({dir, "dem.hex"},       case_dem);
     $readmemh({dir, "dem_sweep.hex"}, case_sweep);
@@ -421,6 +424,8 @@
     $readmemh({dir, "meta.hex"},      case_meta);
     if (file_exists({dir, "regs_render.hex"}))
       $readmemh({dir, "regs_render.hex"}, case_render);
+    if (file_exists({dir, "events.hex"}))
+      $readmemh({dir, "events.hex"}, case_events);
     case_name = name;
 
     dem_posts = 0;
