@@ -66,8 +66,9 @@ $(NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
 
 # Layout stages, each leaving a database and a DEF
 LAYOUT_COMMON := flow/settings.tcl
+SPARE_PLAN    := flow/spare_plan.tcl flow/spare_mix.txt
 
-$(FLOW)/floorplan.odb: $(NETLIST) $(call stamp,flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON))
+$(FLOW)/floorplan.odb: $(NETLIST) $(call stamp,flow/floorplan.tcl flow/pins.tcl $(SPARE_PLAN) $(LAYOUT_COMMON))
 	$(call run_layout,floorplan,floorplan)
 
 $(FLOW)/scan_replace.odb: $(FLOW)/floorplan.odb $(call stamp,flow/scan_replace.tcl $(LAYOUT_COMMON))
@@ -85,7 +86,17 @@ $(FLOW)/synth/vertex_cells.txt: $(NETLIST) $(call stamp,flow/area_breakdown.py)
 $(FLOW)/place_initial.odb: $(FLOW)/grid.odb $(FLOW)/synth/vertex_cells.txt $(call stamp,flow/place_initial.tcl flow/regions.tcl $(LAYOUT_COMMON))
 	$(call run_layout,place_initial,place_initial)
 
-$(FLOW)/scan_stitch.odb: $(FLOW)/place_initial.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
+# Spare clusters after the first global placement, denser over these units
+SPARE_UNITS := control setup raster zbuf
+
+$(FLOW)/synth/dense_cells.txt: $(NETLIST) $(call stamp,flow/area_breakdown.py)
+	$(PYTHON) flow/area_breakdown.py $(NETLIST) --cells-of $(SPARE_UNITS) > $@
+
+$(FLOW)/spares.odb: $(FLOW)/place_initial.odb $(FLOW)/synth/dense_cells.txt $(call stamp,flow/spares.tcl $(SPARE_PLAN) $(LAYOUT_COMMON))
+	$(call run_layout,spares,spares)
+	cat $(FLOW)/reports/spares.txt | head -n 8
+
+$(FLOW)/scan_stitch.odb: $(FLOW)/spares.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
 	$(call run_layout,scan_stitch,scan_stitch)
 
 $(FLOW)/place.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place.tcl flow/supplies.tcl flow/regions.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
@@ -643,8 +654,8 @@ check-clocks-bad: checks/check_clocks.py
 $(FLOW)/synth/summary.txt:
 	$(MAKE) synth
 
-check-cells: $(FLOW)/synth/summary.txt checks/check_cells.py
-	$(PYTHON) checks/check_cells.py $<
+check-cells: $(FLOW)/synth/summary.txt $(FLOW)/spares.odb checks/check_cells.py
+	$(PYTHON) checks/check_cells.py $< --spares $(FLOW)/reports/spares.txt
 
 # The check must fail on a count above the sign-off bar.
 check-cells-bad: checks/check_cells.py

@@ -14,7 +14,7 @@ ESTIMATE = 32000
 SIZE_RATIO = 1.5
 
 
-def read_summary(path):
+def read_summary(path, required="logic_cells"):
     figures = {}
     try:
         with open(path) as source:
@@ -24,8 +24,8 @@ def read_summary(path):
                     figures[words[0]] = float(words[1])
     except OSError as error:
         sys.exit("FAIL  cannot read %s: %s" % (path, error))
-    if "logic_cells" not in figures:
-        sys.exit("FAIL  %s gives no logic_cells" % path)
+    if required not in figures:
+        sys.exit("FAIL  %s gives no %s" % (path, required))
     return figures
 
 
@@ -33,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summary", help="summary of the synthesized netlist")
     parser.add_argument("--limits", default="signoff/arawana_pir.limits.toml")
+    parser.add_argument("--spares", help="spare cell report of the layout, printed as a line of its own")
     args = parser.parse_args()
 
     with open(args.limits, "rb") as source:
@@ -49,6 +50,12 @@ def main():
     print("%-34s %10s %8.2f" % ("estimate of the specification", "{:,}".format(ESTIMATE), cells / ESTIMATE))
     print("%-34s %10s %8.2f" % ("planned size of the sign-off limits", "{:,}".format(planned), cells / planned))
     print("%-34s %10s %8.2f" % ("sign-off bar, %.1f times planned" % SIZE_RATIO, "{:,}".format(int(bar)), cells / bar))
+    if args.spares:
+        spares = read_summary(args.spares, "spare_cells")
+        share = 100.0 * spares["spare_area_um2"] / (figures["cell_area_um2"] + spares["spare_area_um2"])
+        print("%-34s %10s  in %d clusters, %.0f um2, %.2f%% of cell area" % (
+            "spare cells, not logic cells", "{:,}".format(int(spares["spare_cells"])),
+            spares["clusters"], spares["spare_area_um2"], share))
     print()
 
     if cells > ESTIMATE:

@@ -340,8 +340,11 @@ def main():
                 return None
         return None
 
+    # Spare flops stay off the chains, with their scan pins tied.
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("sg13g2_sdf")}
+                  if component["master"].startswith("sg13g2_sdf") and not name.startswith("spare_")}
+    spare_flops = {name for name, component in design["components"].items()
+                   if component["master"].startswith("sg13g2_sdf") and name.startswith("spare_")}
     stitched = set()
     chains = 0
     # Repair buffers, inverters and hold delay cells may stand between a
@@ -384,6 +387,11 @@ def main():
     report.check("scan chain count", chains == int(settings["scan_chains"]), "%d chains" % chains)
     report.check("scan coverage", stitched == scan_flops,
                  "%d of %d scan flops stitched" % (len(stitched & scan_flops), len(scan_flops)))
+    on_chains = sorted(name for name in spare_flops
+                       if (name, "SCD") in net_of and any(pin == "Q" or other == "PIN" for other, pin in nets[net_of[(name, "SCD")]]))
+    report.check("spare flops off chains", not on_chains,
+                 "%d spare flops, %d with a flop output or port on their scan input%s" % (
+                     len(spare_flops), len(on_chains), " (%s)" % on_chains[0] if on_chains else ""))
     plain = [name for name, component in design["components"].items()
              if re.match(r"^sg13g2_dfrbp", component["master"])]
     report.check("scan replacement", not plain, "%d flops without a scan twin" % len(plain))

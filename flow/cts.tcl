@@ -75,6 +75,17 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Spare flops are sinks of the built tree, and from here on as fixed as
+# the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops held: $spare_flops"
+
 # ======================================================================
 # Root delays
 # ======================================================================

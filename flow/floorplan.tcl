@@ -53,6 +53,15 @@ set buffer     [[ord::get_db] findMaster $scan_enable_buffer]
 set tree_area  [expr {ceil($sinks * $scan_tree_share) * [master_area $buffer]}]
 set start_area [expr {$cell_area + $scan_area + $tree_area + $macro_area}]
 
+# Spare clusters by plan, one for each grid square beside the macros
+# with the dense squares' share on top
+source [file join [file dirname [info script]] spare_plan.tcl]
+set spare_cluster  [spare_cluster_plan]
+set free_area      [expr {$start_area / $utilization - $macro_area}]
+set spare_clusters [expr {int(ceil((1.0 + $spare_plan_extra) * $free_area / ($spare_pitch * $spare_pitch)))}]
+set spare_area     [expr {$spare_clusters * [dict get $spare_cluster area]}]
+set start_area     [expr {$start_area + $spare_area}]
+
 # Width to whole sites and height to whole rows, so the aspect ratio
 # moves by less than a row over the width.
 set core_area   [expr {$start_area / $utilization}]
@@ -240,6 +249,9 @@ foreach {label value} [list \
   cell_area_um2       $cell_area \
   scan_growth_um2     $scan_area \
   scan_tree_um2       $tree_area \
+  spare_clusters      $spare_clusters \
+  spare_cluster_um2   [dict get $spare_cluster area] \
+  spare_area_um2      $spare_area \
   macro_area_um2      $macro_area \
   start_area_um2      $start_area \
   core_width_um       $core_width \

@@ -15,11 +15,15 @@ lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*_c
 
 skipped = ("sg13g2_fill_", "sg13g2_decap_")
 clock_buffer = re.compile(r"^clkbuf_|_root_delay")
+spare = re.compile(r"^spare_")
 
 # Instances to mark, such as an ECO's new cells, drawn larger than their
 # size so that single cells show at the picture's scale
 marked = re.compile(globals().get("highlight", "")) if globals().get("highlight") else None
 mark_halo = 6.0
+
+# Spare cells, drawn a little larger so that each cluster shows as a block
+spare_halo = 3.0
 
 # ======================================================================
 # Cell sizes
@@ -48,7 +52,7 @@ for lef in lefs:
 units = 1000
 die = None
 placed = []
-placement = re.compile(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+placement = re.compile(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER|LOCKED) \( (-?\d+) (-?\d+) \) (\w+)")
 
 with open(def_file) as source:
     statement = ""
@@ -90,10 +94,11 @@ logic_layer = layout.layer(2, 0)
 macro_layer = layout.layer(3, 0)
 clock_layer = layout.layer(4, 0)
 mark_layer = layout.layer(5, 0)
+spare_layer = layout.layer(6, 0)
 
 top.shapes(outline_layer).insert(pya.Box(*die))
 
-counts = {"logic": 0, "macro": 0, "clock": 0, "marked": 0}
+counts = {"logic": 0, "macro": 0, "clock": 0, "spare": 0, "marked": 0}
 missing = set()
 for instance, cell, x, y, orientation in placed:
     if cell.startswith(skipped):
@@ -108,6 +113,9 @@ for instance, cell, x, y, orientation in placed:
     if cell in macros:
         top.shapes(macro_layer).insert(box)
         counts["macro"] += 1
+    elif spare.search(instance):
+        top.shapes(spare_layer).insert(box.enlarged(round(spare_halo * units)))
+        counts["spare"] += 1
     elif clock_buffer.search(instance):
         top.shapes(clock_layer).insert(box)
         counts["clock"] += 1
@@ -120,7 +128,7 @@ for instance, cell, x, y, orientation in placed:
 
 if missing:
     raise RuntimeError("no LEF size for %s" % " ".join(sorted(missing)))
-print("placement picture: %(macro)d macros, %(logic)d cells, %(clock)d clock buffers, %(marked)d marked" % counts)
+print("placement picture: %(macro)d macros, %(logic)d cells, %(clock)d clock buffers, %(spare)d spare cells, %(marked)d marked" % counts)
 
 # ======================================================================
 # Picture
@@ -132,6 +140,7 @@ styles = [
     (2, 0xb4bccb, 0xb4bccb, 0, 1),
     (3, 0x3f6fb5, 0x16305a, 0, 2),
     (4, 0xe0301e, 0xe0301e, 0, 1),
+    (6, 0xf29a1d, 0x9c5a05, 0, 1),
     (5, 0x1a9e3a, 0x0b5a1e, 0, 1),
     (1, 0x202020, 0x202020, 1, 2),
 ]

@@ -54,7 +54,7 @@ proc adopt_cells {group} {
   set adopted 0
   for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
         continue
       }
       if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build/place_initial.odb
+read_db $build/spares.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
@@ -104,8 +104,9 @@ proc remove_idle_driver {net} {
 
 set scan_masters [dict values $scan_twins]
 set domains [dict create clk {} cfg_clk {}]
+# Spare flops join no chain: their scan pins stay tied.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain $inst]

@@ -144,6 +144,41 @@ set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+# Clusters of the mix below stand on a grid over the standard-cell
+# area, leaving out squares that logic fills to under a tenth, with a
+# second cluster in each square where the control, setup, raster and
+# lane logic fills over a third of it. Every logic
+# cell must lie within spare_distance of a cluster's centre. A route of
+# that reach, up to 212 um along the routing directions, adds about
+# 37 fF, which costs a drive-1 spare about 0.25 ns at the slow corner, a
+# small share of the 8.3 ns period for a gate or two of a later fix.
+# Clusters are placed for a tenth less, since the cells around them
+# still move in placement and repair.
+set spare_mix          [file join [file dirname [info script]] spare_mix.txt]
+set spare_pitch        190.0
+set spare_distance     150.0
+set spare_place_reach  135.0
+set spare_dense_share  0.33
+set spare_empty_share  0.1
+set spare_units        {control setup raster zbuf}
+set spare_dense_cells  $build/synth/dense_cells.txt
+set spare_tie_loads    8
+
+# The register file's flops stand in the front channel as well as in
+# the south strip, so a cluster with this many of them within reach
+# gets one flop on cfg_clk.
+set spare_cfg_flops    8
+set spare_channel_gap  10.0
+
+# The outline counts the spares before they exist: one cluster for each
+# grid square of the area left beside the macros, and a share more for
+# the dense squares and the cells that the grid leaves too far away.
+set spare_plan_extra   0.3
+
+# ======================================================================
 # Placement and timing
 # ======================================================================
 
