@@ -86,20 +86,24 @@ $(FLOW)/synth/vertex_cells.txt: $(NETLIST) $(call stamp,flow/area_breakdown.py)
 $(FLOW)/place_initial.odb: $(FLOW)/grid.odb $(FLOW)/synth/vertex_cells.txt $(call stamp,flow/place_initial.tcl flow/regions.tcl $(LAYOUT_COMMON))
 	$(call run_layout,place_initial,place_initial)
 
-# Spare clusters after the first global placement, denser over these units
+$(FLOW)/scan_stitch.odb: $(FLOW)/place_initial.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
+	$(call run_layout,scan_stitch,scan_stitch)
+
+$(FLOW)/place_global.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place_global.tcl flow/supplies.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
+	$(call run_layout,place_global,place_global)
+	$(call check_unmatched,$(FLOW)/place_global.log)
+
+# Spare clusters after global placement, denser over these units
 SPARE_UNITS := control setup raster zbuf
 
 $(FLOW)/synth/dense_cells.txt: $(NETLIST) $(call stamp,flow/area_breakdown.py)
 	$(PYTHON) flow/area_breakdown.py $(NETLIST) --cells-of $(SPARE_UNITS) > $@
 
-$(FLOW)/spares.odb: $(FLOW)/place_initial.odb $(FLOW)/synth/dense_cells.txt $(call stamp,flow/spares.tcl $(SPARE_PLAN) $(LAYOUT_COMMON))
+$(FLOW)/spares.odb: $(FLOW)/place_global.odb $(FLOW)/synth/dense_cells.txt $(call stamp,flow/spares.tcl $(SPARE_PLAN) $(LAYOUT_COMMON))
 	$(call run_layout,spares,spares)
 	cat $(FLOW)/reports/spares.txt | head -n 8
 
-$(FLOW)/scan_stitch.odb: $(FLOW)/spares.odb $(call stamp,flow/scan_stitch.tcl $(LAYOUT_COMMON))
-	$(call run_layout,scan_stitch,scan_stitch)
-
-$(FLOW)/place.odb: $(FLOW)/scan_stitch.odb $(call stamp,flow/place.tcl flow/supplies.tcl flow/regions.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
+$(FLOW)/place.odb: $(FLOW)/spares.odb $(call stamp,flow/place.tcl flow/supplies.tcl flow/regions.tcl $(SDC_FUNC) $(LAYOUT_COMMON))
 	$(call run_layout,place,place)
 	$(call check_unmatched,$(FLOW)/place.log)
 
@@ -793,6 +797,61 @@ rc-correlation-bad: checks/rc_correlation.py checks/slack_compare.py
 	cat $(RC)/bad_absent.txt $(RC)/bad_truncated.txt $(RC)/bad_empty.txt $(RC)/bad_unmatched.txt $(RC)/bad_slack.txt
 
 # ======================================================================
+# Spare cells
+# ======================================================================
+
+SPARE_LIST  := $(VIEWS)/$(TOP).spares.csv
+SPARE_CASES := tests/cases/spares
+SPARE_BAD   := $(VIEWS)/spares_bad
+
+.PHONY: spare-list check-spares check-spares-bad
+
+# Hand-off list of every spare cell, from the routed DEF
+$(SPARE_LIST): $(FLOW)/final.def flow/spare_list.py checks/check_spares.py flow/spare_mix.txt
+	mkdir -p $(VIEWS)
+	$(PYTHON) flow/spare_list.py $(FLOW)/final.def -o $@
+
+spare-list: $(SPARE_LIST)
+
+views: $(SPARE_LIST)
+
+check-spares: $(SPARE_LIST) checks/check_spares.py
+	$(PYTHON) checks/check_spares.py $(FLOW)/final.def --list $(SPARE_LIST) \
+	  > $(VIEWS)/check_spares.txt || { cat $(VIEWS)/check_spares.txt; false; }
+	cat $(VIEWS)/check_spares.txt
+
+# The committed cases must equal their generator's output. The check must
+# pass on the good case and fail on a removed cluster, a loaded spare
+# output, a spare flop behind a clock gate and a tie net of nine loads.
+check-spares-bad: checks/check_spares.py flow/spare_list.py flow/spare_mix.txt $(SPARE_CASES)/make_cases.py
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	$(PYTHON) $(SPARE_CASES)/make_cases.py --out $(SPARE_BAD)/cases
+	diff -r -x make_cases.py -x __pycache__ $(SPARE_CASES) $(SPARE_BAD)/cases
+	$(PYTHON) checks/check_spares.py $(SPARE_CASES)/good.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/good.txt || { cat $(SPARE_BAD)/good.txt; false; }
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/cluster_removed.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/cluster_removed.txt
+	cat $(SPARE_BAD)/cluster_removed.txt
+	grep -q 'FAIL  cluster complete .*spare_c001_\* absent' $(SPARE_BAD)/cluster_removed.txt
+	grep -q 'FAIL  distance .* beyond: ' $(SPARE_BAD)/cluster_removed.txt
+	grep -q 'FAIL  hand-off count .*spare_c001_.* listed but not in the DEF' $(SPARE_BAD)/cluster_removed.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/output_loaded.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/output_loaded.txt
+	cat $(SPARE_BAD)/output_loaded.txt
+	grep -q 'FAIL  spare outputs open .*spare_c002_nand2_0/Y drives net' $(SPARE_BAD)/output_loaded.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/gated_leaf.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/gated_leaf.txt
+	cat $(SPARE_BAD)/gated_leaf.txt
+	grep -q 'FAIL  spare flop clocks .*spare_c001_flop_1 net gclk_render driven by render_gate' $(SPARE_BAD)/gated_leaf.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/tie_nine.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/tie_nine.txt
+	cat $(SPARE_BAD)/tie_nine.txt
+	grep -q 'FAIL  tie loads .*net spare_c001_lo_0 of spare_c001_tielo_0 has 9 loads' $(SPARE_BAD)/tie_nine.txt
+
+ci: check-spares-bad
+
+# ======================================================================
 # Sign-off
 # ======================================================================
 
@@ -818,7 +877,7 @@ signoff: final views doc/placement.png eco-final eco-views eco-design
 # Every check runs even when an earlier one failed, prints one line and
 # keeps its log. The routed netlist's scan flush runs under its own name.
 OWN_CHECKS := check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract \
-              check-cells check-current power-ratio scan-flush-routed
+              check-cells check-current power-ratio scan-flush-routed check-spares
 OWN_LOGS   := $(CHECKS)/own
 
 own-checks:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# place.tcl    Global placement with stitched scan chains
+# place.tcl    Repair and legal rows around the spare cells
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -10,19 +10,16 @@ set_thread_count $threads
 foreach lib [dict get $corner_libs slow] {
   read_liberty $lib
 }
-read_db $build/scan_stitch.odb
+read_db $build/spares.odb
 read_sdc $sdc_func
 source $rc_file
 
-# Scan enable buffers join the grid's nets before they are placed.
 connect_supplies
 check_supplies
 
 # ======================================================================
-# Placement
+# Repair and legalization
 # ======================================================================
-
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # Nets that synthesis left for layout to buffer, and slew and load
 # limits, are repaired on the placed wires.

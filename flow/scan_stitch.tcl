@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-read_db $build/spares.odb
+read_db $build/place_initial.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]

@@ -168,15 +168,16 @@ set spare_dense_cells  $build/synth/dense_cells.txt
 set spare_tie_loads    8
 
 # The register file's flops stand in the front channel as well as in
-# the south strip, so a cluster with this many of them within reach
-# gets one flop on cfg_clk.
-set spare_cfg_flops    8
+# the south strip, and clk flops stand in the strip too, so a cluster
+# with this many flops of the other clock within reach gets one flop on
+# that clock.
+set spare_clock_flops  8
 set spare_channel_gap  10.0
 
 # The outline counts the spares before they exist: one cluster for each
 # grid square of the area left beside the macros, and a share more for
 # the dense squares and the cells that the grid leaves too far away.
-set spare_plan_extra   0.3
+set spare_plan_extra   0.5
 
 # ======================================================================
 # Placement and timing

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------
-# spares.tcl    Spare cell clusters after the first global placement
+# spares.tcl    Spare cell clusters after global placement
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] spare_plan.tcl]
 set_thread_count $threads
 
-read_db $build/place_initial.odb
+read_db $build/place_global.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -244,43 +244,47 @@ proc clock_port {inst} {
   return {}
 }
 
-set cfg_flops {}
+set flop_points [dict create clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm RESET_B] ne "NULL" &&
-      ![string match spare_* [$inst getName]] && [clock_port $inst] eq "cfg_clk"} {
-    lappend cfg_flops [centre_of $inst]
+      ![string match spare_* [$inst getName]]} {
+    set port [clock_port $inst]
+    if {[dict exists $flop_points $port]} {
+      dict lappend flop_points $port [centre_of $inst]
+    }
   }
 }
 
-# Flops of a cluster: both on cfg_clk in the south strip, one on each
-# clock where register file flops stand within reach, else both on clk
-proc cluster_clocks {y centre_x centre_y} {
-  global south_top row_step cfg_flops spare_cfg_flops spare_distance
+# The first flop of a cluster is on cfg_clk in the south strip and on
+# clk elsewhere. The second takes the other clock where at least
+# spare_clock_flops flops of that clock stand within reach, or the
+# clock that a coverage fill asks for.
+proc cluster_clocks {y centre_x centre_y want} {
+  global south_top row_step flop_points spare_clock_flops spare_distance
   if {$y + $row_step < $south_top} {
-    return {cfg_clk cfg_clk}
+    lassign {cfg_clk clk} first other
+  } else {
+    lassign {clk cfg_clk} first other
   }
   set reach [um $spare_distance]
   set near 0
-  foreach point $cfg_flops {
+  foreach point [dict get $flop_points $other] {
     if {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y) <= $reach} {
       incr near
     }
   }
-  expr {$near >= $spare_cfg_flops ? {clk cfg_clk} : {clk clk}}
+  set second [expr {$near >= $spare_clock_flops || $want eq $other ? $other : $first}]
+  list $first $second
 }
+
 set clock_nets [dict create clk [[$block findBTerm clk] getNet] cfg_clk [[$block findBTerm cfg_clk] getNet]]
 
-proc tie_net {prefix kind index} {
-  global block
-  odb::dbNet_create $block ${prefix}_${kind}_$index
-}
-
-proc make_cluster {x y} {
+proc make_cluster {x y {want ""}} {
   global db block clusters rows_of_cluster row_step taken cluster_width
   global south_top clock_nets fence_group spare_tie_loads spare_high_pins
   set index  [llength $clusters]
   set prefix [format spare_c%03d $index]
-  set clocks [cluster_clocks $y [expr {$x + $cluster_width / 2}] [expr {$y + $row_step}]]
+  set clocks [cluster_clocks $y [expr {$x + $cluster_width / 2}] [expr {$y + $row_step}] $want]
   set side   [fence_side $x $y [expr {$x + $cluster_width}] [expr {$y + 2 * $row_step}]]
   set cells  {}
 
@@ -352,15 +356,15 @@ proc make_cluster {x y} {
   }
 
   lassign [list [expr {$x + $cluster_width / 2}] [expr {$y + $row_step}]] centre_x centre_y
-  lappend clusters [list $prefix $centre_x $centre_y [join [lsort -unique $clocks] +]]
+  lappend clusters [list $prefix $centre_x $centre_y [lsort -unique $clocks]]
 }
 
-proc place_cluster {target_x target_y} {
+proc place_cluster {target_x target_y {want ""}} {
   set place [find_place $target_x $target_y]
   if {![llength $place]} {
     return 0
   }
-  make_cluster {*}$place
+  make_cluster {*}$place $want
   return 1
 }
 
@@ -451,35 +455,77 @@ for {set row 0} {$row < $rows} {incr row} {
 
 # Logic cells farther than the placing reach from every cluster get a
 # cluster at the middle of the uncovered cells around the farthest one.
-# Cells that global placement left over a macro or its halo are judged
-# after legalization, which moves them out.
+# A cell that global placement left over a macro or its halo is taken at
+# the nearest edge of the halo, where legalization will put it.
+proc in_halo {x y} {
+  global halos
+  foreach box $halos {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc outside_halos {x y} {
+  global halos core
+  if {![in_halo $x $y]} {
+    return [list $x $y]
+  }
+  set best {}
+  set best_move inf
+  foreach box $halos {
+    lassign $box bx0 by0 bx1 by1
+    if {!($x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1)} {
+      continue
+    }
+    foreach point [list [list [expr {$bx0 - 1}] $y] [list [expr {$bx1 + 1}] $y] \
+                        [list $x [expr {$by0 - 1}]] [list $x [expr {$by1 + 1}]]] {
+      lassign $point px py
+      set move [expr {abs($px - $x) + abs($py - $y)}]
+      if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax] ||
+          [in_halo $px $py] || $move >= $best_move} {
+        continue
+      }
+      set best $point
+      set best_move $move
+    }
+  }
+  expr {[llength $best] ? $best : [list $x $y]}
+}
+
 set logic {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
-  lassign [centre_of $inst] x y
-  set over_macro 0
-  foreach box $halos {
-    lassign $box bx0 by0 bx1 by1
-    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
-      set over_macro 1
-      break
-    }
-  }
-  if {!$over_macro} {
-    lappend logic [list $x $y]
-  }
+  lappend logic [outside_halos {*}[centre_of $inst]]
 }
 
-proc uncovered {} {
-  global logic clusters spare_place_reach
+# The clock tree stage buffers every port at its pin, so the pins count
+# as logic too.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  lappend logic [list $x $y]
+}
+
+proc uncovered {points {port ""}} {
+  global clusters spare_place_reach
   set reach [um $spare_place_reach]
   set far {}
-  foreach point $logic {
+  foreach point $points {
     lassign $point x y
     set nearest inf
     foreach cluster $clusters {
+      if {$port ne "" && $port ni [lindex $cluster 3]} {
+        continue
+      }
       set distance [expr {hypot($x - [lindex $cluster 1], $y - [lindex $cluster 2])}]
       if {$distance < $nearest} {
         set nearest $distance
@@ -495,37 +541,48 @@ proc uncovered {} {
   return $far
 }
 
-set fill_clusters 0
-set far [uncovered]
-while {[llength $far]} {
-  set worst [lindex [lsort -real -decreasing -index 2 $far] 0]
-  lassign $worst worst_x worst_y
+# The same for the flops of each clock and the spare flops of that clock
+proc fill_coverage {points port} {
+  global dbu spare_place_reach clusters
   set reach [um $spare_place_reach]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach point $far {
-    lassign $point x y
-    if {hypot($x - $worst_x, $y - $worst_y) <= $reach} {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+  set added 0
+  set far [uncovered $points $port]
+  while {[llength $far]} {
+    set worst [lindex [lsort -real -decreasing -index 2 $far] 0]
+    lassign $worst worst_x worst_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach point $far {
+      lassign $point x y
+      if {hypot($x - $worst_x, $y - $worst_y) <= $reach} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
     }
+    set before [llength $clusters]
+    place_cluster [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $port
+    if {[llength $clusters] == $before} {
+      place_cluster $worst_x $worst_y $port
+    }
+    if {[llength $clusters] == $before} {
+      error [format "no place for a spare cluster near %.1f %.1f um" \
+               [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}]]
+    }
+    incr added
+    if {$added > 100} {
+      error "coverage needs over 100 more spare clusters"
+    }
+    set far [uncovered $points $port]
   }
-  set before [llength $clusters]
-  place_cluster [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-  if {[llength $clusters] == $before} {
-    place_cluster $worst_x $worst_y
-  }
-  if {[llength $clusters] == $before} {
-    error [format "no place for a spare cluster near %.1f %.1f um" \
-             [expr {double($worst_x) / $dbu}] [expr {double($worst_y) / $dbu}]]
-  }
-  incr fill_clusters
-  if {$fill_clusters > 100} {
-    error "coverage needs over 100 more spare clusters"
-  }
-  set far [uncovered]
+  return $added
+}
+
+set fill_clusters [fill_coverage $logic ""]
+foreach port {clk cfg_clk} {
+  set points [lmap point [dict get $flop_points $port] { outside_halos {*}$point }]
+  incr fill_clusters [fill_coverage $points $port]
 }
 
 # ======================================================================
@@ -548,7 +605,7 @@ foreach {label value} [list \
   dense_clusters    $dense_clusters \
   filled_clusters   $fill_clusters \
   cfg_clk_clusters  [llength [lsearch -all -index 3 $clusters cfg_clk]] \
-  mixed_clusters    [llength [lsearch -all -index 3 $clusters cfg_clk+clk]] \
+  mixed_clusters    [llength [lsearch -all -index 3 $clusters {cfg_clk clk}]] \
   spare_cells       $spare_cells \
   spare_area_um2    [format %.1f $area] \
   cluster_width_um  [format %.2f [expr {double($cluster_width) / $dbu}]]] {
@@ -556,7 +613,7 @@ foreach {label value} [list \
 }
 foreach cluster $clusters {
   lassign $cluster prefix x y clock
-  puts $report [format "%s  %9.2f %9.2f  %s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
+  puts $report [format "%s  %9.2f %9.2f  %s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $clock +]]
 }
 close $report
 

@@ -1,0 +1,805 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_spares.py    Spare cell pool of the routed block
+# ----------------------------------------------------------------------
+
+import argparse
+import csv
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+SPARE       = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
+FILLER      = re.compile(r"^sg13g2_(fill|decap)_")
+MACRO       = re.compile(r"^RM_IHPSG13_")
+TREE_CELL   = re.compile(r"^sg13g2_(buf|inv)_")
+INVERTER    = re.compile(r"^sg13g2_inv_")
+CLOCK_GATE  = re.compile(r"^sg13g2_s?lgcp_")
+FLOP        = re.compile(r"^sg13g2_s?df")
+SCAN_HOP    = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TERM        = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+COMPONENT   = re.compile(r"^-\s+(\S+)\s+(\S+)")
+PLACEMENT   = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+
+TIES        = {"tielo": ("sg13g2_tielo", "L_LO", "lo"), "tiehi": ("sg13g2_tiehi", "L_HI", "hi")}
+HIGH_PINS   = {"RESET_B", "SET_B"}
+CLOCK_PIN   = "CLK"
+CLOCK_PORTS = ("clk", "cfg_clk")
+TIE_LOADS   = 8
+LEAF_SINKS  = 8
+TRACE_HOPS  = 64
+
+
+class InputError(Exception):
+    pass
+
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+class Library:
+    """Sizes and signal pins of the standard cells."""
+
+    def __init__(self, path):
+        self.sizes   = {}
+        self.pins    = {}
+        self.antenna = set()
+        macro = pin = None
+        try:
+            source = open(path)
+        except OSError as error:
+            raise InputError("cannot read %s: %s" % (path, error))
+        with source:
+            for line in source:
+                words = line.split()
+                if not words:
+                    continue
+                head = words[0]
+                if head == "MACRO" and len(words) == 2:
+                    macro, pin = words[1], None
+                    self.pins[macro] = {}
+                elif macro is None:
+                    continue
+                elif head == "CLASS" and "ANTENNACELL" in words:
+                    self.antenna.add(macro)
+                elif head == "SIZE":
+                    self.sizes[macro] = (float(words[1]), float(words[3]))
+                elif head == "PIN":
+                    pin = words[1]
+                elif head == "DIRECTION" and pin:
+                    self.pins[macro][pin] = words[1]
+                elif head == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    self.pins[macro].pop(pin, None)
+                elif head == "END" and len(words) > 1:
+                    if words[1] == macro:
+                        macro = pin = None
+                    elif words[1] == pin:
+                        pin = None
+        if not self.sizes:
+            raise InputError("%s holds no cell sizes" % path)
+
+    def direction(self, cell, pin):
+        return self.pins.get(cell, {}).get(pin)
+
+    def tied_inputs(self, cell):
+        """Inputs of a spare cell with the tie level that each takes."""
+        inputs = []
+        for pin, direction in self.pins[cell].items():
+            if direction != "INPUT" or pin == CLOCK_PIN:
+                continue
+            high = cell in self.antenna or pin in HIGH_PINS
+            inputs.append((pin, "hi" if high else "lo"))
+        return inputs
+
+    def outputs(self, cell):
+        return [pin for pin, direction in self.pins[cell].items() if direction == "OUTPUT"]
+
+
+def read_mix(path):
+    mix = []
+    try:
+        source = open(path)
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    with source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if (len(words) != 3 or not re.match(r"^[a-z0-9]+$", words[0]) or words[0] in TIES
+                    or not words[2].isdigit() or int(words[2]) < 1):
+                raise InputError("%s line %d: expected function, cell and count: %s"
+                                 % (path, number, line.strip()))
+            mix.append((words[0], words[1], int(words[2])))
+    if not mix:
+        raise InputError("%s lists no spare cell" % path)
+    return mix
+
+
+def read_settings(path):
+    settings = {}
+    try:
+        source = open(path)
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    with source:
+        for line in source:
+            match = re.match(r"^set\s+(\w+)\s+([^\s{}\[\]]+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Layout:
+    """Rows, components and net connections of a DEF, read line by line.
+    Routing, special nets and pin shapes are skipped."""
+
+    def __init__(self, path):
+        self.design     = None
+        self.units      = None
+        self.rows       = []
+        self.components = {}
+        self.nets       = {}
+        self.net_of     = {}
+        self.path       = path
+        try:
+            source = open(path)
+        except OSError as error:
+            raise InputError("cannot read %s: %s" % (path, error))
+        with source:
+            self.read(source)
+
+    def read(self, source):
+        declared = {}
+        section = None
+        pending = ""
+        net = None
+        routing = False
+        for line in source:
+            if section is None:
+                words = line.split()
+                if not words:
+                    continue
+                head = words[0]
+                if head == "DESIGN":
+                    self.design = words[1]
+                elif head == "UNITS":
+                    self.units = int(words[3])
+                elif head == "ROW":
+                    self.rows.append((int(words[3]), int(words[4])))
+                elif head in ("COMPONENTS", "NETS"):
+                    section = head
+                    declared[head] = int(words[1])
+                elif head == "PINS" or head == "SPECIALNETS":
+                    section = head
+                continue
+
+            if line.startswith("END ") and line.split()[1] == section:
+                if pending.strip():
+                    raise InputError("%s: unterminated %s entry: %s" % (self.path, section, pending[:80]))
+                section = None
+                continue
+
+            if section == "COMPONENTS":
+                pending += line
+                if ";" not in line:
+                    continue
+                self.component(pending)
+                pending = ""
+
+            elif section == "NETS":
+                if routing:
+                    if ";" in line:
+                        routing = False
+                    continue
+                text = line.strip()
+                if text.startswith("- "):
+                    if net is not None:
+                        raise InputError("%s: net %s has no end" % (self.path, net))
+                    name = text.split(None, 2)[1]
+                    net = name.replace("\\", "")
+                    if net in self.nets:
+                        raise InputError("%s: net %s appears twice" % (self.path, net))
+                    self.nets[net] = []
+                    text = text[2 + len(name):]
+                elif net is None:
+                    if text:
+                        raise InputError("%s: line outside a net: %s" % (self.path, text[:80]))
+                    continue
+                cut = (" " + text).find(" +")
+                terms = text if cut < 0 else text[:cut]
+                for instance, pin in TERM.findall(terms):
+                    term = (instance.replace("\\", ""), pin)
+                    self.nets[net].append(term)
+                    self.net_of[term] = net
+                if ";" in text:
+                    net = None
+                elif cut >= 0:
+                    routing = True
+                    net = None
+
+        if section is not None:
+            raise InputError("%s: %s section has no end" % (self.path, section))
+        if self.units is None:
+            raise InputError("%s has no UNITS DISTANCE MICRONS" % self.path)
+        if not self.rows:
+            raise InputError("%s has no ROW" % self.path)
+        for name, found in (("COMPONENTS", len(self.components)), ("NETS", len(self.nets))):
+            if name not in declared:
+                raise InputError("%s has no %s section" % (self.path, name))
+            if declared[name] != found:
+                raise InputError("%s declares %d %s but %d were read"
+                                 % (self.path, declared[name], name, found))
+        strangers = [instance for instance, _ in self.net_of
+                     if instance != "PIN" and instance not in self.components]
+        if strangers:
+            raise InputError("%s: nets name %d instances that are no component, %s"
+                             % (self.path, len(strangers), strangers[0]))
+
+    def component(self, text):
+        text = text.strip()
+        match = COMPONENT.match(text)
+        if not match:
+            raise InputError("%s: unreadable component: %s" % (self.path, text[:80]))
+        place = PLACEMENT.search(text)
+        name = match.group(1).replace("\\", "")
+        self.components[name] = (
+            match.group(2),
+            (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None)
+
+    @property
+    def core_bottom(self):
+        return min(y for _, y in self.rows)
+
+    def box(self, name, library):
+        """Placed box of a component in um, None where it is unplaced."""
+        master, place = self.components[name]
+        if place is None:
+            return None
+        width, height = library.sizes[master]
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x = place[0] / self.units
+        y = place[1] / self.units
+        return (x, y, x + width, y + height)
+
+    def drivers(self, net, library):
+        found = []
+        for instance, pin in self.nets.get(net, ()):
+            if instance == "PIN":
+                found.append((instance, pin))
+            elif library.direction(self.components[instance][0], pin) == "OUTPUT":
+                found.append((instance, pin))
+        return found
+
+
+def read_list(path):
+    """Spare names and cells of the hand-off file."""
+    try:
+        source = open(path)
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error))
+    with source:
+        reader = csv.DictReader(line for line in source if not line.startswith("#"))
+        if not reader.fieldnames or "name" not in reader.fieldnames or "cell" not in reader.fieldnames:
+            raise InputError("%s has no name and cell columns" % path)
+        listed = {}
+        for row in reader:
+            if not row["name"] or not row["cell"]:
+                raise InputError("%s line %d is incomplete" % (path, reader.line_num))
+            listed[row["name"]] = row["cell"]
+    return listed
+
+
+# ======================================================================
+# Pool
+# ======================================================================
+
+class Pool:
+    """Spare cells of a layout sorted into clusters."""
+
+    def __init__(self, layout, library, mix):
+        self.layout   = layout
+        self.library  = library
+        self.mix      = mix
+        self.cells    = {}                      # name: (cluster, function, index)
+        self.clusters = defaultdict(dict)       # cluster: {(function, index): name}
+        self.misnamed = []
+        functions = {function for function, _, _ in mix} | set(TIES)
+        for name in layout.components:
+            if not name.startswith("spare_"):
+                continue
+            match = SPARE.match(name)
+            if not match or match.group(2) not in functions:
+                self.misnamed.append(name)
+                continue
+            key = (int(match.group(1)), match.group(2), int(match.group(3)))
+            self.cells[name] = key
+            self.clusters[key[0]][key[1:]] = name
+
+    def master(self, name):
+        return self.layout.components[name][0]
+
+    def is_tie(self, name):
+        return self.cells[name][1] in TIES
+
+    def tie_need(self):
+        """Tie-low and tie-high cells that one cluster of the mix needs."""
+        loads = {"lo": 0, "hi": 0}
+        for _, cell, count in self.mix:
+            for _, level in self.library.tied_inputs(cell):
+                loads[level] += count
+        return {"tielo": math.ceil(loads["lo"] / TIE_LOADS), "tiehi": math.ceil(loads["hi"] / TIE_LOADS)}
+
+    def centre(self, cluster):
+        boxes = [self.layout.box(name, self.library) for name in self.clusters[cluster].values()]
+        boxes = [box for box in boxes if box is not None]
+        if not boxes:
+            return None
+        return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    def clock_source(self, flop):
+        """Clock port and leaf net of a flop, traced through the tree's
+        buffers and inverters, or the fault that stops the trace."""
+        layout, library = self.layout, self.library
+        leaf = net = layout.net_of.get((flop, CLOCK_PIN))
+        inversions = 0
+        if net is None:
+            return None, None, "%s unconnected" % CLOCK_PIN
+        for _ in range(TRACE_HOPS):
+            drivers = layout.drivers(net, library)
+            if len(drivers) != 1:
+                return None, leaf, "net %s has %d drivers" % (net, len(drivers))
+            instance, pin = drivers[0]
+            if instance == "PIN":
+                if inversions % 2:
+                    return pin, leaf, "reaches %s through an odd number of inverters (%d)" % (pin, inversions)
+                return pin, leaf, None
+            master = layout.components[instance][0]
+            if not TREE_CELL.match(master):
+                return None, leaf, "net %s driven by %s (%s)" % (net, instance, master)
+            inversions += bool(INVERTER.match(master))
+            net = layout.net_of.get((instance, "A"))
+            if net is None:
+                return None, leaf, "%s/A unconnected" % instance
+        return None, leaf, "no port within %d tree cells" % TRACE_HOPS
+
+    def tie_driver(self, net):
+        """The spare tie that drives a net, with any other drivers."""
+        ties, others = [], []
+        for instance, pin in self.layout.drivers(net, self.library):
+            if instance in self.cells and self.is_tie(instance) and pin == TIES[self.cells[instance][1]][1]:
+                ties.append(instance)
+            else:
+                others.append("%s/%s" % (instance, pin))
+        return ties, others
+
+
+# ======================================================================
+# Report
+# ======================================================================
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print("%s  %-20s %s" % ("PASS" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failures += 1
+
+    @staticmethod
+    def figure(name, detail):
+        print("INFO  %-20s %s" % (name, detail))
+
+
+def listed(items, limit=3):
+    if not items:
+        return ""
+    return ": " + "; ".join(items[:limit]) + ("; ..." if len(items) > limit else "")
+
+
+def nearest(centres, point, reach, buckets):
+    """Distance from a point to the nearest centre. Centres within reach
+    lie in the 3 by 3 buckets around the point, and only points beyond
+    reach search every centre."""
+    column, row = int(point[0] // reach), int(point[1] // reach)
+    best = None
+    for x in (column - 1, column, column + 1):
+        for y in (row - 1, row, row + 1):
+            for index in buckets.get((x, y), ()):
+                distance = math.hypot(centres[index][1][0] - point[0], centres[index][1][1] - point[1])
+                if best is None or distance < best[0]:
+                    best = (distance, centres[index][0])
+    if best is not None and best[0] <= reach:
+        return best
+    return min((math.hypot(centre[0] - point[0], centre[1] - point[1]), cluster)
+               for cluster, centre in centres)
+
+
+def logic_clock_port(layout, library, flop):
+    """Clock port of a design flop, through buffers, inverters and clock
+    gates, or None."""
+    net = layout.net_of.get((flop, CLOCK_PIN))
+    for _ in range(TRACE_HOPS):
+        if net is None:
+            return None
+        drivers = layout.drivers(net, library)
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return pin
+        master = layout.components[instance][0]
+        if CLOCK_GATE.match(master):
+            net = layout.net_of.get((instance, CLOCK_PIN))
+        elif TREE_CELL.match(master):
+            net = layout.net_of.get((instance, "A"))
+        else:
+            return None
+    return None
+
+
+def scan_reach(layout, library):
+    """Scan flops reached from every scan_in port through scan data pins,
+    buffers, inverters and delay cells."""
+    starts = [net for (instance, pin), net in layout.net_of.items()
+              if instance == "PIN" and pin.startswith("scan_in")]
+    reached, seen, pending = set(), set(), list(starts)
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in layout.nets[net]:
+            if instance == "PIN":
+                continue
+            master = layout.components[instance][0]
+            if pin == "SCD" and library.direction(master, "SCD") == "INPUT":
+                reached.add(instance)
+                pending.extend(layout.net_of.get((instance, output)) for output in library.outputs(master))
+            elif pin == "A" and SCAN_HOP.match(master):
+                pending.extend(layout.net_of.get((instance, output)) for output in library.outputs(master))
+    return starts, reached
+
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+def run(args):
+    library = Library(args.lef)
+    mix = read_mix(args.mix)
+    south_strip = args.south_strip
+    if south_strip is None:
+        settings = read_settings(args.settings)
+        if "south_strip" not in settings:
+            raise InputError("%s sets no south_strip" % args.settings)
+        south_strip = float(settings["south_strip"])
+    layout = Layout(args.def_file)
+    unknown = sorted({master for master, _ in layout.components.values()
+                      if master not in library.sizes and not MACRO.match(master)})
+    if unknown:
+        raise InputError("%s uses cells without a size in %s: %s" % (args.def_file, args.lef, ", ".join(unknown[:5])))
+    for function, cell, _ in mix:
+        if cell not in library.sizes:
+            raise InputError("mix cell %s of %s is not in %s" % (cell, function, args.lef))
+    pool = Pool(layout, library, mix)
+    report = Report()
+
+    # ==================================================================
+    # Clusters
+    # ==================================================================
+
+    report.check("spare names", not pool.misnamed,
+                 "%d spare cells, %d named outside spare_cNNN_FUNCTION_K or the mix%s"
+                 % (len(pool.cells), len(pool.misnamed), listed(pool.misnamed)))
+
+    need = pool.tie_need()
+    wanted = [(function, cell, count) for function, cell, count in mix]
+    wanted += [(kind, TIES[kind][0], count) for kind, count in need.items()]
+    faults = {}
+    top = max(pool.clusters) if pool.clusters else -1
+    for cluster in range(top + 1):
+        members = pool.clusters.get(cluster, {})
+        missing = []
+        if not members:
+            missing.append("spare_c%03d_* absent" % cluster)
+        for function, cell, count in wanted:
+            for index in range(count):
+                name = members.get((function, index))
+                if name is None:
+                    missing.append("spare_c%03d_%s_%d missing" % (cluster, function, index))
+                elif pool.master(name) != cell:
+                    missing.append("%s is %s, not %s" % (name, pool.master(name), cell))
+                elif layout.components[name][1] is None:
+                    missing.append("%s unplaced" % name)
+        for (function, index), name in members.items():
+            if function in TIES:
+                if pool.master(name) != TIES[function][0]:
+                    missing.append("%s is %s, not %s" % (name, pool.master(name), TIES[function][0]))
+                continue
+            count = next(count for kind, _, count in mix if kind == function)
+            if index >= count:
+                missing.append("%s beyond the mix's %d" % (name, count))
+        if missing:
+            faults[cluster] = missing
+    complete = [cluster for cluster in range(top + 1) if cluster not in faults]
+    problems = [fault for cluster in sorted(faults) for fault in faults[cluster]]
+    report.check("cluster complete", bool(pool.clusters) and not faults,
+                 "%d of %d clusters complete against %d mix cells, %d tie-low and %d tie-high%s"
+                 % (len(complete), top + 1, sum(count for _, _, count in mix), need["tielo"], need["tiehi"],
+                    listed(problems) if pool.clusters else ": no instance named spare_*"))
+
+    # ==================================================================
+    # Distance from logic cells
+    # ==================================================================
+
+    centres = [(cluster, pool.centre(cluster)) for cluster in complete]
+    reach = args.distance
+    buckets = defaultdict(list)
+    for index, (_, centre) in enumerate(centres):
+        buckets[(int(centre[0] // reach), int(centre[1] // reach))].append(index)
+
+    logic_area = 0.0
+    distances, beyond, unplaced = [], [], []
+    worst = (0.0, None, None)
+    for name, (master, place) in layout.components.items():
+        if name in pool.cells or name.startswith("spare_") or FILLER.match(master) or MACRO.match(master):
+            continue
+        width, height = library.sizes[master]
+        logic_area += width * height
+        if not centres:
+            continue
+        if place is None:
+            unplaced.append(name)
+            continue
+        box = layout.box(name, library)
+        distance, cluster = nearest(centres, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), reach, buckets)
+        distances.append(distance)
+        if distance > reach:
+            beyond.append((distance, name, cluster))
+        if distance >= worst[0]:
+            worst = (distance, name, cluster)
+    beyond.sort(reverse=True)
+    report.check("distance", bool(distances) and not beyond and not unplaced,
+                 "largest %.1f um (%s to c%s), mean %.1f um over %d logic cells, limit %.0f um, "
+                 "%d beyond%s%s"
+                 % (worst[0], worst[1], "%03d" % worst[2] if worst[2] is not None else "---",
+                    sum(distances) / len(distances) if distances else 0.0, len(distances), reach, len(beyond),
+                    listed(["%s at %.1f um from c%03d" % (name, distance, cluster)
+                            for distance, name, cluster in beyond]),
+                    ", %d unplaced%s" % (len(unplaced), listed(unplaced)) if unplaced else
+                    "" if centres else ": no complete cluster"))
+
+    # ==================================================================
+    # Ties
+    # ==================================================================
+
+    untied = []
+    tied = set()
+    for name in sorted(pool.cells):
+        if pool.is_tie(name):
+            continue
+        cluster = pool.cells[name][0]
+        for pin, level in library.tied_inputs(pool.master(name)):
+            net = layout.net_of.get((name, pin))
+            if net is None:
+                untied.append("%s/%s unconnected" % (name, pin))
+                continue
+            ties, others = pool.tie_driver(net)
+            if len(ties) != 1 or others:
+                untied.append("%s/%s on net %s driven by %s" % (name, pin, net, ", ".join(ties + others) or "nothing"))
+            elif pool.cells[ties[0]][0] != cluster:
+                untied.append("%s/%s on net %s of %s, another cluster's tie" % (name, pin, net, ties[0]))
+            elif TIES[pool.cells[ties[0]][1]][2] != level:
+                untied.append("%s/%s on net %s of %s, tie %s wanted" % (name, pin, net, ties[0], level))
+            else:
+                tied.add((name, pin))
+    inputs = sum(len(library.tied_inputs(pool.master(name))) for name in pool.cells if not pool.is_tie(name))
+    report.check("spare inputs tied", bool(pool.cells) and not untied,
+                 "%d of %d spare inputs on a tie of their own cluster, clock pins excepted%s"
+                 % (len(tied), inputs, listed(untied)))
+
+    overloaded = []
+    most = (0, None)
+    for name in sorted(pool.cells):
+        if not pool.is_tie(name):
+            continue
+        net = layout.net_of.get((name, TIES[pool.cells[name][1]][1]))
+        if net is None:
+            continue
+        loads = [term for term in layout.nets[net] if term != (name, TIES[pool.cells[name][1]][1])]
+        if len(loads) > most[0]:
+            most = (len(loads), net)
+        if len(loads) > TIE_LOADS:
+            overloaded.append("net %s of %s has %d loads" % (net, name, len(loads)))
+        strangers = [instance for instance, _ in loads
+                     if instance not in pool.cells or pool.cells[instance][0] != pool.cells[name][0]]
+        if strangers:
+            overloaded.append("net %s of %s loads %s outside its cluster" % (net, name, strangers[0]))
+    report.check("tie loads", bool(pool.cells) and not overloaded,
+                 "most %d loads on a tie net (%s), limit %d%s"
+                 % (most[0], most[1], TIE_LOADS, listed(overloaded)))
+
+    # ==================================================================
+    # Outputs
+    # ==================================================================
+
+    loaded = []
+    outputs = 0
+    for name in sorted(pool.cells):
+        if pool.is_tie(name):
+            continue
+        for pin in library.outputs(pool.master(name)):
+            outputs += 1
+            net = layout.net_of.get((name, pin))
+            if net is None:
+                continue
+            loads = [term for term in layout.nets[net] if term != (name, pin)]
+            if loads:
+                loaded.append("%s/%s drives net %s to %s/%s" % (name, pin, net, loads[0][0], loads[0][1]))
+    report.check("spare outputs open", bool(pool.cells) and not loaded,
+                 "%d spare outputs, %d loaded%s" % (outputs, len(loaded), listed(loaded)))
+
+    # ==================================================================
+    # Clocks
+    # ==================================================================
+
+    south = layout.core_bottom / layout.units + south_strip
+    flops = sorted(name for name in pool.cells if library.direction(pool.master(name), CLOCK_PIN) == "INPUT")
+    clock_faults, leaves = [], defaultdict(list)
+    by_port = defaultdict(int)
+    spare_ports = defaultdict(list)
+    cfg_clusters = set()
+    for flop in flops:
+        port, leaf, fault = pool.clock_source(flop)
+        centre = pool.centre(pool.cells[flop][0])
+        # The first flop of a cluster is on cfg_clk in the south strip
+        # and on clk elsewhere. The others may take either clock, so
+        # that each clock's flops have spares within reach.
+        if pool.cells[flop][2] > 0:
+            expected = CLOCK_PORTS
+        elif centre is not None and centre[1] < south:
+            expected = ("cfg_clk",)
+        else:
+            expected = ("clk",)
+        if fault is None and port == "cfg_clk":
+            cfg_clusters.add(pool.cells[flop][0])
+        if fault is None and port not in expected:
+            fault = "on %s through net %s, %s wanted" % (port, leaf, " or ".join(expected))
+        if fault is None:
+            spare_ports[port].append(pool.cells[flop][0])
+        if fault is None:
+            by_port[port] += 1
+            leaves[leaf].append(flop)
+        else:
+            clock_faults.append("%s %s" % (flop, fault))
+    report.check("spare flop clocks", bool(flops) and not clock_faults,
+                 "%d of %d spare flops on ungated leaves of their clock (%s)%s"
+                 % (len(flops) - len(clock_faults), len(flops),
+                    ", ".join("%s %d" % (port, by_port[port]) for port in CLOCK_PORTS), listed(clock_faults)))
+
+    # Every flop of the design lies within the distance of a complete
+    # cluster with a spare flop of its own clock.
+    far_flops, worst_flop = [], defaultdict(lambda: (0.0, None))
+    port_centres = {port: [(cluster, pool.centre(cluster)) for cluster in sorted(set(spare_ports[port]) & set(complete))]
+                    for port in CLOCK_PORTS}
+    for name, (master, _) in layout.components.items():
+        if name in pool.cells or library.direction(master, CLOCK_PIN) != "INPUT" or not FLOP.match(master):
+            continue
+        port = logic_clock_port(layout, library, name)
+        if port not in CLOCK_PORTS:
+            far_flops.append("%s reaches no clock port" % name)
+            continue
+        box = layout.box(name, library)
+        point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        candidates = port_centres[port]
+        if not candidates:
+            far_flops.append("%s on %s, no spare flop of that clock" % (name, port))
+            continue
+        distance, cluster = min((math.hypot(centre[0] - point[0], centre[1] - point[1]), cluster)
+                                for cluster, centre in candidates)
+        if distance > worst_flop[port][0]:
+            worst_flop[port] = (distance, name)
+        if distance > args.distance:
+            far_flops.append("%s on %s, %.1f um from spare_c%03d" % (name, port, distance, cluster))
+    report.check("spare flops by clock", not far_flops,
+                 "largest distance to a spare flop of the same clock %s, limit %.0f um%s"
+                 % (", ".join("%s %.1f um (%s)" % (port, worst_flop[port][0], worst_flop[port][1])
+                              for port in CLOCK_PORTS), args.distance, listed(far_flops)))
+
+    crowded = []
+    most = (0, None)
+    for leaf in sorted(leaves):
+        sinks = len(layout.nets[leaf]) - 1
+        if sinks > most[0]:
+            most = (sinks, leaf)
+        if sinks > LEAF_SINKS:
+            crowded.append("leaf %s has %d sinks (%s)" % (leaf, sinks, leaves[leaf][0]))
+    report.check("clock leaf sinks", bool(leaves) and not crowded,
+                 "%d leaves with spare flops, most %d sinks (%s), limit %d%s"
+                 % (len(leaves), most[0], most[1], LEAF_SINKS, listed(crowded)))
+
+    # ==================================================================
+    # Scan
+    # ==================================================================
+
+    starts, reached = scan_reach(layout, library)
+    stitched = []
+    for flop in flops:
+        master = pool.master(flop)
+        for pin in ("SCD", "SCE"):
+            if library.direction(master, pin) == "INPUT" and (flop, pin) not in tied:
+                stitched.append("%s/%s not on its cluster's tie (net %s)" % (flop, pin, layout.net_of.get((flop, pin))))
+        for pin in library.outputs(master):
+            net = layout.net_of.get((flop, pin))
+            if net is not None and len(layout.nets[net]) > 1:
+                stitched.append("%s/%s loaded through net %s" % (flop, pin, net))
+        if flop in reached:
+            stitched.append("%s on a scan path from a scan_in port" % flop)
+    report.check("spare flops off scan", bool(starts) and bool(flops) and not stitched,
+                 "%d spare flops, %d scan_in ports traced, %d scan flops reached%s"
+                 % (len(flops), len(starts), len(reached),
+                    listed(stitched) if starts else ": no net on a scan_in port"))
+
+    # ==================================================================
+    # Hand-off file
+    # ==================================================================
+
+    handed = read_list(args.list)
+    differences = ["%s not in the list" % name for name in sorted(set(pool.cells) - set(handed))]
+    differences += ["%s listed but not in the DEF" % name for name in sorted(set(handed) - set(pool.cells))]
+    differences += ["%s listed as %s, placed as %s" % (name, handed[name], pool.master(name))
+                    for name in sorted(set(handed) & set(pool.cells)) if handed[name] != pool.master(name)]
+    report.check("hand-off count", bool(pool.cells) and not differences,
+                 "%d spare cells in the DEF, %d in %s%s" % (len(pool.cells), len(handed), args.list,
+                                                             listed(differences)))
+
+    # ==================================================================
+    # Figures
+    # ==================================================================
+
+    spare_area = sum(library.sizes[pool.master(name)][0] * library.sizes[pool.master(name)][1]
+                     for name in pool.cells)
+    south_clusters = [cluster for cluster, centre in centres if centre[1] < south]
+    report.figure("clusters", "%d, %d complete, %d in the south strip, %d with a flop on cfg_clk"
+                  % (top + 1, len(complete), len(south_clusters), len(cfg_clusters)))
+    report.figure("spare cells", "%d, %.1f um2, %.2f%% of %.1f um2 of standard cells without fill"
+                  % (len(pool.cells), spare_area, 100.0 * spare_area / (spare_area + logic_area)
+                     if spare_area + logic_area else 0.0, spare_area + logic_area))
+    report.figure("distance", "largest %.1f um, mean %.1f um"
+                  % (worst[0], sum(distances) / len(distances) if distances else 0.0))
+
+    print("%d failed" % report.failures)
+    return 1 if report.failures else 0
+
+
+def arguments(argv=None):
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lef")
+    parser = argparse.ArgumentParser(description="Check the spare cell pool of a routed DEF.")
+    parser.add_argument("def_file")
+    parser.add_argument("--list", required=True, help="hand-off file of the spare cells")
+    parser.add_argument("--distance", type=float, default=150.0, help="largest distance to a cluster, um")
+    parser.add_argument("--mix", default="flow/spare_mix.txt")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--south-strip", type=float, default=None, help="um above the core bottom")
+    parser.add_argument("--lef", default=os.path.join(platform, "sg13g2_stdcell.lef"))
+    return parser.parse_args(argv)
+
+
+def main():
+    args = arguments()
+    try:
+        return run(args)
+    except InputError as error:
+        print("FAIL  input                %s" % error)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
