@@ -232,6 +232,18 @@ $(FLOW)/reports/route_timing_%.txt: $(FLOW)/final.odb $(call stamp,flow/route_ti
 	$(call check_unmatched,$(FLOW)/route_timing_$*.log)
 	@echo "$*: $$(tr '\n' ' ' < $@)"
 
+# Compare paths of the mask extent at the slow corner, with each path's
+# data-path delay beside its slack
+MASK_PATHS := $(FLOW)/reports/mask_paths_slow.txt
+
+$(FLOW)/reports/mask_paths_%.txt: $(FLOW)/final.odb $(call stamp,flow/mask_paths.tcl $(SDC_FUNC) $(BACKEND_COMMON))
+	$(call run_layout,mask_paths,mask_paths_$*,THREADS=$(BACKEND_THREADS) CORNER=$* LAYOUT=$(FLOW)/final.def OUTPUT=$@)
+	$(call check_unmatched,$(FLOW)/mask_paths_$*.log)
+	cat $@
+
+.PHONY: mask-paths
+mask-paths: $(MASK_PATHS)
+
 cts: $(FLOW)/cts.odb
 
 route: $(FLOW)/route.odb
@@ -389,15 +401,14 @@ compare-release-bad: $(COMPARE)/release/runs.done checks/compare_ports.py
 # bench runs and seeded random command sequences with the recorder bound
 # to the block's ports. Odd seeds hold scan_en at 0 and even seeds toggle
 # it, which opens the clock gates. Every port must match the design's.
-MUTANTS          := mutant_19_bank2_read_register mutant_21_readout_gate_test_enable
+MUTANTS          := mutant_4_pack_row_end mutant_19_bank2_read_register mutant_21_readout_gate_test_enable \
+                    mutant_104_word_end
 MUTANT_BUG       := bank2_read_bit_flip
 MUTANT_COMPARE   := build/mutants
 MUTANT_SEEDS     := 1 2 3 4 5 6 7 8
 MUTANT_CYCLES    := 500000
 RANDOM_BENCH     := checks/port_random_tb.sv checks/port_recorder.sv
 MUTANT_RUNS      := $(COMPARE_RUNS) $(addprefix random_,$(MUTANT_SEEDS))
-MUTANT_SOURCE    := rtl
-MUTANT_DESIGN    := $(RTL_FILES)
 
 .PHONY: compare-mutants compare-mutants-bad
 
@@ -423,18 +434,18 @@ define compare_mutant
 	  exit $$status )
 endef
 
-$(MUTANT_COMPARE)/design/runs.done: $(MUTANT_DESIGN) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+$(MUTANT_COMPARE)/design/runs.done: $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
 	rm -rf $(MUTANT_COMPARE)/design
 	mkdir -p $(MUTANT_COMPARE)/design
-	$(call compare_version,$(MUTANT_DESIGN),$(MUTANT_COMPARE)/design)
-	$(call random_version,$(MUTANT_DESIGN),$(MUTANT_COMPARE)/design)
+	$(call compare_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
+	$(call random_version,$(RTL_FILES),$(MUTANT_COMPARE)/design)
 	touch $@
 
 # A patch that needs an offset or fuzz no longer describes its mutant.
-$(MUTANT_COMPARE)/%/runs.done: tests/cases/mutants/%.patch $(MUTANT_DESIGN) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
+$(MUTANT_COMPARE)/%/runs.done: tests/cases/mutants/%.patch $(RTL_FILES) $(COMPARE_BENCH) $(RANDOM_BENCH) $(wildcard tb/*.svh) design.json tools/tools.mk
 	rm -rf $(MUTANT_COMPARE)/$*
 	mkdir -p $(MUTANT_COMPARE)/$*
-	cp -r $(MUTANT_SOURCE) $(MUTANT_COMPARE)/$*/rtl
+	cp -r rtl $(MUTANT_COMPARE)/$*/rtl
 	patch -p1 -F0 -d $(MUTANT_COMPARE)/$* < $< > $(MUTANT_COMPARE)/$*/patch.log || { cat $(MUTANT_COMPARE)/$*/patch.log; false; }
 	! grep -i 'offset\|fuzz' $(MUTANT_COMPARE)/$*/patch.log
 	$(call compare_version,$(addprefix $(MUTANT_COMPARE)/$*/,$(RTL_FILES)),$(MUTANT_COMPARE)/$*)
@@ -859,19 +870,16 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 
 .PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra
 
-# Release 1.2 and its mask coverage ECO from the sources to GDS and views,
-# the sign-off command on both, then every own check on both, of which the
-# strap current reads each sign-off run's supply currents. A failure of any
-# of them fails the target at the end.
+# The whole design from the sources to GDS and views, the sign-off command,
+# then every own check, of which the strap current reads the sign-off run's
+# supply currents. A failure of any of them fails the target at the end.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS :=
 
-signoff: final views doc/placement.png eco-final eco-views eco-design
+signoff: final views doc/placement.png
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Every check runs even when an earlier one failed, prints one line and
@@ -897,10 +905,7 @@ scan-flush-routed:
 
 # The release bars on the same build, which leave nothing open
 signoff-release:
-	status=0; \
-	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release || status=1; \
-	signoff run $(ECO_SIGNOFF) --release -j 8 --out build/signoff/release_eco || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release
 
 # The kit's extra DRC rules on the routed block. They run on one core for
 # over an hour, so they stay out of CI and of the whole run above.
@@ -959,6 +964,3 @@ power-ratio-bad: checks/check_power_ratio.py
 	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
 	cat $(POWER)/power_ratio_bad.txt
 	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt
-
-# Release 1.3, the mask coverage ECO
-include eco/eco.mk

@@ -296,8 +296,8 @@ the runs that show each covering test.
      - minor
      - The compare at vertex formation needs no delay stage. A stage added
        later is counted, scanned and listed like the 17 flops.
-     - ``[frozen]`` except list of ``signoff/arawana_pir_eco.toml``, scan
-       flush of the ECO netlist (Record 018)
+     - ``[frozen]`` except list of ``signoff/arawana_pir_eco.toml`` at
+       commit 513ebf1, scan flush of the ECO netlist (Record 018)
    * - E5
      - A 128x128 sweep whose model ends at region row 100, then a 64x64
        render. Release 1.2 shades rows 0 to 63 from the cut sweep's mask,

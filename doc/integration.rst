@@ -17,8 +17,10 @@ placement and clock tree, and its figures, from the release build of Record
 019, stay within a few ps of those below: views against the netlist at
 worst 5.5 ps slow, 2.7 ps typical and 1.2 ps fast, ``clk`` insertion 2.085
 to 2.531 ns with 0.446 ns of skew at slow, a static drop of 0.028%, and
-idle power at 6.7% of full load at typical. Its views are written by ``make
-eco-views`` into ``build/eco/views/``.
+idle power at 6.7% of full load at typical. Its views come from a build of
+commit 513ebf1, which still rebuilds them. From commit 1cf3608 on, the
+sources hold the change, and ``make views`` writes views of the same
+function from a full rebuild of the block.
 
 1. Hand-off Views
 =================

@@ -695,8 +695,15 @@ frozen at commit c8d744a. Its synthesis at the slow corner gives 77,803
 logic cells (79,321 with buffers and ties), 9,471 flops, 1,560 clock gates
 and 1,158,866 um2 of cell area, beside 919,065 um2 of macros. From here on
 an RTL change needs a reason from a report, a review finding or a failing
-test. Release 1.3 keeps this RTL and applies its change as a patch to a copy
+test. Release 1.3 kept this RTL and made its change as a patch to a copy
 (section 15).
+
+The mask coverage change is the released function of release 1.3, so the
+frozen RTL moves to commit 1cf3608, which holds that change in ``rtl/``,
+``model/`` and ``tb/`` as plain sources. Each RTL, model and bench file
+equals the patched copy that commit 513ebf1 makes, and the RTL's synthesis
+at the slow corner gives 77,840 logic cells (79,154 with buffers and ties),
+9,488 flops, 1,560 clock gates and 1,158,669 um2 of cell area (Record 021).
 
 13. Clock trees
 ===============
@@ -740,11 +747,13 @@ Fill cells and the supply connections then complete the block.
 
 Release 1.3 defines the shadow of every vertex, so that no window depends on
 mask bits that the last sweep did not write (Interface Specification, section
-4.2). It is an ECO on the routed database of release 1.2. The frozen RTL,
-model and bench stay in ``rtl/``, ``model/`` and ``tb/``, and their changes
-are patches in ``eco/mask_coverage/`` that make applies to a copy in
-``build/eco/src`` (``make eco-src``). A patch that needs an offset or fuzz
-fails that step.
+4.2). It was made as an ECO on the routed database of release 1.2, with the
+RTL, model and bench changes as patches that make applied to a copy. The
+change now stands in the sources (section 12). The ECO's patches, scripts,
+targets and sign-off configuration have left the mainline, because their
+start database is no longer built there. Commit 513ebf1 keeps them and
+still rebuilds release 1.3, and sections 15.4 to 15.6 describe the ECO as
+built from that commit.
 
 15.1 Function
 -------------
@@ -863,8 +872,8 @@ outline are kept. The steps are listed below in order.
    RTL, then the routed ECO netlist against that synthesis
    (``make eco-equivalence``).
 
-The ECO has its own sign-off configuration, ``signoff/arawana_pir_eco.toml``,
-with the same locked limits as the block. Its ``[frozen]`` table compares the
+The ECO had its own sign-off configuration, ``signoff/arawana_pir_eco.toml``,
+with the same locked limits as the block. Its ``[frozen]`` table compared the
 result with the start database and keeps ports, pins, pin order, outline,
 placement and clock tree. The added and removed cells and the new clock
 sinks stand under its ``except`` list, each with its reason. Goals bound the
@@ -897,14 +906,22 @@ setup by 2.2 ns and more at the slow corner. ``clk`` has 2.085 to 2.531 ns
 of insertion and 0.446 ns of skew at the slow corner, chain 0 has 1,296
 flops and flushes, and idle power is 6.7% of full load at typical.
 
+The compare path was judged by slack alone in Record 018. On a layout built
+from the sources of commit 1cf3608, ``make mask-paths`` gives its delays at
+the slow corner, each from the launching register's clock pin (Record 021).
+The compare reaches the shadow gate 1.460 ns after the extent registers'
+clock and 1.566 ns after that of ``form_row``, inside the 2 ns budget, and
+the gating from the shadow gate to ``carry[0].q`` takes 0.876 ns, inside
+1 ns.
+
 15.8 Verification
 -----------------
 
 The patched model applies section 15.1, and every existing case regenerates
 unchanged. The new cases below join existing runs of the patched bench,
 which keeps its twelve runs. A case whose window differs from the release 1.2
-reading must fail on the release 1.2 RTL, and ``make eco-bench-12`` runs
-every new case there to show it.
+reading must fail on the release 1.2 RTL, and the ECO's bench target of
+commit 513ebf1 ran every new case there to show it (Record 018).
 
 =================  ================================================================  ===================
 Case               Sequence                                                          Window against 1.2

@@ -23,13 +23,14 @@ Release 1.3 is the mask coverage ECO on the routed database of release
 1.2. A render now takes a vertex's shadow from the mask only where the last
 sweep that ended cleanly since `rst_n` covered its post, and lights every
 other vertex, so no window depends on mask bits that no register shows
-(Interface Specification, section 4.2). The RTL, the flow's scripts and
-settings, the constraints and the bench of release 1.2 stay as they were,
-so `make` still rebuilds the release 1.2 database to the same routed DEF.
-The ECO's RTL, model and bench changes are patches in `eco/mask_coverage/`,
-and the layout change is a scripted stage on the routed database
-(`flow/eco_cones.py`, `flow/eco_layout.tcl`) with its own sign-off
-configuration, `signoff/arawana_pir_eco.toml`. Two outcomes change on
+(Interface Specification, section 4.2). At commit 513ebf1 the RTL, the
+flow's scripts and settings, the constraints and the bench of release 1.2
+stood as they were, so `make` rebuilt the release 1.2 database to the same
+routed DEF. The ECO's RTL, model and bench changes were patches in
+`eco/mask_coverage/`, and the layout change a scripted stage on the routed
+database (`flow/eco_cones.py`, `flow/eco_layout.tcl`) with its own sign-off
+configuration, `signoff/arawana_pir_eco.toml`. The sources now hold the
+change (Release 1.3 in the Sources, below). Two outcomes change on
 purpose: after any `rst_n` the processor must sweep again before a render
 that needs shadows, and a render after a sweep cut by REGION_ERR is lit
 everywhere (`doc/integration.rst`, section 6, Shadow Mask Coverage).
@@ -102,14 +103,14 @@ below.
 
 Open:
 - The cell target is missed: 77,803 logic cells against the planned 64,000
-  (`make check-cells` fails on it, and `make eco-check-cells` on the ECO's
-  77,840). Three attempts, one on each group of units, took 10,520 cells
+  in release 1.2 and 77,840 in the patched synthesis of release 1.3, which
+  the sources now hold (`make check-cells` fails on it). Three attempts, one on each group of units, took 10,520 cells
   out at the same function; what remains is the exact plane arithmetic
   that the model fixes, about 16,000 cells of numerator and reciprocal
   products in setup, 9,000 in the rasterizer's attribute walk and start
   products, 5,000 in the vertex products and 4,000 in the lanes' dot
   products (`doc/plan.rst`, section 8; `runs/013-area-recovery.rst`).
-  `tb/pending` lists both misses. A fourth attempt gave a further 1,655
+  `tb/pending` lists the miss. A fourth attempt gave a further 1,655
   cells on a working copy and is not in a release.
 - Mutants survive in both draws. On release 1.2, mutant 16 (a
   normalization pair that no input reaches) is equivalent, and mutants 19
@@ -120,8 +121,9 @@ Open:
   with no difference, and its bad case is caught. On the patched RTL the
   sign-off command draws two more survivors, mutants 4 and 104, which
   write partly packed mask words during a sweep. Release 1.3 never reads
-  the mask after a cut sweep, and `make eco-compare-mutants` finds no
-  port difference in 4,563,030 cycles each (`runs/018-mask-eco.rst`).
+  the mask after a cut sweep, and the port comparison finds no difference
+  in 4,563,030 cycles each (`runs/018-mask-eco.rst`). `make compare-mutants`
+  now compares mutants 4, 19, 21 and 104 with the design on the sources.
   Mutant 21's placed netlist cannot be proved by the equivalence tool,
   whose run ends undecided, which fails.
 - The routed netlists of both releases are not settled by a direct
@@ -149,31 +151,22 @@ self-checks, regenerates the test cases and compares them, runs the sign-off
 command on the bench (`lock,design,bench,coverage,mutants`), the flow
 through placement with its timing, floorplan and vertex side checks and
 equivalence proof, the reset simulation, the scan flush, the early sign-off
-run on the placed design and the own checks' bad cases. For the ECO it then
-applies the patches (`make eco-src`), runs the patched model's self-checks,
-regenerates every case with the patched model and compares them (`make
-eco-cases`), runs the sign-off command on the patched bench (`make
-eco-bench-signoff`), runs the patched bench on the release 1.2 RTL, where
-the new cases must fail as predicted (`make eco-bench-12`), and runs the
-early sign-off on the ECO's synthesized netlist (`make eco-early`).
+run on the placed design and the own checks' bad cases.
 
-`make signoff` builds release 1.2 from its sources to GDS and views, then
-the ECO on its routed database (`make eco-final`, `make eco-views`), runs
-the sign-off command on `signoff/arawana_pir.toml` and on
-`signoff/arawana_pir_eco.toml`, and then every own check on both:
-floorplan, vertex unit side, reset simulation, views at all three corners,
-clocks, abstract, cells, strap current density, idle power at three
-corners, and the scan flush on the routed netlist. It prints one line for
-each own check, keeps the logs in `build/checks/own` and
-`build/eco/checks/own`, and fails at the end if anything failed; only the
-two cell checks fail, on the planned size. `make signoff
-SIGNOFF_FLAGS=--record` writes the figures of both configurations to
-`runs/signoff.csv`, and `make signoff-release` runs the release bars on
-both. `make drc-extra` and `make eco-drc-extra` run the kit's extra DRC
-rules (over half an hour each, outside CI), and `make ir-pitches` the drop
-at other TopMetal2 pitches. Other ECO targets: `make eco-equivalence` and
-`eco-equivalence-bad`, `eco-paths`, `eco-bench`, `eco-compare-mutants`,
-`eco-own-checks` and `eco-picture`. `make compare-release` compares every
+`make signoff` builds the block from its sources to GDS and views, runs
+the sign-off command on `signoff/arawana_pir.toml`, and then every own
+check: floorplan, vertex unit side, reset simulation, views at all three
+corners, clocks, abstract, cells, strap current density, idle power at
+three corners, and the scan flush on the routed netlist. It prints one line
+for each own check, keeps the logs in `build/checks/own`, and fails at the
+end if anything failed; only the cell check fails, on the planned size.
+`make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
+`runs/signoff.csv`, and `make signoff-release` runs the release bars.
+`make drc-extra` runs the kit's extra DRC rules (over half an hour,
+outside CI), and `make ir-pitches` the drop at other TopMetal2 pitches.
+`make mask-paths` reports the worst setup paths of the mask extent's
+compare on the routed block at the slow corner, with their delays beside
+their slack. `make compare-release` compares every
 port's transactions with the release 1.0 RTL over the twelve bench runs,
 `make compare-mutants` the surviving mutants with the design, and `make
 diff-units` each reworked unit with its release version on random
@@ -185,18 +178,13 @@ The project needs the installed `signoff` command, the IHP SG13G2 kit under
 `$PDK_ROOT`, the open flow's platform under `$FLOW_HOME`, KLayout, `patch`,
 and the synthesis, layout, simulation and equivalence tools that
 `tools/README.rst` lists with their versions and the steps they run.
-`build/` holds everything that the flow makes, the ECO under `build/eco/`.
+`build/` holds everything that the flow makes.
 
 ## Releases
 
 Releases are named by their commits. Release 1.3 was built from a fresh
-clone of commit 513ebf1 (`runs/019-release.rst`). Later commits change no
-source, script or setting of either layout, only documents, run records,
-`runs/signoff.csv` (recorded from that build), the placement picture's
-marking of the ECO's cells and `doc/placement_eco.png`, which `make
-eco-picture` writes, and the names of the equivalence proofs' work folders. To rebuild it, check out the newest commit and run
-`make signoff` (it ends failing on the two cell checks alone, as above),
-`make signoff-release` and `make eco-drc-extra`. Release 1.2 was built from
+clone of commit 513ebf1 (`runs/019-release.rst`), and that commit rebuilds
+it (see below). Release 1.2 was built from
 commit bd542f9, release 1.1 from 5bc76b0 and release 1.0 from 9afddc3, with
 the figures of `runs/017-release.rst`, `runs/015-release.rst` and
 `runs/010-release.rst`; the clone must hold the repository's history for
@@ -214,5 +202,29 @@ The hand-off files of a build are:
 | `build/views/arawana_pir.{func,shift}.sdc` | Constraints of each mode |
 | `doc/pins.rst`, `doc/integration.rst` | Pin order and integration notes |
 
-The ECO's hand-off files have the same names under `build/eco/views/`, and
-its abstract's pins equal those of release 1.2.
+Release 1.3's hand-off files have the same names under `build/eco/views/`
+of a build of commit 513ebf1, and its abstract's pins equal those of
+release 1.2.
+
+## Release 1.3 in the sources
+
+From commit 1cf3608 on, `rtl/`, `model/`, `tb/` and `tests/cases/` hold
+the mask coverage change of release 1.3 as plain sources, and the frozen
+RTL is that commit's (`doc/plan.rst`, sections 12 and 15). Every RTL, model
+and bench file equals the patched copy that commit 513ebf1 makes, the model
+regenerates every case unchanged, and the twelve bench runs, coverage
+(99.81% of lines, 99.40% of branches) and the mutant check (26 of 30, 19 of
+20 in control logic) give release 1.3's figures (`runs/021-rollin.rst`).
+A full rebuild of these sources is a new layout, not release 1.3's.
+
+The ECO's patches, its sign-off configurations, its make targets and the
+scripts and checks that only they ran (`flow/eco_cones.py`,
+`flow/eco_layout.tcl`, `flow/eco_paths.tcl`, `checks/reclock.py`) have left
+the mainline, because their start database, the routed block of release
+1.2, is no longer built from these sources. Commit 513ebf1 keeps them, and
+so does `doc/placement_eco.png`, which its `make eco-picture` wrote. To
+rebuild release 1.3, clone the repository with its history, check out
+commit 513ebf1 with an empty `build/` folder, and run `make signoff` there
+(it ends failing on the two cell checks, as Record 019 gives), then `make
+signoff-release` and `make eco-drc-extra`. The lock check compares only
+where the lock folder stands beside the checkout.
