@@ -314,3 +314,73 @@ sweep ends, which busy blocks, the extent during a render, the first render
 row, which issues no mask read, ``region_err`` arriving four cycles before
 ``sweep_done``, and the change's effect on utilization, idle power, bench
 and CI size.
+
+4. Review of release 1.4
+========================
+
+The spare cell pool of release 1.4 (Implementation Specification, section
+16) was reviewed as a plan against the requirements, the architecture, the
+project as it stood and the sign-off command's notes. The plan carried each
+fix before the pool was built, and Record 022 holds the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cluster has about 34 tied inputs. On one tie-low and one tie-high
+       cell a net carries 17 to 30 loads against the kit's fanout limit of
+       8, and with the ties marked dont-touch no repair mends it, so every
+       cluster fails sign-off. The area estimate near 1% was also low.
+     - serious
+     - At most eight inputs on a tie net, four tie-low cells and one
+       tie-high cell a cluster. Area restated at 2 to 2.5% of cell area.
+     - ``make check-spares`` (tie loads, at most 8) and its case
+       ``tie_nine``, sign-off electrical checks (Record 022)
+   * - S2
+     - A spare flop marked dont-touch at creation stops the clock tree
+       builder, yet the pool wants the flops as sinks of the built tree.
+     - serious
+     - Spares are created after global placement. Gates and ties are marked
+       dont-touch at creation, flops are locked and marked only after the
+       tree is built.
+     - The clock tree stage with spares in (``spare flops held`` in its
+       log), ``make check-spares`` (spare flop clocks) and its case
+       ``gated_leaf`` (Record 022)
+   * - S3
+     - A fix in the register file or the AXI4-Lite logic that needs a flop
+       would get a ``clk`` flop, which loads twice in each ``cfg_clk``
+       cycle and sees a ``cfg_*`` input half a period early.
+     - serious
+     - South-strip clusters and clusters near the register file's flops
+       hold spare flops on ungated ``cfg_clk`` leaves, counted in that
+       tree's insertion, skew and idle power.
+     - ``make check-spares`` (spare flops by clock), ``make check-clocks``
+       on both clocks (Record 022)
+   * - S4
+     - The check demanded every spare input tied, but the flops' clock pins
+       are on the tree, and the scan stitch takes every scan flop.
+     - minor
+     - Spare flops join no chain, the stitch skips ``spare_*``, and the
+       check exempts only the flops' clock pins.
+     - ``make check-spares`` (spare inputs tied, spare flops off scan),
+       ``make check-floorplan`` (spare flops off chains), scan flush of the
+       routed netlist (Record 022)
+   * - S5
+     - The plan added sign-off allowances for the spares before any run.
+     - minor
+     - No entry ahead of a run. A failure on the spares would become a
+       pending row whose reason starts with 'tool:', with the smallest own
+       check for that point.
+     - The release's sign-off runs, which needed no entry (Record 023)
+
+The review also checked and found sound the idle power with about 200 more
+ungated sinks, the outline's growth within the die-area goal, and the sizing
+case, since ``front_clock_enable`` includes the render's busy flag, which is
+set on the edge of ``render_start``, so a one-gate clear of ``phase`` reaches
+its flop.

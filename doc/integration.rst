@@ -8,19 +8,13 @@ Arawana-PIR Integration Notes
 
 Arawana-PIR is placed four times in a row, each instance abutting its
 neighbours, with the chained post and readout streams passing straight from
-one instance to the next. The figures below come from the release 1.1 build
-of commit 5bc76b0 unless they name another run. Release 1.2, built from
-commit bd542f9, has the same routed DEF byte for byte and the same figures.
-Release 1.3 is an ECO of the release 1.2 layout that changes which shadow
-mask bits a render uses (section 6). It keeps the outline, pins, pin order,
-placement and clock tree, and its figures, from the release build of Record
-019, stay within a few ps of those below: views against the netlist at
-worst 5.5 ps slow, 2.7 ps typical and 1.2 ps fast, ``clk`` insertion 2.085
-to 2.531 ns with 0.446 ns of skew at slow, a static drop of 0.028%, and
-idle power at 6.7% of full load at typical. Its views come from a build of
-commit 513ebf1, which still rebuilds them. From commit 1cf3608 on, the
-sources hold the change, and ``make views`` writes views of the same
-function from a full rebuild of the block.
+one instance to the next. The figures below come from the release 1.4 build
+of commit 3d6e2b7 (Record 023) unless they name another run. Release 1.4
+has the function of release 1.3 and carries a pool of spare cells for
+metal-only changes (section 9). Its outline is 1,702.56 um by 2,555.28 um,
+against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
+offset moves by the same step (section 2). Commit 513ebf1 still rebuilds
+release 1.3 and its views.
 
 1. Hand-off Views
 =================
@@ -43,6 +37,8 @@ arawana_pir_*.spef             Parasitics of each corner's extraction (slow, typ
                                fast)
 arawana_pir.func.sdc           Constraints of the functional mode
 arawana_pir.shift.sdc          Constraints of the shift mode
+arawana_pir.spares.csv         Every spare cell with its cluster, function, cell, place,
+                               clock port and leaf net or tie nets (section 9)
 =============================  ==========================================================
 
 Each timing model and SPEF is written in a session that has only its own
@@ -74,8 +70,11 @@ nothing.
 2. Outline and Abutment
 =======================
 
-The block measures 1,687.68 um by 2,532.60 um and is placed R0, with
-instances side by side along the x axis at a pitch of 1,687.68 um. Signal
+The block measures 1,702.56 um by 2,555.28 um and is placed R0, with
+instances side by side along the x axis at a pitch of 1,702.56 um. Against
+release 1.3, the outline grew by the spare cells' area over the starting
+utilization, and every west and east pin moved 11.34 um north and every
+south pin 7.68 um east. Pin order, edges and layers are unchanged. Signal
 pins lie on three edges, as the table below shows. The exact order and
 offsets are in the Arawana-PIR Pin Order document.
 
@@ -222,8 +221,32 @@ of the rest the registers on it. The sign-off command's own estimate of the
 whole block over the workload, SRAMs included, is 49.7 mW at its default
 corner. All figures of this section are those of release 1.1.
 
-9. What Was Not Checked
-=======================
+9. Spare Cells
+==============
+
+The block carries 134 clusters of spare cells, 2,814 cells and 39,144 um2,
+placed, powered, tied and locked in the base layers (Implementation
+Specification, section 16). A cluster holds two each of NAND2, NOR2 and
+inverter, one each of AND2, OR2, MUX2, XOR2, AOI21 and OAI21, a buffer of
+drive 4, two scan flops, an antenna diode, and four tie-low and one tie-high
+cells. Every logic cell lies within 150 um of a cluster, and every flop
+within 150 um of a spare flop of its own clock. ``arawana_pir.spares.csv``
+lists every spare cell.
+
+A metal-only change may use any spare gate, buffer, flop or diode. It
+disconnects the inputs that it uses from their tie nets, connects them and
+the output by new wires, and leaves the other cells of the cluster tied. A
+spare flop keeps its clock pin on the leaf where it stands, so the trees,
+their insertion delay and their skew stay as built. A flop that holds state
+is joined to the nearest scan chain of its clock by metal, from the last
+flop of that chain to its ``SCD`` pin and from its ``Q`` to the chain's
+next stage or ``scan_out``, with ``SCE`` moved from its tie to the
+``scan_en`` buffer net beside it. ``RESET_B`` stays high unless the change
+needs the reset. The tie cells and the base cells must not move, and the
+abstract, views and pin order are written again after such a change.
+
+10. What Was Not Checked
+========================
 
 The following were not checked inside the block and remain with chip
 integration.

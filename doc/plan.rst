@@ -938,3 +938,210 @@ mask_idle_err      Clean sweep, idle cycles, a SWEEP accepted and cut by        
                    REGION_ERR, then a render
 mask_reverse_tall  Reverse sweep, then a render taller than it                       Differs
 =================  ================================================================  ===================
+
+16. Spare cell pool
+===================
+
+Release 1.4 rebuilds the block from its sources with the function of release
+1.3 and a pool of unused cells in its base layers, so that a fix found after
+the base masks can be made in metal and vias only. Spare cells are named
+``spare_cNNN_FUNCTION_K`` and are not logic cells, since synthesis does not
+make them. They count in the starting utilization, in the cell area and in
+power, and are reported on a line of their own.
+
+16.1 Cluster mix
+----------------
+
+Each cluster holds the cells below, chosen from the kit's standard cells at
+drive 1 except the buffer (``flow/spare_mix.txt``). The gates cover the
+one- and two-gate fixes of a control path (an inverted or added condition, a
+clear, a select), the buffer repeats a long route, the flops serve a fix that
+needs a register, and the antenna diode is there because a metal-only change
+cannot add one.
+
+========  ====================  =====
+Function  Cell                  Count
+========  ====================  =====
+nand2     ``sg13g2_nand2_1``    2
+nor2      ``sg13g2_nor2_1``     2
+inv       ``sg13g2_inv_1``      2
+and2      ``sg13g2_and2_1``     1
+or2       ``sg13g2_or2_1``      1
+mux2      ``sg13g2_mux2_1``     1
+xor2      ``sg13g2_xor2_1``     1
+aoi21     ``sg13g2_a21oi_1``    1
+oai21     ``sg13g2_o21ai_1``    1
+buf4      ``sg13g2_buf_4``      1
+flop      ``sg13g2_sdfrbpq_1``  2
+diode     ``sg13g2_antennanp``  1
+tielo     ``sg13g2_tielo``      4
+tiehi     ``sg13g2_tiehi``      1
+========  ====================  =====
+
+A cluster is 21 cells, 292.1 um2, in two rows 39.36 um wide.
+
+16.2 Ties
+---------
+
+Every spare input except a flop's clock pin is tied within its cluster. The
+flops' ``RESET_B`` and the diode go to the tie-high cell, and the 32 other
+inputs to four tie-low cells, eight on each net, the kit's fanout limit.
+Every spare output is left open. Spare gates, ties and tie nets are marked
+dont-touch when they are created, so repair, buffering, resizing and fill
+leave them alone.
+
+16.3 Places
+-----------
+
+The clusters are created by ``flow/spares.tcl`` after the timing-driven
+global placement, at places found by query, and locked. Later legalization
+places the logic around them. The places come in three passes.
+
+#. A grid of 190 um squares over the core. A square gets a cluster at its
+   centre unless the centre lies in a macro's 20 um halo, in the chained
+   buses' band (the chained pins' span and 10 um either side, over the whole
+   width) or beside the clock entry, or unless logic fills less than a tenth
+   of the square.
+#. A square where the control, setup, raster and lane logic fills over a
+   third of it gets a second cluster at that logic's centre of mass.
+#. Coverage. Any logic cell, port pin or flop farther than 135 um from a
+   cluster (for a flop, from a cluster with a spare flop of its clock) gets
+   a cluster at the middle of the uncovered cells around the farthest one,
+   until none is left. A cell that global placement left over a halo is
+   taken at the halo's nearest edge.
+
+Each cluster stands in the free rows nearest its target, clear of halos,
+the bus band and other clusters, and wholly inside or outside the vertex
+unit's fence, whose group it joins when inside.
+
+16.4 Distance rule
+------------------
+
+Every logic cell lies within 150 um of the centre of a complete cluster. A
+route of that reach, up to 212 um along the routing directions, adds about
+37 fF, which costs a drive-1 spare about 0.25 ns at the slow corner, a small
+share of the 8.333 ns period. Clusters are placed for 135 um, since the
+cells around them still move in repair and legalization, and the clock tree
+stage adds port and hold buffers.
+
+16.5 Clocks and scan
+--------------------
+
+Spare flops are sinks of the built clock trees. Their clock pins are joined
+to the ``clk`` or ``cfg_clk`` port net when they are created, so that the
+tree builder puts them on ungated leaves of at most eight sinks. They are
+locked in place but marked dont-touch only after the tree is built, since
+the tree builder refuses a sink that it may not touch. Their insertion delay
+and skew count in their clock's bounds, and their clock pins in the idle
+power.
+
+The first flop of a cluster is on ``cfg_clk`` in the south strip and on
+``clk`` elsewhere. The second takes the other clock where at least eight
+flops of that clock stand within 150 um, so that the register file, whose
+flops stand in the front channel as well as in the strip, and the ``clk``
+registers of the strip both have flops of their own clock nearby. Spare
+flops join no scan chain. Their data, scan data and scan enable inputs are
+tied low, their outputs are open, and the scan stitch skips ``spare_*``.
+
+16.6 Sizing case
+----------------
+
+The pool is sized for the listed fix of setup's ``phase`` register, which is
+not cleared at the render start. Clearing it takes one or two gates before
+its data pin and the start pulse from the control unit. The cluster nearest
+the ``phase`` flop holds those gates. ``flow/spare_reach.py`` reports the
+route from ``control.render_start`` to that cluster along the routing
+directions. The pulse would cross the block from the south strip to the
+middle band, so its route can be repeated by the drive-4 buffers of the
+clusters on its way. In the layout of Record 022 the ``phase`` flop stands
+82 um from cluster ``c091``, and the route from ``control.render_start`` to
+that cluster is 2,091 um, with 113 um on to the flop. The pool also serves
+a change of up to about ten gates and two flops in any one unit from
+clusters within the distance rule.
+
+16.7 Spare check and hand-off list
+----------------------------------
+
+``make check-spares`` holds the spare pool of the routed DEF to the items
+below with ``checks/check_spares.py``. The DEF is read line by line, so a
+routed block of about 110 MB takes a few seconds. Each item prints one line,
+PASS or FAIL, with its figures, and a failing line names the cells or nets
+at fault. The check fails on an input that it cannot read, such as a DEF
+whose component or net count differs from its header, or a mix line that is
+not a function, a cell and a count. Logic cells are every standard cell that
+is neither a spare nor a fill or decap cell.
+
+====================  ==============================================================
+Item                  Passes when
+====================  ==============================================================
+spare names           Every ``spare_*`` instance is named
+                      ``spare_cNNN_FUNCTION_K`` with a function of the mix or a tie
+cluster complete      Clusters run from ``c000`` without a gap, and each holds every
+                      cell of the mix and four tie-low and one tie-high cells, all
+                      placed and of their planned masters
+distance              Every logic cell's centre lies within 150 um of the centre of
+                      a complete cluster's bounding box
+spare inputs tied     Every spare input but a flop's CLK is driven by a tie of its
+                      own cluster, tie-high for RESET_B and the diode and tie-low
+                      for every other pin
+tie loads             No tie net has more than eight loads, and every load belongs
+                      to the tie's own cluster
+spare outputs open    No spare output (Y, X, Q) has a load
+spare flop clocks     Each spare flop's clock net leads through buffers and an even
+                      number of inverters to a clock port, with no clock gate or
+                      other cell on the way. The first flop of a cluster reaches
+                      ``cfg_clk`` where the cluster's centre lies in the south
+                      strip and ``clk`` elsewhere
+spare flops by clock  Every flop of the design lies within 150 um of a complete
+                      cluster with a spare flop of its own clock
+clock leaf sinks      No leaf net that carries a spare flop has more than eight sinks
+spare flops off scan  Each spare flop has SCD and SCE tied and Q open, and no path
+                      from a ``scan_in`` port through scan data pins, buffers,
+                      inverters or delay cells reaches it
+hand-off count        The hand-off list names exactly the spare cells of the DEF,
+                      each with its master
+====================  ==============================================================
+
+The check also reports the clusters, those in the south strip and those with
+a flop on ``cfg_clk``, the spare cells and their area from the library's cell
+sizes, that area's share of the standard-cell area without fill, and the
+largest and mean distance from a logic cell to a complete cluster.
+
+``make check-spares-bad`` must see the check fail. It regenerates the small
+DEFs of ``tests/cases/spares`` from ``make_cases.py`` and compares them with
+the committed ones. Each case holds three clusters of the full mix, one of
+them in the south strip, a ``clk`` tree with a clock gate leaf, a ``cfg_clk``
+tree, a scan chain and logic cells. The cases and the items that must fail
+are listed below.
+
+===============  ====================================================  ==============================
+Case             Change from the good case                             Failing items
+===============  ====================================================  ==============================
+good             None                                                  None
+cluster_removed  Every cell of cluster ``c001`` removed                cluster complete, distance,
+                                                                       hand-off count
+output_loaded    ``spare_c002_nand2_0/Y`` drives a logic inverter      spare outputs open
+gated_leaf       ``spare_c001_flop_1`` clocked from a clock gate       spare flop clocks
+tie_nine         A ninth load on ``spare_c001_lo_0``                   tie loads
+===============  ====================================================  ==============================
+
+``make spare-list`` writes the hand-off file ``arawana_pir.spares.csv`` into
+``build/views/`` from the routed DEF with ``flow/spare_list.py``. Its first
+line says that it is generated and by which script, and its header row and
+one row for each spare cell follow. The columns are listed below.
+
+===============  ================================================================
+Column           Contents
+===============  ================================================================
+name             Instance name
+cluster          Cluster (``c000`` and up)
+function         Function of the mix, or ``tielo`` or ``tiehi``
+cell             Master cell
+x_um, y_um       Origin of the placed cell in um
+orientation      DEF orientation
+clock_port       Clock port that the flop's tree starts from (flops only)
+clock_net        Leaf net at the flop's CLK pin (flops only)
+ties             Tie net of each tied input as ``pin=net``, separated by spaces,
+                 and a tie's own output net
+loads            Loads on a tie's net (ties only)
+===============  ================================================================
