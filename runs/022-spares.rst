@@ -22,7 +22,8 @@ that stood outside the macro halos. On its routed block the own spare check
 found 961 logic cells beyond 150 um, most of them in the south strip under
 the horizon macro and west of the upper z-bank pair, where the
 timing-driven placement put logic that had not been there. It also found
-``clk`` flops of the south strip over 300 um from a ``clk`` spare flop.
+``clk`` flops of the south strip up to 346.8 um from a ``clk`` spare
+flop.
 
 Three changes followed. The clusters are now created after the
 timing-driven global placement, which became a stage of its own
@@ -34,7 +35,10 @@ of that clock, and the second flop of a cluster takes the other clock where
 eight or more flops of that clock stand within reach. The grid pitch went
 from 200 to 190 um, so that the grid alone leaves no corner of a square
 beyond the 135 um placing reach, and squares that logic fills to under a
-tenth get no grid cluster.
+tenth get no grid cluster. The second pool in the table below had the
+halo and clock changes but was still created after the first placement; a
+third, after the timing-driven placement but without the port pins, left
+33 port and hold buffers at the east edge beyond 150 um.
 
 =====================================  ===========  ===========  ===========
 Figure                                 First pool   Second pool  Release
@@ -44,7 +48,7 @@ Grid, dense and coverage clusters      69, 33, 21   69, 33, 23   77, 34, 23
 Spare cells                            2,583        2,625        2,814
 Logic cells beyond 150 um              961          176          0
 Largest distance to a cluster          281.9 um     266.0 um     134.0 um
-Flops beyond 150 um of a like spare    about 20     0            0
+Largest flop to a like spare flop     346.8 um     175.9 um     133.4 um
 =====================================  ===========  ===========  ===========
 
 The outline plans 138 clusters (one for each 190 um square of the core
