@@ -214,7 +214,11 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
-    flop_count = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.match(cell))
+    # Spare flops join no chain, with their scan pins tied.
+    flop_count = sum(1 for name, cell in netlist.cells.items()
+                     if SCAN_FLOP.match(cell) and not name.lstrip("\\").startswith("spare_"))
+    spare_count = sum(1 for name, cell in netlist.cells.items()
+                      if SCAN_FLOP.match(cell) and name.lstrip("\\").startswith("spare_"))
     chains = [trace(netlist, index) for index in range(CHAINS)]
     stitched = stitch_report(args.report) if args.report else {}
     if args.report and sorted(stitched) != list(range(CHAINS)):
@@ -234,7 +238,7 @@ def main():
         traced_total += len(chain.flops) if chain.fault is None else 0
         print(f"{chain.index:<7}{len(chain.flops):>8}{expected if expected is not None else '-':>10}"
               f"{chain.invert:>10}  {state}")
-    print(f"scan flops {flop_count}, on complete chains {traced_total}")
+    print(f"scan flops {flop_count}, on complete chains {traced_total}, spare flops {spare_count} left out")
     if traced_total != flop_count:
         agree = False
 
