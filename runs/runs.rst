@@ -19,6 +19,10 @@ flow's extraction with sign-off's. Runs 018 and 020 are the mask coverage
 ECO of release 1.3 on the routed database of release 1.2; run 018 was made
 in the working tree with the sources of commit 44decce and failed only the
 record check, which had no ECO rows yet.
+Run 022 is the second whole sign-off run on the spare pool, made in the
+working tree on the routed DEF that the release build of run 023 rebuilt
+byte for byte; it failed only the record check, which held release 1.3's
+figures.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -45,4 +49,7 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 018   44decce   ECO, sign-off   +0.346  0       +0.216       +0.063       0         0      1,403,714  018-mask-eco
 019   513ebf1   release PASS    +0.343  0       +0.217       +0.063       0         0      1,401,700  019-release
 020   513ebf1   ECO release     +0.346  0       +0.216       +0.063       0         0      1,403,714  019-release
+021   1cf3608   bench, mutants  --      --      --           --           --        --     --         021-rollin
+022   cbee151   spares, trial   +0.355  0       +0.206       +0.053       0         0      1,456,517  022-spares
+023   3d6e2b7   release, cut    --      --      --           --           --        --     1,456,517  023-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============

@@ -1,0 +1,77 @@
+.. ----------------------------------------------------------------------
+.. 023-release.rst    Release build of 1.4, not finished
+.. ----------------------------------------------------------------------
+
+=========================================
+Record 023: Release Build of 1.4, Cut Off
+=========================================
+
+The release build of release 1.4 started from a fresh clone of commit
+3d6e2b7 in ``/work/rel14``, beside the lock, with an empty build folder.
+Every run printed ``signoff 1.6d``. It did not finish, and release 1.4 is
+not signed off.
+
+Flow
+----
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt the block from synthesis to
+GDS and views. The routed DEF has SHA-256 a40a2546..., equal byte for byte
+to the DEF of the working tree's build of commit cbee151, on which run 022
+passed every sign-off check but the record (Record 022).
+
+Sign-off runs
+-------------
+
+The sign-off run of ``make signoff`` passed every check that it reached,
+the lock check among them (``PASS  lock  2 of 2 items passed``), up to the
+``sdc`` group at 727 s. It was then stopped by the machine's memory limit
+(the kernel ended the process), while ``make signoff-release`` and the
+kit's extra DRC rules ran beside it. ``make signoff-release`` was then
+stopped by hand, because the record file still held release 1.3's figures
+and its record check could not pass before a recording run, and a new
+recording run was started and stopped for the clock miss below. The kit's
+extra DRC rules on the new GDS had not finished when this record was
+written. The rtl check was not reached in this build; in the working tree it
+passed in both whole runs on the pool (Record 022).
+
+Own checks
+----------
+
+The own checks ran on the release build at commit 3d6e2b7, with the scan
+chain trace of commit a8c48d6, which leaves the spare flops out of the
+flops that the chains must hold (the first trace counted them and failed).
+The strap current check read the currents of run 022, since the release
+build's own sign-off run did not reach its drop analysis.
+
+====================  ======  ===============================================
+Check                 Result  Figures
+====================  ======  ===============================================
+check-floorplan       PASS    53.81% at placement, aspect 1.500, 8 chains
+check-vertex-side     PASS
+xcheck                PASS
+check-views           PASS    worst 4.9 ps slow, 3.1 ps typical, 1.4 ps fast
+check-clocks          FAIL    clk 2.202 to 2.701 ns slow, skew 0.499 ns;
+                              cfg_clk 2.176 to 2.453 ns, skew 0.277 ns
+check-abstract        PASS
+check-cells           FAIL    77,840 against the planned 64,000 (listed)
+check-current         PASS    Metal1 rail at most 0.221 of 1 mA/um
+check-spares          PASS    134 clusters, 2,814 cells, largest 134.0 um
+scan-flush-routed     PASS    8 chains, spare flops left out
+power-ratio           --      not finished when this record was written
+====================  ======  ===============================================
+
+The clock miss
+--------------
+
+``make check-clocks`` reported::
+
+    FAIL  clk      insertion 2.202 to 2.701 ns at slow, target 2.0 to 2.7 ns, 202 and -1 ps inside
+
+The tree builder's estimate put the ``clk`` sinks at 2.090 to 2.414 ns,
+above the 2.14 ns root delay target, so ``clk`` took no root buffer, and
+the routed tree read 0.2 ns later than the estimate (release 1.3: 0.17
+ns). A trial with the target at 2.04 ns moved ``cfg_clk`` 0.09 ns earlier
+and left ``clk`` at 2.200 to 2.697 ns, so the target was set back. With the
+268 spare flops the ``clk`` tree has 9,231 sinks over a die 1.8% larger, and
+its insertion must come down by shortening the tree itself, which is the
+next step.

@@ -8,100 +8,121 @@ west to east through every instance in exactly three cycles, while each
 instance sweeps a shadow mask, renders its region into a z-buffer and appends
 its window to the readout chain.
 
-<img src="doc/placement_eco.png" width="320" alt="Placement of arawana_pir, release 1.3">
+<img src="doc/placement.png" width="320" alt="Placement of arawana_pir, release 1.4">
 
-The picture shows the routed block of release 1.3: the eight SRAMs in blue
+The picture shows the routed block of release 1.4: the eight SRAMs in blue
 (four z-banks against the east edge, the front-end memories in the south),
-standard cells in grey, clock tree buffers in red and the 136 cells that the
-mask coverage ECO added in green, beside the control unit. Every other cell
-stands where release 1.2 placed it. `doc/placement.png` shows the release
-1.2 block and `doc/layout.png` its routed metal.
+standard cells in grey, clock tree buffers in red and the 134 spare cell
+clusters in orange. `doc/layout.png` shows the routed metal of release
+1.2, and `doc/placement_eco.png` the release 1.3 ECO.
 
 ## Status
 
-Release 1.3 is the mask coverage ECO on the routed database of release
-1.2. A render now takes a vertex's shadow from the mask only where the last
-sweep that ended cleanly since `rst_n` covered its post, and lights every
-other vertex, so no window depends on mask bits that no register shows
-(Interface Specification, section 4.2). At commit 513ebf1 the RTL, the
-flow's scripts and settings, the constraints and the bench of release 1.2
-stood as they were, so `make` rebuilt the release 1.2 database to the same
-routed DEF. The ECO's RTL, model and bench changes were patches in
-`eco/mask_coverage/`, and the layout change a scripted stage on the routed
-database (`flow/eco_cones.py`, `flow/eco_layout.tcl`) with its own sign-off
-configuration, `signoff/arawana_pir_eco.toml`. The sources now hold the
-change (Release 1.3 in the Sources, below). Two outcomes change on
-purpose: after any `rst_n` the processor must sweep again before a render
-that needs shadows, and a render after a sweep cut by REGION_ERR is lit
-everywhere (`doc/integration.rst`, section 6, Shadow Mask Coverage).
+Release 1.4 is a new base for metal-only changes. It rebuilds the block
+from its sources, which now hold release 1.3's mask coverage change as
+plain RTL, model and bench files (Release 1.3 in the Sources, below), with
+the function, ports, registers and cycle counts of release 1.3, and carries
+a pool of 134 spare cell clusters, 2,814 cells in all, in its base layers
+(`doc/plan.rst`, section 16; `doc/integration.rst`, section 9). Every logic
+cell lies within 150 um of a cluster, every flop within 150 um of a spare
+flop of its own clock, and `make check-spares` checks the pool on the
+routed block. The outline, sized again for 53% starting utilization with
+the planned spares, grew from 1,687.68 x 2,532.60 um to 1,702.56 x
+2,555.28 um, and every pin moved by one step (11.34 um north on the west
+and east edges, 7.68 um east on the south edge) with its order, edge and
+layer kept.
 
-Release 1.3 is signed off. On a fresh clone of commit 513ebf1, `make
-signoff SIGNOFF_FLAGS=--record` ended the sign-off command with **SIGNOFF
-PASS** on both configurations (28 checks passed for release 1.2, 29 for
-the ECO, the record check writing `runs/signoff.csv`) and passed every own
-check on both but the cell target, and `make signoff-release` passed on
-both (29 and 30 checks). The kit's extra DRC rules found 0 markers on the
-ECO layout. The routed DEF of release 1.2 rebuilt byte for byte, and the
-ECO's routed DEF equals that of its development run (`runs/019-release.rst`,
-`runs/018-mask-eco.rst`). The table gives release 1.2, built from commit
-bd542f9, beside release 1.3.
+Release 1.4 is not yet signed off. Its release build, a fresh clone of
+commit 3d6e2b7 beside the lock, rebuilt the routed DEF of the development
+runs byte for byte (SHA-256 a40a2546...), but did not finish (Record 023).
+On that DEF a whole sign-off run in the working tree (run 022) passed every
+check but the record, which still held release 1.3's figures, so the
+spares needed no sign-off entry and no pending row. In the release build
+the sign-off run was stopped by the machine's memory limit while the
+release bars ran beside it, and the own checks found the `clk` tree's
+latest sink at 2.701 ns at the slow corner, 1 ps over the specification's
+2.7 ns and inside the check's 50 ps margin. The tree alone reaches the root
+delay target, so no root buffer is added to `clk`, and lowering the target
+does not move it; the tree must get shorter (open items). The table's
+release 1.4 column gives the figures of that build and of run 022, and
+names each.
 
-| Target (the specification's) | Limit | Release 1.2 (bd542f9) | Release 1.3 (513ebf1) | Source |
+The account of release 1.3 needs one correction. A later clean
+rebuild of commit c7fe8ad, which has release 1.3's sources and layout
+scripts, rebuilt both routed DEFs of Record 019 byte for byte and passed
+the release 1.2 configuration, but failed the ECO configuration's rtl check
+in both `make signoff` and `make signoff-release`: 536 of 8,072 registers
+and 256 of 2,036 macro inputs were reported to differ, all through
+registers that had no partner by name (1,579 in the RTL, such as
+`zbuf.stage_forward[4][2]`, and 1,419 in the netlist, such as
+`raster.current_gx[0][0]`), which the command pairs by guessing with timed
+proofs. The same inputs had passed in Record 019, so release 1.3's verdict
+did not repeat. The ECO configuration is no longer in the mainline and that
+layout was not analysed further. On release 1.4, whose netlist comes from
+one synthesis of the whole RTL, only 24 RTL registers (`raster.edge_value`)
+have no partner, and the rtl check passed in both whole sign-off runs
+made on the pool (Record 022). A renaming step that gives array registers the command's names was
+tried and is not in this release (open items).
+
+| Target (the specification's) | Limit | Release 1.3 (513ebf1) | Release 1.4 (3d6e2b7) | Source |
 |---|---|---|---|---|
-| Setup, 8.333 ns, 0.25 ns uncertainty, 5% OCV | slack at least 0 | +0.343 ns slow, +2.076 typical, +2.726 fast (func); +16.216 slow (shift) | +0.346 ns slow, +2.073 typical, +2.724 fast (func); +16.215 slow (shift) | sign-off |
-| Hold, 0.05 ns uncertainty | slack at least 0 | +0.217 slow, +0.114 typical, +0.063 fast (both modes) | +0.216 slow, +0.114 typical, +0.063 fast (both modes) | sign-off |
+| Setup, 8.333 ns, 0.25 ns uncertainty, 5% OCV | slack at least 0 | +0.346 ns slow, +2.073 typical, +2.724 fast (func); +16.215 slow (shift) | +0.355 ns slow, +1.997 typical, +2.705 fast (func); +16.109 slow (shift) (run 022) | sign-off |
+| Hold, 0.05 ns uncertainty | slack at least 0 | +0.216 slow, +0.114 typical, +0.063 fast (both modes) | +0.206 slow, +0.111 typical, +0.053 fast (both modes) (run 022) | sign-off |
 | Chained ports, 2.9 ns outside; AXI4-Lite, 7.5 ns | budgets met | met, both modes, every corner | met, both modes, every corner | sign-off |
 | West-to-east latency | exactly 3 cycles | 3 on every beat | 3 on every beat | bench runs chains and workload |
 | Sweep throughput | at least 990 posts per 1,000 cycles | 999 | 999 | bench workload |
 | Render throughput | at least 490 triangles per 1,000 cycles | 499 | 499 | bench workload |
 | Peak fragments per cycle | the lane count, 2 | 2, required exactly by the peak run | 2, required exactly by the peak run | bench peak |
-| Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.081 to 2.531 ns, cfg_clk 2.187 to 2.471 ns | clk 2.085 to 2.531 ns, cfg_clk 2.189 to 2.475 ns, 17 new sinks on six ungated leaves | `make check-clocks` |
-| Clock skew, slow corner | at most 0.6 ns | clk 0.450 ns, cfg_clk 0.285 ns | clk 0.446 ns, cfg_clk 0.286 ns | `make check-clocks` |
-| Idle standard-cell power | at most 15% of full load | 6.6% typical (3.55 of 53.63 mW), 6.6% slow, 6.7% fast | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | `make power-ratio` |
-| Starting utilization | 53% | 53.0% at the start of placement, 54.9% routed | placement of release 1.2 kept, 55.0% routed | floorplan check, sign-off |
-| Aspect ratio | 1.5 | 1.500 (core 1,678.08 x 2,517.48 um) | 1.500, outline kept | floorplan check, frozen |
-| Outline | at most 4,600,000 um2 | 4,274,224 um2 | 4,274,224 um2 | sign-off |
+| Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.085 to 2.531 ns, cfg_clk 2.189 to 2.475 ns | clk 2.202 to **2.701** ns, missed by 1 ps; cfg_clk 2.176 to 2.453 ns, spare flops included (release build) | `make check-clocks` |
+| Clock skew, slow corner | at most 0.6 ns | clk 0.446 ns, cfg_clk 0.286 ns | clk 0.499 ns, cfg_clk 0.277 ns (release build) | `make check-clocks` |
+| Idle standard-cell power | at most 15% of full load | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | IDLE_POWER | `make power-ratio` |
+| Starting utilization | 53% | placement of release 1.2 kept, 55.0% routed | 53.0% planned with 138 spare clusters, 53.8% at placement with the 134 placed | floorplan report and check |
+| Aspect ratio | 1.5 | 1.500, outline kept | 1.500 (core 1,692.96 x 2,540.16 um) | floorplan check |
+| Outline | at most 4,600,000 um2 | 4,274,224 um2 | 4,350,518 um2 (1,702.56 x 2,555.28 um) | sign-off |
 | Routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off, `make check-abstract` |
-| Straight routes between neighbours | east pin at the west pin's offset and layer | 54 pairs on Metal3 | pins and pin order kept, 54 pairs | floorplan check, frozen |
-| Static IR drop | 3% per rail | 0.028% (0.34 mV) at assumed TopMetal2 crossings every 200 um; 0.031% at 400 um, 0.096% at 800 um | 0.028% (0.34 mV) at the same assumed crossings | sign-off |
-| Grid current density | technology LEF DC limits | at most 25% of the limit (a Metal1 rail); straps at most 2.5% | within the limits | `make check-current` |
-| Liberty against the routed netlist | within 50 ps at each corner | worst 5.6 ps slow, 2.7 ps typical, 1.2 ps fast | worst 5.5 ps slow, 2.7 ps typical, 1.2 ps fast | `make check-views` |
-| DRC, LVS | clean | 0 markers, LVS clean; kit's extra rules: 0 markers | 0 markers, LVS clean; kit's extra rules: 0 markers | sign-off, `make eco-drc-extra` |
-| Cells | planned 64,000 (estimate about 32,000) | 77,803 logic cells at LANES = 2, 13,803 over the plan | 77,840 in the patched synthesis; the layout adds 136 cells and removes 8 | `make check-cells` |
+| Straight routes between neighbours | east pin at the west pin's offset and layer | pins and pin order kept, 54 pairs | 54 pairs on Metal3, every pin moved by one step | floorplan check |
+| Static IR drop | 3% per rail | 0.028% (0.34 mV) at assumed TopMetal2 crossings every 200 um | 0.029% (0.34 mV, VSS; VDD 0.025%) at the same assumed crossings (run 022) | sign-off |
+| Grid current density | technology LEF DC limits | within the limits | at most 22% of the limit (a Metal1 rail); straps at most 2.5% (release build, on run 022's currents) | `make check-current` |
+| Liberty against the routed netlist | within 50 ps at each corner | worst 5.5 ps slow, 2.7 ps typical, 1.2 ps fast | worst 4.9 ps slow, 3.1 ps typical, 1.4 ps fast (release build) | `make check-views` |
+| DRC, LVS | clean | 0 markers, LVS clean; kit's extra rules: 0 markers | 0 markers, LVS clean; DRC_EXTRA | sign-off, `make drc-extra` |
+| Cells | planned 64,000 (estimate about 32,000) | 77,840 in the patched synthesis; the layout adds 136 cells and removes 8 | 77,840 logic cells; 2,814 spare cells (39,144 um2, 2.69% of cell area) on a line of their own | `make check-cells` |
+| Spare pool | every logic cell within 150 um of a cluster | none | 134 clusters, largest distance 134.0 um; every flop within 133.4 um of a spare flop of its clock | `make check-spares` |
 
-The ECO's own goals, set from the planned patch, are met: 136 cells added
-(at most 150), 0 moved (at most 0) and 254 nets rerouted (at most 300).
-Its netlist is proved equal to the patched RTL in two proofs with clock
-gates taken as enables, and the eight new cases pass on the patched RTL
-and its netlists while every case but two fails on the release 1.2 RTL
-(`runs/018-mask-eco.rst`).
-
-On release 1.3, as on 1.2 with the clamp frames, coverage is 99.81% of
-lines and 99.40% of branches. The mutant check of release 1.2 catches 27
-of 30 mutants and 20 of 20 in control logic; on the patched RTL, whose draw
-differs, it catches 26 of 30 and 19 of 20, and the two new survivors are
-listed below. The reset simulation and the scan flush through all eight
-chains of each routed netlist pass. Two cases drive the lanes' depth and
-albedo past their clamps in both releases, and `make compare-release`
-finds every port's transactions of the twelve bench runs of release 1.2
-equal to those of the release 1.0 RTL.
+On the sources of release 1.4, coverage is 99.81% of lines and 99.40% of
+branches, and the mutant check catches 26 of 30 mutants and 19 of 20 in
+control logic, release 1.3's figures (`runs/021-rollin.rst`). The reset
+simulation and the scan flush through all eight chains of the routed
+netlist pass, with the 268 spare flops on no chain.
 
 ## What is closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`, section 15
-for the ECO), the review tables with rows E1 to E5 (`doc/design_review.rst`),
-the reference model and its cases, the RTL of release 1.1 (frozen at commit
-c8d744a, unchanged in 1.2) and the ECO's patches of release 1.3, the
-testbench with all twelve runs passing in both releases, the lanes' depth
-and albedo clamps, constraints for `func` and `shift`, the outline, grid,
-scan, clock trees, routing and GDS of release 1.2 and of the ECO layout,
-the hand-off views and their checks on both, integration notes
-(`doc/integration.rst`) and pin order (`doc/pins.rst`), the whole sign-off
-run with its release bars on both configurations, the kit's extra DRC
-rules on both layouts, and every own check on both except the cell target
-below.
+Closed for release 1.4 (commit 3d6e2b7 and later): the mask coverage change
+in the sources with release 1.3's bench, coverage and mutant figures
+(Record 021), the ECO configuration retired, the spare pool in the flow
+(`flow/spares.tcl`, Implementation Specification section 16) with its own
+check, hand-off list and bad cases, the review rows S1 to S5, the new
+outline and pin offsets (`doc/integration.rst`, sections 2 and 9), and on
+the release build's DEF: sign-off run 022 passing every check but the
+record, and the floorplan, vertex side, reset, views, abstract, current,
+spare and routed scan flush checks. Release 1.3 stays closed as recorded
+in Record 019, with the correction above.
 
 Open:
+- Release 1.4 is not signed off. The `clk` tree's latest sink reads 2.701
+  ns at the slow corner, 1 ps over the 2.7 ns bound (`make check-clocks`
+  fails), and the tree needs shortening, since `clk` already takes no root
+  buffer. The release build's `make signoff SIGNOFF_FLAGS=--record` and
+  `make signoff-release` did not finish (the first was stopped by the
+  memory limit, the second stopped by hand because its record check would
+  have compared against release 1.3's figures), so `runs/signoff.csv` still
+  holds release 1.3's figures, and idle power and the kit's extra DRC rules
+  were not measured on the new layout (Record 023).
+- The spare pool is 2.69% of the cell area, above the plan's estimate of 2
+  to 2.5%, because the distance rule needs coverage clusters beside the
+  macros and edges.
+- The rtl check's repeatability was not settled at its cause. A step that
+  renames array registers to the names that the sign-off command gives them
+  was tried on a working copy and is not in the sources.
 - The cell target is missed: 77,803 logic cells against the planned 64,000
   in release 1.2 and 77,840 in the patched synthesis of release 1.3, which
   the sources now hold (`make check-cells` fails on it). Three attempts, one on each group of units, took 10,520 cells
@@ -126,7 +147,7 @@ Open:
   now compares mutants 4, 19, 21 and 104 with the design on the sources.
   Mutant 21's placed netlist cannot be proved by the equivalence tool,
   whose run ends undecided, which fails.
-- The routed netlists of both releases are not settled by a direct
+- The routed netlists of releases 1.2 and 1.3 are not settled by a direct
   equivalence proof against the RTL within its 1,200 s budget (1,012 and
   1,044 points undecided); the ECO is proved through its synthesis in two
   steps instead.
