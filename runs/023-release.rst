@@ -7,7 +7,7 @@ Record 023: Release Build of 1.4, Cut Off
 =========================================
 
 The release build of release 1.4 started from a fresh clone of commit
-3d6e2b7 in ``/work/rel14``, beside the lock, with an empty build folder.
+3d6e2b7, beside the lock, with an empty build folder.
 Every run printed ``signoff 1.6d``. It did not finish, and release 1.4 is
 not signed off.
 

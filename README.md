@@ -75,7 +75,7 @@ tried and is not in this release (open items).
 | Peak fragments per cycle | the lane count, 2 | 2, required exactly by the peak run | 2, required exactly by the peak run | bench peak |
 | Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.085 to 2.531 ns, cfg_clk 2.189 to 2.475 ns | clk 2.202 to **2.701** ns, missed by 1 ps; cfg_clk 2.176 to 2.453 ns, spare flops included (release build) | `make check-clocks` |
 | Clock skew, slow corner | at most 0.6 ns | clk 0.446 ns, cfg_clk 0.286 ns | clk 0.499 ns, cfg_clk 0.277 ns (release build) | `make check-clocks` |
-| Idle standard-cell power | at most 15% of full load | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | IDLE_POWER | `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | not measured on the new layout (Record 023) | `make power-ratio` |
 | Starting utilization | 53% | placement of release 1.2 kept, 55.0% routed | 53.0% planned with 138 spare clusters, 53.8% at placement with the 134 placed | floorplan report and check |
 | Aspect ratio | 1.5 | 1.500, outline kept | 1.500 (core 1,692.96 x 2,540.16 um) | floorplan check |
 | Outline | at most 4,600,000 um2 | 4,274,224 um2 | 4,350,518 um2 (1,702.56 x 2,555.28 um) | sign-off |
@@ -84,7 +84,7 @@ tried and is not in this release (open items).
 | Static IR drop | 3% per rail | 0.028% (0.34 mV) at assumed TopMetal2 crossings every 200 um | 0.029% (0.34 mV, VSS; VDD 0.025%) at the same assumed crossings (run 022) | sign-off |
 | Grid current density | technology LEF DC limits | within the limits | at most 22% of the limit (a Metal1 rail); straps at most 2.5% (release build, on run 022's currents) | `make check-current` |
 | Liberty against the routed netlist | within 50 ps at each corner | worst 5.5 ps slow, 2.7 ps typical, 1.2 ps fast | worst 4.9 ps slow, 3.1 ps typical, 1.4 ps fast (release build) | `make check-views` |
-| DRC, LVS | clean | 0 markers, LVS clean; kit's extra rules: 0 markers | 0 markers, LVS clean; DRC_EXTRA | sign-off, `make drc-extra` |
+| DRC, LVS | clean | 0 markers, LVS clean; kit's extra rules: 0 markers | 0 markers, LVS clean (run 022); kit's extra rules not finished | sign-off, `make drc-extra` |
 | Cells | planned 64,000 (estimate about 32,000) | 77,840 in the patched synthesis; the layout adds 136 cells and removes 8 | 77,840 logic cells; 2,814 spare cells (39,144 um2, 2.69% of cell area) on a line of their own | `make check-cells` |
 | Spare pool | every logic cell within 150 um of a cluster | none | 134 clusters, largest distance 134.0 um; every flop within 133.4 um of a spare flop of its clock | `make check-spares` |
 
