@@ -59,6 +59,34 @@ foreach name [lsort [lmap inst $unit_gates { $inst getName }]] {
   incr index
 }
 
+# Every other clock gate moves to the middle of its sinks. Placement puts
+# a gate near its enable logic, and a gate 700 um from its registers made
+# the latest sinks of the clk tree.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate || $inst in $unit_gates} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr moved
+  }
+}
+puts "clock gates moved to their sinks: $moved"
+
 # Legal first, then fixed, since the tree builder would move them to
 # the middle of their loads.
 detailed_placement

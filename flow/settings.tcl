@@ -231,9 +231,10 @@ set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # target, so that abutted copies balance. The last one is sized for a
 # finer step. The target comes from the routed tree rather than from
 # the estimates here, which read the earliest sink 0.13 ns and the
-# latest 0.24 ns early. A middle of 2.14 ns puts the routed spread
-# inside 2.05 to 2.65 ns, 50 ps within the specification's window.
-set latency_target     2.14
+# latest 0.24 ns early. With the spare flops in, a middle of 2.14 ns
+# gave a routed spread of 2.17 to 2.65 ns, so the target is 2.11 ns,
+# which centres it in the specification's window.
+set latency_target     2.11
 set root_delay_cell    sg13g2_buf_2
 set root_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_most    24
