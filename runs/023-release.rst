@@ -72,6 +72,26 @@ above the 2.14 ns root delay target, so ``clk`` took no root buffer, and
 the routed tree read 0.2 ns later than the estimate (release 1.3: 0.17
 ns). A trial with the target at 2.04 ns moved ``cfg_clk`` 0.09 ns earlier
 and left ``clk`` at 2.200 to 2.697 ns, so the target was set back. With the
-268 spare flops the ``clk`` tree has 9,231 sinks over a die 1.8% larger, and
-its insertion must come down by shortening the tree itself, which is the
-next step.
+268 spare flops the ``clk`` tree has 9,231 sinks over a die 1.8% larger.
+
+``make clock-sinks`` on the release build showed the cause. The latest
+sinks, ``zbuf.capture_*`` at y = 2,260 um, hang behind clock gates that
+placement had left next to their enable logic, such as ``clockgate$_362``
+at (1,559, 1,761) um, so their gated branches ran 500 to 700 um back
+across the block. Commit 37f73f7 moves every clock gate but the four unit
+group gates to the middle of its sinks before the tree is built, and sets
+the root delay target to 2.11 ns. In the working tree that gave:
+
+======================  =======================  =======================
+Figure, slow corner     Release build (3d6e2b7)  Working tree (37f73f7)
+======================  =======================  =======================
+clk insertion           2.202 to 2.701 ns        2.125 to 2.571 ns
+clk skew                0.499 ns                 0.446 ns
+cfg_clk insertion       2.176 to 2.453 ns        2.092 to 2.378 ns
+clk root buffers        0                        4
+Flow's setup, func      +0.254 ns                +0.281 ns
+Flow's hold, fast       +0.050 ns                +0.056 ns
+======================  =======================  =======================
+
+The spare and floorplan checks pass on that layout too. A release build of
+commit 37f73f7 or later has not been made.

@@ -41,9 +41,12 @@ spares needed no sign-off entry and no pending row. In the release build
 the sign-off run was stopped by the machine's memory limit while the
 release bars ran beside it, and the own checks found the `clk` tree's
 latest sink at 2.701 ns at the slow corner, 1 ps over the specification's
-2.7 ns and inside the check's 50 ps margin. The tree alone reaches the root
-delay target, so no root buffer is added to `clk`, and lowering the target
-does not move it; the tree must get shorter (open items). The table's
+2.7 ns. The latest sinks hung behind clock gates that placement had left
+beside their enable logic, 500 to 700 um from their registers. Commit
+37f73f7 moves each clock gate to the middle of its sinks before the tree
+is built, which in the working tree gave `clk` 2.125 to 2.571 ns with
+0.446 ns of skew at the slow corner; a release build of that commit has
+not been made (open items). The table's
 release 1.4 column gives the figures of that build and of run 022, and
 names each.
 
@@ -108,10 +111,10 @@ spare and routed scan flush checks. Release 1.3 stays closed as recorded
 in Record 019, with the correction above.
 
 Open:
-- Release 1.4 is not signed off. The `clk` tree's latest sink reads 2.701
-  ns at the slow corner, 1 ps over the 2.7 ns bound (`make check-clocks`
-  fails), and the tree needs shortening, since `clk` already takes no root
-  buffer. The release build's `make signoff SIGNOFF_FLAGS=--record` and
+- Release 1.4 is not signed off. In the build of 3d6e2b7 the `clk` tree's
+  latest sink reads 2.701 ns at the slow corner, 1 ps over the 2.7 ns bound
+  (`make check-clocks` fails). Commit 37f73f7 mends it in the working tree
+  (2.125 to 2.571 ns), and needs its own release build. The release build's `make signoff SIGNOFF_FLAGS=--record` and
   `make signoff-release` did not finish (the first was stopped by the
   memory limit, the second stopped by hand because its record check would
   have compared against release 1.3's figures), so `runs/signoff.csv` still
