@@ -60,12 +60,21 @@ registers that had no partner by name (1,579 in the RTL, such as
 `zbuf.stage_forward[4][2]`, and 1,419 in the netlist, such as
 `raster.current_gx[0][0]`), which the command pairs by guessing with timed
 proofs. The same inputs had passed in Record 019, so release 1.3's verdict
-did not repeat. The ECO configuration is no longer in the mainline and that
-layout was not analysed further. On release 1.4, whose netlist comes from
+did not repeat. The 1,419 netlist registers are the array registers
+whose synthesized names (every index, as in `zbuf.stage_forward[4][1][0]`)
+differ from the names that the command's RTL reader gives them (a memory's
+first index and one bit of its word, as in `zbuf.stage_forward[4][2]`, or
+one flat vector); the command pairs such registers by behaviour in proof
+calls with time limits, and the failing run took 2,216 s against 1,605 to
+1,839 s in Record 019, so time is the likely difference. The failure was
+not reproduced here: four runs of the check on a placed block with the old
+names all passed, one of them on a third of a core. On release 1.4, whose netlist comes from
 one synthesis of the whole RTL, only 24 RTL registers (`raster.edge_value`)
 have no partner, and the rtl check passed in both whole sign-off runs
-made on the pool (Record 022). A renaming step that gives array registers the command's names was
-tried and is not in this release (open items).
+made on the pool (Record 022). A renaming step after synthesis that gives those registers the reader's
+names left 0 netlist registers without a partner on a working copy, with
+the gates unchanged and the equivalence proof passing; it changes the
+layout and is not in this release (open items).
 
 | Target (the specification's) | Limit | Release 1.3 (513ebf1) | Release 1.4 (3d6e2b7) | Source |
 |---|---|---|---|---|
