@@ -95,3 +95,15 @@ Flow's hold, fast       +0.050 ns                +0.056 ns
 
 The spare and floorplan checks pass on that layout too. A release build of
 commit 37f73f7 or later has not been made.
+
+A whole sign-off run on that layout in the working tree (run 024, commit
+37f73f7, ``-j 12``) passed every check but the record, which still holds
+release 1.3's figures (cell area 1.4525 against 1.4017 million um2, power
+52.71 against 49.69 mW). Setup slack is +0.409 ns slow, +2.027 typical and
++2.724 fast (func), +16.253 ns slow (shift). Hold slack is +0.215, +0.121
+and +0.058 ns. The static drop is 0.030%. The rtl check passed in 1,539 s,
+with 1,388 of 30,747 points resting on random cycles, while the power run
+of the own checks ran beside it. The own checks for vertex side, views,
+abstract, routed scan flush and spares passed on that layout, and
+``make check-clocks`` passed as above. The power ratio had not finished
+when this record was written.

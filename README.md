@@ -45,8 +45,10 @@ latest sink at 2.701 ns at the slow corner, 1 ps over the specification's
 beside their enable logic, 500 to 700 um from their registers. Commit
 37f73f7 moves each clock gate to the middle of its sinks before the tree
 is built, which in the working tree gave `clk` 2.125 to 2.571 ns with
-0.446 ns of skew at the slow corner; a release build of that commit has
-not been made (open items). The table's
+0.446 ns of skew at the slow corner, and a whole sign-off run on that
+layout (run 024) passed every check but the record, with setup +0.409 ns
+and hold +0.058 ns at their worst corners; a release build of that commit
+has not been made (open items). The table's
 release 1.4 column gives the figures of that build and of run 022, and
 names each.
 
