@@ -52,5 +52,5 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 021   1cf3608   bench, mutants  --      --      --           --           --        --     --         021-rollin
 022   cbee151   spares, trial   +0.355  0       +0.206       +0.053       0         0      1,456,517  022-spares
 023   3d6e2b7   release, cut    --      --      --           --           --        --     1,456,517  023-release
-024   37f73f7   clk fix, trial  +0.409  0       +0.215       +0.058       0         0      1,452,500  023-release
+024   37f73f7   clk fix, trial  +0.409  0       +0.215       +0.058       0         0      1,452,480  023-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
