@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="1200")
+    parser.add_argument("--renamed", help="table of register names changed after synthesis")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -64,6 +65,13 @@ def main():
     # Netlist copy without the scan outputs
     with open(args.netlist) as source:
         netlist = strip_ports(source.read(), args.remove_port)
+
+    # Registers take back the names of the synthesis stages, which the
+    # proof's hints pair them by.
+    if args.renamed:
+        with open(args.renamed) as table:
+            names = dict(reversed(line.rstrip("\n").split("\t")) for line in table if line.strip())
+        netlist = re.sub(r"\\(\S+)(?=\s)", lambda match: "\\" + names.get(match.group(1), match.group(1)), netlist)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))

@@ -64,6 +64,8 @@ write_hints $out/stages
 # Results
 # ======================================================================
 
-write_netlist $::env(NETLIST)
+# Array registers are renamed afterwards (tools/register_names.py), so
+# this netlist is not the flow's.
+write_netlist $out/$top.gates.v
 report_results
 report_cell_usage

@@ -25,6 +25,9 @@ define run_synthesis
 	$(SYNTHESIS) tools/synth.tcl > $(FLOW)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(FLOW)/synth/synth.log; false; }
 	! grep -E 'SDC-00[0-9].*constraints/' $(FLOW)/synth/synth.log
+	$(PYTHON) tools/register_names.py --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --netlist $(SYNTH_DIR)/$(TOP).gates.v --out $(NETLIST) --table $(SYNTH_DIR)/renamed.tsv \
+	  --work $(SYNTH_DIR)/reader $(RTL_FILES)
 	$(SYNTHESIS) counts $(addprefix --lib ,$(SLOW_LIBS)) --top $(TOP) \
 	  -o $(FLOW)/synth/cell_counts.txt $(NETLIST) > /dev/null 2>&1
 	$(PYTHON) tools/cell_summary.py $(FLOW)/synth/cell_counts.txt > $(FLOW)/synth/summary.txt
@@ -49,6 +52,7 @@ define prove_netlist
 	$(EQUIVALENCE) --top $(TOP) --netlist $(1) --stages $(2) \
 	  --work $(3) $(addprefix --lib ,$(SLOW_LIBS)) --clock clk --clock cfg_clk \
 	  --hold scan_en=0 --remove-port scan_out --threads $(THREADS) --budget 1200 \
+	  --renamed $(dir $(2))renamed.tsv \
 	  $(4) > $(5) 2>&1 || { tail -n 30 $(5); false; }
 	tail -n 1 $(5)
 endef
