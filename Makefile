@@ -61,7 +61,7 @@ FORCE:
 
 synth: $(NETLIST)
 
-$(NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+$(NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/register_names.py)
 	$(run_synthesis)
 
 # Layout stages, each leaving a database and a DEF
