@@ -290,6 +290,10 @@ set antenna_margin     10
 # its congestion and paths to be read.
 set route_time_limit   1800
 
+# Rounds in which the nets that the detailed router's report names are
+# ripped up and routed again on new guides
+set route_cleanup_rounds 3
+
 # ======================================================================
 # Repair on the routed block
 # ======================================================================
