@@ -114,6 +114,79 @@ foreach inst [$block getInsts] {
 }
 puts "spare flops held: $spare_flops"
 
+# A tree buffer that the builder left outside the box of its driver and
+# loads only adds wire. Where it also stands beyond the spare placing
+# reach of every cluster, it moves to the nearest point of that box, so
+# that a metal-only change can reach it.
+set centres [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                        [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set cluster_points {}
+dict for {cluster points} $centres {
+  lappend cluster_points [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                               [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+proc nearest_cluster {x y} {
+  global cluster_points
+  set nearest inf
+  foreach point $cluster_points {
+    set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+  }
+  return $nearest
+}
+
+set reach [expr {$spare_place_reach * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {[nearest_cluster $x $y] <= $reach} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set other_box [[$other getInst] getBBox]
+        lappend xs [expr {([$other_box xMin] + [$other_box xMax]) / 2.0}]
+        lappend ys [expr {([$other_box yMin] + [$other_box yMax]) / 2.0}]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set new_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set new_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  if {$new_x == $x && $new_y == $y} {
+    continue
+  }
+  $inst setLocation [expr {round($new_x - ([$box xMax] - [$box xMin]) / 2.0)}] \
+                    [expr {round($new_y - ([$box yMax] - [$box yMin]) / 2.0)}]
+  puts [format "tree buffer %s moved %.1f um into its net box, %.1f um from the nearest cluster" \
+    [$inst getName] [expr {(abs($new_x - $x) + abs($new_y - $y)) / $dbu}] [expr {[nearest_cluster $new_x $new_y] / $dbu}]]
+  incr moved
+}
+puts "tree buffers moved into their net box: $moved"
+if {$moved} {
+  estimate_parasitics -placement
+}
+
 # ======================================================================
 # Root delays
 # ======================================================================
