@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $threads
 
 set corner $::env(CORNER)
+
+# Levels of logic after the shadow register that count as its fanout
+set shadow_levels 3
 set layout $::env(LAYOUT)
 set output $::env(OUTPUT)
 
@@ -59,13 +62,31 @@ for {set bit 16} {$bit < 24} {incr bit} {
   set albedo [concat $albedo [registers_of "normal.carry\\\[0\\\]\\\[$bit\\\]*" 1]]
 }
 
-# The shadow gate is the cell where the compare meets the shadow
-# register's output.
+# The shadow gate is the first cell of a path that lies in the shadow
+# register's fanout, where the compare meets the shadow. Synthesis may
+# join the shadow with part of the compare first, so the fanout is
+# followed through a few levels of logic, up to the next registers.
 set shadow_register [registers_of normal.shadow* 1]
-set shadow_net [get_nets -of_objects [get_pins -of_objects $shadow_register -filter "direction == output"]]
-set shadow_gates [lmap pin [get_pins -of_objects $shadow_net -filter "direction == input"] {
-  get_full_name [get_cells -of_objects $pin]
-}]
+set shadow_gates {}
+set front [get_pins -of_objects $shadow_register -filter "direction == output"]
+for {set level 0} {$level < $shadow_levels} {incr level} {
+  set next {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $front] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name in $shadow_gates} {
+      continue
+    }
+    lappend shadow_gates $name
+    if {![get_property $cell is_sequential]} {
+      lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  if {![llength $next]} {
+    break
+  }
+  set front $next
+}
 
 # ======================================================================
 # Worst setup path from each side of the compare
