@@ -321,7 +321,7 @@ and CI size.
 The spare cell pool of release 1.4 (Implementation Specification, section
 16) was reviewed as a plan against the requirements, the architecture, the
 project as it stood and the sign-off command's notes. The plan carried each
-fix before the pool was built, and Record 022 holds the runs named below.
+fix before the pool was built, and Records 022 and 024 hold the runs named below.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,7 @@ fix before the pool was built, and Record 022 holds the runs named below.
      - At most eight inputs on a tie net, four tie-low cells and one
        tie-high cell a cluster. Area restated at 2 to 2.5% of cell area.
      - ``make check-spares`` (tie loads, at most 8) and its case
-       ``tie_nine``, sign-off electrical checks (Record 022)
+       ``tie_nine``, sign-off electrical checks (Records 022 and 024)
    * - S2
      - A spare flop marked dont-touch at creation stops the clock tree
        builder, yet the pool wants the flops as sinks of the built tree.
@@ -351,7 +351,7 @@ fix before the pool was built, and Record 022 holds the runs named below.
        tree is built.
      - The clock tree stage with spares in (``spare flops held`` in its
        log), ``make check-spares`` (spare flop clocks) and its case
-       ``gated_leaf`` (Record 022)
+       ``gated_leaf`` (Records 022 and 024)
    * - S3
      - A fix in the register file or the AXI4-Lite logic that needs a flop
        would get a ``clk`` flop, which loads twice in each ``cfg_clk``
@@ -361,7 +361,7 @@ fix before the pool was built, and Record 022 holds the runs named below.
        hold spare flops on ungated ``cfg_clk`` leaves, counted in that
        tree's insertion, skew and idle power.
      - ``make check-spares`` (spare flops by clock), ``make check-clocks``
-       on both clocks (Record 022)
+       on both clocks (Records 022 and 024)
    * - S4
      - The check demanded every spare input tied, but the flops' clock pins
        are on the tree, and the scan stitch takes every scan flop.
@@ -370,17 +370,21 @@ fix before the pool was built, and Record 022 holds the runs named below.
        check exempts only the flops' clock pins.
      - ``make check-spares`` (spare inputs tied, spare flops off scan),
        ``make check-floorplan`` (spare flops off chains), scan flush of the
-       routed netlist (Record 022)
+       routed netlist (Records 022 and 024)
    * - S5
      - The plan added sign-off allowances for the spares before any run.
      - minor
      - No entry ahead of a run. A failure on the spares would become a
        pending row whose reason starts with 'tool:', with the smallest own
        check for that point.
-     - The release's sign-off runs, which needed no entry (Record 023)
+     - The release build's sign-off runs 025 and 027, which passed with no entry (Record 024)
 
 The review also checked and found sound the idle power with about 200 more
 ungated sinks, the outline's growth within the die-area goal, and the sizing
 case, since ``front_clock_enable`` includes the render's busy flag, which is
 set on the edge of ``render_start``, so a one-gate clear of ``phase`` reaches
 its flop.
+The release build then measured the idle power at 11.3% of full load at the
+typical corner, against 6.7% in release 1.3. That is inside the 15% limit,
+but higher than the review expected: the 264 spare flops and their 51 leaf
+buffers take about 1.7 mW of the 2.7 mW rise (Record 024).

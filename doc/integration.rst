@@ -9,7 +9,7 @@ Arawana-PIR Integration Notes
 Arawana-PIR is placed four times in a row, each instance abutting its
 neighbours, with the chained post and readout streams passing straight from
 one instance to the next. The figures below come from the release 1.4 build
-of commit 3d6e2b7 (Record 023) unless they name another run. Release 1.4
+of commit faf5467 (Record 024) unless they name another run. Release 1.4
 has the function of release 1.3 and carries a pool of spare cells for
 metal-only changes (section 9). Its outline is 1,702.56 um by 2,555.28 um,
 against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
@@ -110,13 +110,15 @@ The static drop analysis of sign-off takes one feed point at every crossing
 of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
 every 200 um, the first 100 um above the south edge. The chip's real pitch
 must be confirmed at integration. The drop of the block alone at other
-pitches, from ``make ir-pitches``, is given below, all on the release 1.2
-layout, which is that of release 1.1. The chip's own drop to the feed
+pitches, from ``make ir-pitches``, is given below on the release 1.2
+layout, which is that of release 1.1, beside the sign-off figure of release
+1.4; the other pitches were not run on release 1.4. The chip's own drop to the feed
 points comes on top.
 
 ==================  ====================  ========================
 TopMetal2 pitch     Worst static drop     Run
 ==================  ====================  ========================
+200 um              0.043% (0.52 mV)      Release 1.4 sign-off (Record 024)
 200 um              0.028% (0.34 mV)      Release 1.2 sign-off
 400 um              0.031% (0.38 mV)      Release 1.2, ir-pitches
 800 um              0.096% (1.15 mV)      Release 1.2, ir-pitches
@@ -132,9 +134,9 @@ limits of the technology LEF by ``make check-current``, from the supply
 currents of the release sign-off run. It covers the Metal1 rails, the
 Metal2 to Metal4 stubs at the SRAM supply pins, the Metal5 and TopMetal1
 straps, and every via array from Via1 to TopVia1. The worst segment is a
-Metal1 rail at 0.253 mA/um, 25% of its 1 mA/um limit, on release 1.1. A
-TopMetal1 strap reaches 0.37 mA/um, 2.5% of its limit, even with all its
-current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
+Metal1 rail at 0.206 mA/um, 21% of its 1 mA/um limit, on release 1.4 (0.253
+mA/um on release 1.1). A TopMetal1 strap reaches 0.379 mA/um, 2.5% of its
+limit, even with all its current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
 
 4. Clocks
 =========
@@ -148,13 +150,16 @@ instances fed by equal chip wires balance within the block's own skew.
 ===========  ========  ===========  ===========  ===========  ===========
 Clock        Corner    Earliest     Latest       Mean         Spread
 ===========  ========  ===========  ===========  ===========  ===========
-``clk``      slow      2.081 ns     2.531 ns     2.330 ns     0.450 ns
-``cfg_clk``  slow      2.187 ns     2.471 ns     2.328 ns     0.285 ns
-``clk``      typical   1.307 ns     1.583 ns     1.456 ns     0.276 ns
-``cfg_clk``  typical   1.355 ns     1.533 ns     1.444 ns     0.178 ns
-``clk``      fast      0.877 ns     1.062 ns     0.967 ns     0.185 ns
-``cfg_clk``  fast      0.896 ns     1.018 ns     0.957 ns     0.122 ns
+``clk``      slow      2.141 ns     2.575 ns     2.362 ns     0.434 ns
+``cfg_clk``  slow      2.216 ns     2.532 ns     2.373 ns     0.316 ns
+``clk``      typical   1.337 ns     1.630 ns     1.481 ns     0.293 ns
+``cfg_clk``  typical   1.356 ns     1.568 ns     1.462 ns     0.212 ns
+``clk``      fast      0.877 ns     1.090 ns     0.979 ns     0.213 ns
+``cfg_clk``  fast      0.887 ns     1.043 ns     0.964 ns     0.156 ns
 ===========  ========  ===========  ===========  ===========  ===========
+
+The ``clk`` figures include the 264 spare flops, 245 on ``clk`` and 19 on
+``cfg_clk`` (``make check-clocks``, Record 024).
 
 5. Resets
 =========
@@ -211,20 +216,23 @@ ratio.
 ========  ===============  ===============  ============  ====================
 Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
 ========  ===============  ===============  ============  ====================
-typical   53.63            3.55             6.6%          6.49
-slow      44.01            2.89             6.6%          5.35
-fast      65.25            4.34             6.7%          8.69
+typical   56.07            6.32             11.3%         6.49
+slow      46.06            5.17             11.2%         5.36
+fast      68.11            7.68             11.3%         8.70
 ========  ===============  ===============  ============  ====================
 
-Of the idle power, about 65% is the ungated part of the clock tree and most
-of the rest the registers on it. The sign-off command's own estimate of the
-whole block over the workload, SRAMs included, is 49.7 mW at its default
-corner. All figures of this section are those of release 1.1.
+Of the idle power at the typical corner, 4.13 mW (65%) is the ungated part
+of the clock tree, 1.31 mW the registers, 0.65 mW the clock pins of the
+264 spare flops and 0.22 mW the clock gates. The leaves that drive spare
+flops take 1.01 mW of the clock tree's share. In release 1.3 the idle share
+was 6.7%. The sign-off command's own estimate of the whole block over the
+workload, SRAMs included, is 52.8 mW at its default corner. All figures of
+this section are those of release 1.4 (Record 024).
 
 9. Spare Cells
 ==============
 
-The block carries 134 clusters of spare cells, 2,814 cells and 39,144 um2,
+The block carries 132 clusters of spare cells, 2,772 cells and 38,560 um2,
 placed, powered, tied and locked in the base layers (Implementation
 Specification, section 16). A cluster holds two each of NAND2, NOR2 and
 inverter, one each of AND2, OR2, MUX2, XOR2, AOI21 and OAI21, a buffer of

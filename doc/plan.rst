@@ -685,6 +685,16 @@ insertion delay and skew, the idle-to-load power ratio, starting utilization
 and aspect ratio, pin offsets and layers, strap current density, and the
 agreement of the Liberty views with the routed netlist.
 
+The sign-off RTL comparison pairs the netlist's registers with the RTL's by
+name, and pairs the rest by their behaviour in proofs with time limits.
+Synthesis names each bit of an unpacked array by every index, while the
+command's RTL reader names an array that becomes a memory by its first
+index and a bit of the whole word, and any other array as one flat vector.
+From release 1.4 a step after synthesis gives those 1,419 registers the
+reader's names, with the gates and their connections unchanged, so that
+every register pairs by name and the check's verdict no longer rests on
+proof time (Record 024).
+
 12. RTL freeze
 ==============
 
@@ -717,9 +727,16 @@ the long wires behind the synthesized gates made both ends of the routed
 spread. The trees are evened out again on their global routes. Buffers in
 series behind each clock port, the last one sized for a finer step, centre
 the routed insertion delay in its 2.0 to 2.7 ns window. Their target of
-2.14 ns for the middle of the spread after the tree comes from the routed
+2.11 ns for the middle of the spread after the tree comes from the routed
 figures, which read the earliest sink 0.13 ns and the latest 0.24 ns later
-than the estimates there. The routed trees keep at least 50 ps inside every
+than the estimates there. Before the tree is built, every clock gate but the
+four unit-group gates moves to the middle of its sinks, since placement
+leaves a gate beside its enable logic and its gated branch would otherwise
+run back across the block (release 1.4 found the latest ``clk`` sinks
+behind gates 500 to 700 um from their registers). After the tree, a tree
+buffer that the builder left outside the box of its driver and loads, and
+beyond the spare cells' placing reach (section 16), moves to the nearest
+point of that box, where it saves wire and a cluster is near. The routed trees keep at least 50 ps inside every
 bound of section 6.1. After the tree the constraints are read again, so that
 the port budgets follow the tree, and setup and hold are repaired at both
 corners with 0.1 ns of hold margin at the SRAM clock pins.
@@ -740,7 +757,11 @@ own extracted report scales capacitance by 1.12 at the slow corner and 0.88
 at the fast one, as sign-off does, and times with the same cell library as
 sign-off. On the 1.0 layout that factor held about 60 ps of margin at the
 worst endpoint against sign-off's extraction.
-Fill cells and the supply connections then complete the block.
+Where detailed routing ends with violations, the nets that its report
+names are ripped up and routed again first, in up to three rounds, with
+the nets that repair may not touch (the scan enable's port net and the spare
+ties) freed for the router's antenna cure meanwhile; the stage fails if any
+violation is left. Fill cells and the supply connections then complete the block.
 
 15. Mask coverage ECO
 =====================
@@ -1053,9 +1074,10 @@ the ``phase`` flop holds those gates. ``flow/spare_reach.py`` reports the
 route from ``control.render_start`` to that cluster along the routing
 directions. The pulse would cross the block from the south strip to the
 middle band, so its route can be repeated by the drive-4 buffers of the
-clusters on its way. In the layout of Record 022 the ``phase`` flop stands
-82 um from cluster ``c091``, and the route from ``control.render_start`` to
-that cluster is 2,091 um, with 113 um on to the flop. The pool also serves
+clusters on its way. In the release layout (Record 024) the ``phase`` flop
+stands 42 um from cluster ``c070``, and the route from
+``control.render_start`` to that cluster is 2,107 um, with 57 um on to the
+flop (Record 022's layout: ``c091``, 2,091 um). The pool also serves
 a change of up to about ten gates and two flops in any one unit from
 clusters within the distance rule.
 

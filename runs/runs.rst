@@ -23,6 +23,9 @@ Run 022 is the second whole sign-off run on the spare pool, made in the
 working tree on the routed DEF that the release build of run 023 rebuilt
 byte for byte; it failed only the record check, which held release 1.3's
 figures.
+Runs 025 to 027 are the release build of release 1.4, a fresh clone of
+commit faf5467 beside the lock: the recording sign-off run, the kit's extra
+DRC rules and the release run.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -53,4 +56,7 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 022   cbee151   spares, trial   +0.355  0       +0.206       +0.053       0         0      1,456,517  022-spares
 023   3d6e2b7   release, cut    --      --      --           --           --        --     1,456,517  023-release
 024   37f73f7   clk fix, trial  +0.409  0       +0.215       +0.058       0         0      1,452,480  023-release
+025   faf5467   sign-off PASS   +0.323  0       +0.204       +0.048       0         0      1,450,510  024-release
+026   faf5467   extra DRC       --      --      --           --           --        0      --         024-release
+027   faf5467   release PASS    +0.323  0       +0.204       +0.048       0         0      1,450,510  024-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
