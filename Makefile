@@ -868,7 +868,7 @@ ci: check-spares-bad
 
 SIGNOFF_RUN := build/signoff/$(TOP)
 
-.PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra
+.PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra power-groups
 
 # The whole design from the sources to GDS and views, the sign-off command,
 # then every own check, of which the strap current reads the sign-off run's
@@ -957,6 +957,18 @@ power-ratio: $(POWER_REPORTS) checks/check_power_ratio.py
 	$(PYTHON) checks/check_power_ratio.py $(FLOW)/reports --corners $(POWER_CORNERS) \
 	  > $(POWER)/power_ratio.txt || { cat $(POWER)/power_ratio.txt; false; }
 	cat $(POWER)/power_ratio.txt
+
+# Idle and load power by cell group at the typical corner, with the leaf
+# buffers of the spare flops apart (a report, not a check)
+POWER_GROUPS := $(foreach window,load idle,$(POWER)/groups_$(window).txt)
+
+$(POWER)/groups_%.txt: $(POWER)/workload.vcd flow/power_groups.tcl $(SDC_FUNC) $(LAYOUT_COMMON) flow/corners.tcl
+	THREADS=2 WINDOW=$* DUMP=$(POWER)/workload.vcd BENCH_LOG=$(POWER)/dump.log OUTPUT=$@ \
+	  $(LAYOUT) flow/power_groups.tcl > $(POWER)/groups_$*.log 2>&1 || { tail -n 30 $(POWER)/groups_$*.log; false; }
+	$(call check_unmatched,$(POWER)/groups_$*.log)
+
+power-groups: $(POWER_GROUPS)
+	cat $(POWER_GROUPS)
 
 # The check must fail on a report pair whose idle power is 20% of load.
 power-ratio-bad: checks/check_power_ratio.py
