@@ -386,5 +386,5 @@ set on the edge of ``render_start``, so a one-gate clear of ``phase`` reaches
 its flop.
 The release build then measured the idle power at 11.3% of full load at the
 typical corner, against 6.7% in release 1.3. That is inside the 15% limit,
-but higher than the review expected: the 264 spare flops and their 51 leaf
-buffers take about 1.7 mW of the 2.7 mW rise (Record 024).
+but higher than the review expected: the 264 spare flops and their 57 leaf
+buffers take about 1.75 mW of the 2.7 mW rise (Record 024).

@@ -223,8 +223,9 @@ fast      68.11            7.68             11.3%         8.70
 
 Of the idle power at the typical corner, 4.13 mW (65%) is the ungated part
 of the clock tree, 1.31 mW the registers, 0.65 mW the clock pins of the
-264 spare flops and 0.22 mW the clock gates. The leaves that drive spare
-flops take 1.01 mW of the clock tree's share. In release 1.3 the idle share
+264 spare flops and 0.22 mW the clock gates (``make power-groups``). The
+57 leaf buffers that drive spare flops take 1.10 mW of the clock tree's
+share. In release 1.3 the idle share
 was 6.7%. The sign-off command's own estimate of the whole block over the
 workload, SRAMs included, is 52.8 mW at its default corner. All figures of
 this section are those of release 1.4 (Record 024).

@@ -193,18 +193,22 @@ Idle power
 ----------
 
 The idle share rose from 6.7% in release 1.3 to 11.3%, still inside the
-15% limit. The rise is 2.71 mW at the typical corner. An idle-window power
-report of this build by cell group came from a scratch copy of the power
-stage; the copy is not kept. It gives:
+15% limit. The rise is 2.71 mW at the typical corner. ``make power-groups``
+(``flow/power_groups.tcl``, commit d8eada8) reports the power of each
+window by cell group at the typical corner. It ran in the release clone
+after a pull of that commit, on the same routed DEF and bench dump, and
+gave for the idle window:
 
-- the ungated clock buffers (290 of 2,266 buffers switch): 4.131 mW;
+- the clock tree buffers, of which only the ungated ones switch: 4.132 mW;
 - the registers: 1.310 mW;
 - the spare cells: 0.649 mW, all in the 264 spare flops' clock pins;
-- the clock gates: 0.221 mW.
+- the clock gates: 0.221 mW;
+- the rest, SRAMs included: 0.012 mW;
+- 6.325 mW in all.
 
-The 51 leaf buffers that drive spare flops take 1.007 mW of the clock
-figure, and 33 of them drive spare flops alone (0.737 mW). The spare flops
-and their leaves thus account for about 1.66 mW of the rise. The clock
+The 57 leaf buffers that drive spare flops take 1.099 mW of the clock
+buffers' figure. The spare flops and their leaves thus account for about
+1.75 mW of the rise. The clock
 gate move of commit 37f73f7 may account for part of the rest, but that was
 not measured. The review of the plan had found the idle power sound with
 about 200 more ungated sinks; in this build, each spare flop costs about

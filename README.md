@@ -92,7 +92,7 @@ beside it, and in 1,555 s in the release run, with the same 1,385 of
 | Peak fragments per cycle | the lane count, 2 | 2, required exactly by the peak run | 2, required exactly by the peak run | bench peak |
 | Clock insertion delay, slow corner | 2.0 to 2.7 ns | clk 2.085 to 2.531 ns, cfg_clk 2.189 to 2.475 ns | clk 2.141 to 2.575 ns, cfg_clk 2.216 to 2.532 ns, spare flops included | `make check-clocks` |
 | Clock skew, slow corner | at most 0.6 ns | clk 0.446 ns, cfg_clk 0.286 ns | clk 0.434 ns, cfg_clk 0.316 ns | `make check-clocks` |
-| Idle standard-cell power | at most 15% of full load | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | 11.3% typical (6.32 of 56.07 mW), 11.2% slow, 11.3% fast; the spare flops and their leaves take about 1.7 mW | `make power-ratio` |
+| Idle standard-cell power | at most 15% of full load | 6.7% typical (3.61 of 53.70 mW), 6.7% slow, 6.8% fast | 11.3% typical (6.32 of 56.07 mW), 11.2% slow, 11.3% fast; the spare flops and their leaves take about 1.75 mW | `make power-ratio` |
 | Starting utilization | 53% | placement of release 1.2 kept, 55.0% routed | 53.0% planned with 138 spare clusters, 53.8% at placement with the 132 placed | floorplan report and check |
 | Aspect ratio | 1.5 | 1.500, outline kept | 1.500 (core 1,692.96 x 2,540.16 um) | floorplan check |
 | Outline | at most 4,600,000 um2 | 4,274,224 um2 | 4,350,518 um2 (1,702.56 x 2,555.28 um) | sign-off |
@@ -137,8 +137,8 @@ Open:
   to 2.5%, because the distance rule needs coverage clusters beside the
   macros and edges.
 - The spare flops raised the idle share from 6.7% to 11.3% at the typical
-  corner, still inside 15%. The 264 spare flops and the 51 leaf buffers that
-  drive them take about 1.7 mW of the 2.7 mW rise. The rest was not broken
+  corner, still inside 15%. The 264 spare flops and the 57 leaf buffers that
+  drive them take about 1.75 mW of the 2.7 mW rise (`make power-groups`). The rest was not broken
   down, and the clock gate placement of commit 37f73f7 may account for part
   of it. The plan's review had judged the idle power sound with about 200
   more ungated sinks.
@@ -212,7 +212,9 @@ end if anything failed; only the cell check fails, on the planned size.
 outside CI), and `make ir-pitches` the drop at other TopMetal2 pitches.
 `make mask-paths` reports the worst setup paths of the mask extent's
 compare on the routed block at the slow corner, with their delays beside
-their slack. `make compare-release` compares every
+their slack. `make power-groups` reports the power of the load and idle
+windows by cell group at the typical corner, with the spare flops' leaf
+buffers apart. `make compare-release` compares every
 port's transactions with the release 1.0 RTL over the twelve bench runs,
 `make compare-mutants` the surviving mutants with the design, and `make
 diff-units` each reworked unit with its release version on random
