@@ -976,3 +976,4 @@ power-ratio-bad: checks/check_power_ratio.py
 	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
 	cat $(POWER)/power_ratio_bad.txt
 	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt
+include eco/eco.mk

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# eco.mk    Release 1.5: metal-only ECO on the release 1.4 layout
+# ----------------------------------------------------------------------
+#
+# The sources of release 1.4 stay in rtl/, model/ and tb/. The ECO's
+# changes are patches in eco/phase_clear/, applied here to a copy in
+# build/eco/src, from which the ECO's bench and synthesis start. The
+# layout is the release 1.4 routed database, changed in metal and vias
+# only, as eco/phase_clear/changes.txt lists.
+
+ECO         := build/eco
+ECO_CASE    := eco/phase_clear
+ECO_CHANGES := $(ECO_CASE)/changes.txt
+
+# The release 1.4 build. Target-specific values of FLOW and NETLIST reach
+# the prerequisites of the ECO's stages, so these are fixed here.
+FROZEN_FLOW    := $(FLOW)
+FROZEN_NETLIST := $(NETLIST)
+FROZEN_RTL     := $(RTL_FILES)
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_CASE)/*.patch))
+ECO_COPIED  := $(RTL_FILES) $(sort $(wildcard model/*.py)) $(sort $(wildcard tb/*.sv tb/*.svh)) design.json
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/applied
+
+# The copy is rebuilt whole, and a patch that does not apply cleanly
+# (a reject or an offset) fails it.
+$(ECO_SRC)/applied: $(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for p in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$p > $(ECO_SRC)/$$(basename $$p).log 2>&1 \
+	    || { cat $(ECO_SRC)/$$(basename $$p).log; exit 1; }; \
+	  ! grep -E 'offset|fuzz|FAILED|saving rejects' $(ECO_SRC)/$$(basename $$p).log || exit 1; \
+	done
+	touch $@
+
+# ======================================================================
+# Synthesis of the patched RTL
+# ======================================================================
+
+ECO_FLOW    := $(ECO)/flow
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).synth.v
+
+ifndef ECO_OWN
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_NETLIST)
+
+# The same script and constraints as release 1.4, on the patched copy
+$(ECO_NETLIST): FLOW      := $(ECO_FLOW)
+$(ECO_NETLIST): NETLIST   := $(ECO_NETLIST)
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_FLOW)/synth
+$(ECO_NETLIST): RTL_FILES := $(ECO_RTL)
+# Synthesis is redone for a change of the patched RTL's content only.
+$(call stamp,$(ECO_RTL)): $(ECO_SRC)/applied
+
+$(ECO_NETLIST): $(call stamp,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/register_names.py)
+	$(run_synthesis)
+
+endif
+
+# ======================================================================
+# Sign-off configuration's design file
+# ======================================================================
+
+# The design file of the patched copy, with its paths from the root
+.PHONY: eco-design
+eco-design: $(ECO)/design.json
+
+$(ECO)/design.json: $(ECO_SRC)/applied
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  fix = lambda p: p if p.startswith("tests/") else sys.argv[2] + "/" + p; \
+	  d["files"] = [fix(p) for p in d["files"]]; d["inc"] = [fix(p) for p in d["inc"]]; \
+	  b = d["bench"]; b["files"] = [fix(p) for p in b["files"]]; b["inc"] = [fix(p) for p in b["inc"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+ifndef ECO_OWN
+
+# The ECO starts from the routed database of release 1.4, which make
+# rebuilds from the mainline sources.
+ECO_START := $(FROZEN_FLOW)/final.odb
+ECO_FINAL := $(ECO_FLOW)/final/$(TOP)
+
+.PHONY: eco-layout eco-gds eco-final
+
+eco-layout: $(ECO_FLOW)/final.odb
+
+eco-gds: $(ECO_FINAL).gds
+
+$(ECO_FLOW)/final.odb: FLOW       := $(ECO_FLOW)
+$(ECO_FLOW)/final.odb: FLOW_BUILD := $(ECO_FLOW)
+$(ECO_FLOW)/final.odb: NETLIST    := $(ECO_NETLIST)
+$(ECO_FLOW)/final.odb: $(ECO_START) $(call stamp,$(ECO_CHANGES) flow/eco_metal.tcl flow/supplies.tcl $(SDC_FUNC) $(BACKEND_COMMON))
+	$(call run_layout,eco_metal,eco_metal,THREADS=$(BACKEND_THREADS) ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES))
+	$(call check_unmatched,$(ECO_FLOW)/eco_metal.log)
+	cat $(ECO_FLOW)/reports/eco_changes.txt
+
+$(ECO_FLOW)/final.v $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb ;
+
+$(ECO_FINAL).gds: $(ECO_FLOW)/final.odb $(call stamp,flow/gds.py)
+	$(PYTHON) flow/gds.py $(ECO_FINAL).def $@ --top $(TOP)
+
+$(ECO_FINAL).png: $(ECO_FINAL).gds $(call stamp,flow/layout_picture.py)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds_file=$< -rd png_file=$@
+
+# Extracted timing of the ECO block, one mode and corner to a session
+ECO_ROUTE_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/route_timing_$(mode)_$(corner).txt))
+
+$(ECO_FLOW)/reports/route_timing_%.txt: FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/reports/route_timing_%.txt: FLOW_BUILD := $(ECO_FLOW)
+$(ECO_FLOW)/reports/route_timing_%.txt: NETLIST := $(ECO_NETLIST)
+$(ECO_FLOW)/reports/route_timing_%.txt: $(ECO_FLOW)/final.odb $(call stamp,flow/route_timing.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON))
+	$(call run_layout,route_timing,route_timing_$*,THREADS=$(BACKEND_THREADS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)))
+	$(call check_unmatched,$(ECO_FLOW)/route_timing_$*.log)
+	@echo "$*: $$(tr '\n' ' ' < $@)"
+
+eco-final: $(ECO_FINAL).gds $(ECO_FINAL).png $(ECO_ROUTE_TIMING)
+
+endif
