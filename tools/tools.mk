@@ -79,15 +79,31 @@ run_xcheck = $(FOUR_STATE) --top reset_xcheck_tb $(1) $(3) > $(2) 2>&1
 run_scan_flush = $(FOUR_STATE) --top scan_flush_tb $(1) $(3) > $(2) 2>&1
 
 # Bench compiled with the port recorder: $(call build_port_bench,SOURCES,DIR)
-# Registers start random, with the seed of the sign-off bench run.
+# Registers start random, with the seed of the sign-off bench run. Its
+# include files come from PORT_BENCH_INCLUDE, tb by default.
 define build_port_bench
 	rm -rf $(2)
 	mkdir -p $(2)
 	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module arawana_pir_tb \
-	  -Itb -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
+	  -I$(or $(PORT_BENCH_INCLUDE),tb) -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(2) -o bench > $(2)/build.log 2>&1 \
 	  || { tail -n 30 $(2)/build.log; false; }
 endef
+
+# Bench of a patched copy, whose include files come from the copy:
+# $(call build_bench,SOURCES,INCLUDE_DIR,DIR). Registers start random,
+# as in the sign-off bench run.
+define build_bench
+	rm -rf $(3)
+	mkdir -p $(3)
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module arawana_pir_tb \
+	  -I$(2) -v $(CELL_MODELS) $(1) -j $(THREADS) --Mdir $(3) -o bench > $(3)/build.log 2>&1 \
+	  || { tail -n 30 $(3)/build.log; false; }
+endef
+
+# One run of that bench: $(call run_bench,DIR,PLUSARGS,LOG)
+run_bench = timeout 300 $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
 
 # Random sequence driver compiled with the port recorder, registers
 # starting as in the port bench: $(call build_random_bench,SOURCES,DIR)
@@ -130,6 +146,10 @@ endef
 
 # The workload on a netlist in four states: $(call run_gate_workload,SOURCES,LOG)
 run_gate_workload = $(FOUR_STATE) --top arawana_pir_tb -Itb $(1) +test=workload > $(2) 2>&1
+
+# One bench run on a netlist in four states, with the include files of a
+# patched copy: $(call run_gate_bench,SOURCES,INCLUDE_DIR,PLUSARGS,LOG)
+run_gate_bench = $(FOUR_STATE) --top arawana_pir_tb -I$(2) $(1) $(3) > $(4) 2>&1
 
 # The workload compiled with a dump of the block: $(call build_power_dump,SOURCES,DIR)
 # In compiled form the simulator ignores the level of $dumpvars and
