@@ -127,3 +127,97 @@ $(ECO_FLOW)/reports/route_timing_%.txt: $(ECO_FLOW)/final.odb $(call stamp,flow/
 eco-final: $(ECO_FINAL).gds $(ECO_FINAL).png $(ECO_ROUTE_TIMING)
 
 endif
+
+# Setup and hold through each net of the change list at each corner, and
+# the block's worst setup path
+ECO_PATHS := $(foreach corner,$(CORNERS),$(ECO_FLOW)/reports/eco_paths_$(corner).txt)
+
+ifndef ECO_OWN
+$(ECO_FLOW)/reports/eco_paths_%.txt: FLOW := $(ECO_FLOW)
+$(ECO_FLOW)/reports/eco_paths_%.txt: $(ECO_FLOW)/final.odb $(call stamp,flow/eco_paths.tcl $(ECO_CHANGES))
+	$(call run_layout,eco_paths,eco_paths_$*,FLOW_BUILD=$(ECO_FLOW) THREADS=$(BACKEND_THREADS) CORNER=$* \
+	  LAYOUT=$(ECO_FLOW)/final.def OUTPUT=$@ ECO_CHANGES=$(ECO_CHANGES))
+	cat $@
+endif
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)
+
+# ======================================================================
+# Own checks on the ECO layout
+# ======================================================================
+
+# The views, clock, abstract, current, power and scan checks are the
+# release's own targets, run by a second make on the ECO's files. The
+# ECO's routed database is taken as it stands there. Scan chains and
+# placement are release 1.4's, which the ECO keeps.
+ECO_SIGNOFF     := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_RUN := build/signoff/$(TOP)_eco
+ECO_OWN_LOGS    := $(ECO)/checks/own
+ECO_TAKEN       := $(ECO_NETLIST) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
+                   $(ECO_FLOW)/final/$(TOP).gds $(ECO_FLOW)/synth/summary.txt
+ECO_MAKE         = $(MAKE) --no-print-directory ECO_OWN=1 FLOW=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) \
+                   RTL_FILES='$(ECO_RTL)' VIEWS=$(ECO)/views POWER=$(ECO)/power CHECKS=$(ECO)/checks \
+                   IR_RUN=$(ECO_SIGNOFF_RUN) SCAN_REPORT=$(FROZEN_FLOW)/reports/scan_chains.txt \
+                   $(addprefix -o ,$(ECO_TAKEN))
+
+ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-check-views eco-check-clocks eco-check-abstract \
+                  eco-check-cells eco-check-current eco-power-ratio eco-scan-flush-routed \
+                  eco-check-spares eco-masks
+
+.PHONY: eco-own-checks eco-views $(ECO_OWN_CHECKS)
+
+# The ECO keeps release 1.4's placement, so the floorplan items are read
+# from the ECO's routed DEF against the start placement.
+eco-check-floorplan:
+	$(PYTHON) checks/check_floorplan.py $(ECO_FLOW)/final.def --start-def $(FROZEN_FLOW)/place.def
+
+eco-xcheck:
+	$(ECO_MAKE) xcheck
+
+eco-check-views eco-check-clocks eco-check-abstract eco-check-current eco-power-ratio:
+	$(ECO_MAKE) $(patsubst eco-%,%,$@)
+
+eco-check-cells:
+	$(PYTHON) checks/check_cells.py $(ECO_FLOW)/synth/summary.txt --spares $(FROZEN_FLOW)/reports/spares.txt
+
+eco-scan-flush-routed:
+	$(ECO_MAKE) scan-flush SCAN_NETLIST=$(ECO_FLOW)/final.v
+
+# Hand-off views of the ECO block
+eco-views:
+	$(ECO_MAKE) $(ECO)/views/$(TOP).gds $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP).v \
+	  $(foreach mode,$(MODES),$(ECO)/views/$(TOP).$(mode).sdc) \
+	  $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib $(ECO)/views/$(TOP)_$(corner).spef)
+
+eco-own-checks:
+	rm -rf $(ECO_OWN_LOGS)
+	mkdir -p $(ECO_OWN_LOGS)
+	for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(ECO_OWN_LOGS)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check, see $(ECO_OWN_LOGS)/$$check.log"; \
+	  fi; \
+	done | tee $(ECO_OWN_LOGS)/summary.txt
+	test "$$(grep -c '^PASS' $(ECO_OWN_LOGS)/summary.txt)" = "$(words $(ECO_OWN_CHECKS))"
+
+# ======================================================================
+# Sign-off runs of the ECO alone
+# ======================================================================
+
+.PHONY: eco-bench-signoff eco-early eco-drc-extra
+
+# The patched bench, coverage and mutants, as CI runs them
+eco-bench-signoff: $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/eco_bench
+
+# Constraints of the ECO on its synthesized netlist
+eco-early: $(ECO_NETLIST) $(ECO)/design.json
+	signoff run $(ECO_SIGNOFF) --early $(ECO_NETLIST) -j $(THREADS) --out build/signoff/eco_early
+
+# The kit's extra DRC rules on the ECO layout, once for the release
+eco-drc-extra: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.drc.toml --only drc -j 4 --out build/signoff/eco_drc_extra
+include $(ECO_CASE)/bench.mk
+ci: eco-early
