@@ -276,6 +276,45 @@ class Layout:
         return found
 
 
+class Changes:
+    """Change list of a metal-only ECO: new nets, and pins with the net
+    that each takes."""
+
+    def __init__(self, path):
+        self.path = path
+        self.nets = []
+        self.pins = {}                          # (instance, pin): (net, line)
+        try:
+            source = open(path)
+        except OSError as error:
+            raise InputError("cannot read %s: %s" % (path, error))
+        with source:
+            for number, line in enumerate(source, 1):
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if words[0] == "net" and len(words) == 2:
+                    if words[1] in self.nets:
+                        raise InputError("%s line %d: net %s listed twice" % (path, number, words[1]))
+                    self.nets.append(words[1])
+                elif words[0] == "pin" and len(words) == 4:
+                    term = (words[1], words[2])
+                    if term in self.pins:
+                        raise InputError("%s line %d: pin %s/%s listed twice" % (path, number, term[0], term[1]))
+                    self.pins[term] = (words[3], number)
+                else:
+                    raise InputError("%s line %d: expected 'net NET' or 'pin INSTANCE PIN NET': %s"
+                                     % (path, number, line.strip()))
+        if not self.pins:
+            raise InputError("%s lists no pin" % path)
+
+    def instances(self):
+        return {instance for instance, _ in self.pins}
+
+    def pins_of(self, instance):
+        return sorted((pin, net) for (name, pin), (net, _) in self.pins.items() if name == instance)
+
+
 def read_list(path):
     """Spare names and cells of the hand-off file."""
     try:
@@ -368,6 +407,21 @@ class Pool:
                 return None, leaf, "%s/A unconnected" % instance
         return None, leaf, "no port within %d tree cells" % TRACE_HOPS
 
+    def tie_fault(self, name, pin, level):
+        """Why a spare input is not on a tie of its own cluster at the
+        level it takes, or None."""
+        net = self.layout.net_of.get((name, pin))
+        if net is None:
+            return "%s/%s unconnected" % (name, pin)
+        ties, others = self.tie_driver(net)
+        if len(ties) != 1 or others:
+            return "%s/%s on net %s driven by %s" % (name, pin, net, ", ".join(ties + others) or "nothing")
+        if self.cells[ties[0]][0] != self.cells[name][0]:
+            return "%s/%s on net %s of %s, another cluster's tie" % (name, pin, net, ties[0])
+        if TIES[self.cells[ties[0]][1]][2] != level:
+            return "%s/%s on net %s of %s, tie %s wanted" % (name, pin, net, ties[0], level)
+        return None
+
     def tie_driver(self, net):
         """The spare tie that drives a net, with any other drivers."""
         ties, others = [], []
@@ -419,6 +473,19 @@ def nearest(centres, point, reach, buckets):
         return best
     return min((math.hypot(centre[0] - point[0], centre[1] - point[1]), cluster)
                for cluster, centre in centres)
+
+
+def reach_figures(centres, points, reach):
+    """Largest and mean distance from each point to its nearest centre,
+    and the points beyond reach."""
+    if not centres or not points:
+        return "no distance"
+    buckets = defaultdict(list)
+    for index, (_, centre) in enumerate(centres):
+        buckets[(int(centre[0] // reach), int(centre[1] // reach))].append(index)
+    distances = [nearest(centres, point, reach, buckets)[0] for point in points]
+    return ("largest %.1f um, mean %.1f um, %d logic cells beyond %.0f um"
+            % (max(distances), sum(distances) / len(distances), sum(1 for distance in distances if distance > reach), reach))
 
 
 def logic_clock_port(layout, library, flop):
@@ -490,6 +557,8 @@ def run(args):
             raise InputError("mix cell %s of %s is not in %s" % (cell, function, args.lef))
     pool = Pool(layout, library, mix)
     report = Report()
+    changes = Changes(args.changes) if args.changes else None
+    used = sorted(changes.instances() & set(pool.cells)) if changes else []
 
     # ==================================================================
     # Clusters
@@ -546,6 +615,7 @@ def run(args):
         buckets[(int(centre[0] // reach), int(centre[1] // reach))].append(index)
 
     logic_area = 0.0
+    points = []
     distances, beyond, unplaced = [], [], []
     worst = (0.0, None, None)
     for name, (master, place) in layout.components.items():
@@ -559,7 +629,8 @@ def run(args):
             unplaced.append(name)
             continue
         box = layout.box(name, library)
-        distance, cluster = nearest(centres, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), reach, buckets)
+        points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        distance, cluster = nearest(centres, points[-1], reach, buckets)
         distances.append(distance)
         if distance > reach:
             beyond.append((distance, name, cluster))
@@ -583,27 +654,19 @@ def run(args):
     untied = []
     tied = set()
     for name in sorted(pool.cells):
-        if pool.is_tie(name):
+        if pool.is_tie(name) or name in used:
             continue
-        cluster = pool.cells[name][0]
         for pin, level in library.tied_inputs(pool.master(name)):
-            net = layout.net_of.get((name, pin))
-            if net is None:
-                untied.append("%s/%s unconnected" % (name, pin))
-                continue
-            ties, others = pool.tie_driver(net)
-            if len(ties) != 1 or others:
-                untied.append("%s/%s on net %s driven by %s" % (name, pin, net, ", ".join(ties + others) or "nothing"))
-            elif pool.cells[ties[0]][0] != cluster:
-                untied.append("%s/%s on net %s of %s, another cluster's tie" % (name, pin, net, ties[0]))
-            elif TIES[pool.cells[ties[0]][1]][2] != level:
-                untied.append("%s/%s on net %s of %s, tie %s wanted" % (name, pin, net, ties[0], level))
+            fault = pool.tie_fault(name, pin, level)
+            if fault:
+                untied.append(fault)
             else:
                 tied.add((name, pin))
-    inputs = sum(len(library.tied_inputs(pool.master(name))) for name in pool.cells if not pool.is_tie(name))
+    inputs = sum(len(library.tied_inputs(pool.master(name))) for name in pool.cells
+                 if not pool.is_tie(name) and name not in used)
     report.check("spare inputs tied", bool(pool.cells) and not untied,
-                 "%d of %d spare inputs on a tie of their own cluster, clock pins excepted%s"
-                 % (len(tied), inputs, listed(untied)))
+                 "%d of %d spare inputs on a tie of their own cluster, clock pins%s excepted%s"
+                 % (len(tied), inputs, " and used spares (%d)" % len(used) if changes else "", listed(untied)))
 
     overloaded = []
     most = (0, None)
@@ -618,8 +681,9 @@ def run(args):
             most = (len(loads), net)
         if len(loads) > TIE_LOADS:
             overloaded.append("net %s of %s has %d loads" % (net, name, len(loads)))
-        strangers = [instance for instance, _ in loads
-                     if instance not in pool.cells or pool.cells[instance][0] != pool.cells[name][0]]
+        strangers = [instance for instance, pin in loads
+                     if (instance not in pool.cells or pool.cells[instance][0] != pool.cells[name][0])
+                     and not (changes and changes.pins.get((instance, pin), (None,))[0] == net)]
         if strangers:
             overloaded.append("net %s of %s loads %s outside its cluster" % (net, name, strangers[0]))
     report.check("tie loads", bool(pool.cells) and not overloaded,
@@ -633,7 +697,7 @@ def run(args):
     loaded = []
     outputs = 0
     for name in sorted(pool.cells):
-        if pool.is_tie(name):
+        if pool.is_tie(name) or name in used:
             continue
         for pin in library.outputs(pool.master(name)):
             outputs += 1
@@ -644,7 +708,9 @@ def run(args):
             if loads:
                 loaded.append("%s/%s drives net %s to %s/%s" % (name, pin, net, loads[0][0], loads[0][1]))
     report.check("spare outputs open", bool(pool.cells) and not loaded,
-                 "%d spare outputs, %d loaded%s" % (outputs, len(loaded), listed(loaded)))
+                 "%d spare outputs, %d loaded%s%s" % (outputs, len(loaded),
+                                                       ", used spares (%d) excepted" % len(used) if changes else "",
+                                                       listed(loaded)))
 
     # ==================================================================
     # Clocks
@@ -732,6 +798,8 @@ def run(args):
     starts, reached = scan_reach(layout, library)
     stitched = []
     for flop in flops:
+        if flop in used:
+            continue
         master = pool.master(flop)
         for pin in ("SCD", "SCE"):
             if library.direction(master, pin) == "INPUT" and (flop, pin) not in tied:
@@ -743,8 +811,9 @@ def run(args):
         if flop in reached:
             stitched.append("%s on a scan path from a scan_in port" % flop)
     report.check("spare flops off scan", bool(starts) and bool(flops) and not stitched,
-                 "%d spare flops, %d scan_in ports traced, %d scan flops reached%s"
-                 % (len(flops), len(starts), len(reached),
+                 "%d spare flops%s, %d scan_in ports traced, %d scan flops reached%s"
+                 % (len(flops), ", %d used and excepted" % len(set(flops) & set(used)) if changes else "",
+                    len(starts), len(reached),
                     listed(stitched) if starts else ": no net on a scan_in port"))
 
     # ==================================================================
@@ -761,6 +830,46 @@ def run(args):
                                                              listed(differences)))
 
     # ==================================================================
+    # Change list
+    # ==================================================================
+
+    if changes:
+        mismatches = ["new net %s not in the DEF" % net for net in changes.nets if net not in layout.nets]
+        matched = 0
+        for (instance, pin), (net, number) in sorted(changes.pins.items(), key=lambda item: item[1][1]):
+            actual = layout.net_of.get((instance, pin))
+            if instance not in layout.components:
+                mismatches.append("line %d: %s is no component" % (number, instance))
+            elif actual != net:
+                mismatches.append("line %d: %s/%s on %s, listed on %s" % (number, instance, pin, actual or "no net", net))
+            else:
+                matched += 1
+        report.check("change list", not mismatches,
+                     "%s: %d of %d pins on their listed nets, new nets %d, used spares %d%s"
+                     % (changes.path, matched, len(changes.pins), len(changes.nets), len(used), listed(mismatches)))
+
+        # Every spare pin off its tie or driving a load is listed.
+        changed, unlisted = 0, []
+        for name in sorted(pool.cells):
+            if pool.is_tie(name):
+                continue
+            pins = [(pin, layout.net_of.get((name, pin))) for pin, level in library.tied_inputs(pool.master(name))
+                    if pool.tie_fault(name, pin, level)]
+            pins += [(pin, layout.net_of[(name, pin)]) for pin in library.outputs(pool.master(name))
+                     if len(layout.nets.get(layout.net_of.get((name, pin)), ())) > 1]
+            changed += len(pins)
+            unlisted += ["%s/%s on net %s not in the change list" % (name, pin, net or "none")
+                         for pin, net in pins if (name, pin) not in changes.pins]
+        report.check("spare changes listed", not unlisted,
+                     "%d spare pins off their ties or driving loads, %d of them listed%s"
+                     % (changed, changed - len(unlisted), listed(unlisted)))
+
+        for name in used:
+            report.figure("used spare", "%s (%s, c%03d): %s"
+                          % (name, pool.master(name), pool.cells[name][0],
+                             ", ".join("%s %s" % term for term in changes.pins_of(name))))
+
+    # ==================================================================
     # Figures
     # ==================================================================
 
@@ -775,6 +884,19 @@ def run(args):
     report.figure("distance", "largest %.1f um, mean %.1f um"
                   % (worst[0], sum(distances) / len(distances) if distances else 0.0))
 
+    # Distance to what is left of the pool, after the used spares
+    if changes:
+        spent = {pool.cells[name][0] for name in used}
+        untouched = [(cluster, centre) for cluster, centre in centres if cluster not in spent]
+        report.figure("remaining pool", "%d of %d complete clusters with no used cell, %s"
+                      % (len(untouched), len(centres), reach_figures(untouched, points, reach)))
+        for function in sorted({pool.cells[name][1] for name in used}):
+            holding = [(cluster, centre) for cluster, centre in centres
+                       if any(kind == function and name not in used
+                              for (kind, _), name in pool.clusters[cluster].items())]
+            report.figure("remaining " + function, "%d clusters with an unused %s, %s"
+                          % (len(holding), function, reach_figures(holding, points, reach)))
+
     print("%d failed" % report.failures)
     return 1 if report.failures else 0
 
@@ -784,6 +906,7 @@ def arguments(argv=None):
     parser = argparse.ArgumentParser(description="Check the spare cell pool of a routed DEF.")
     parser.add_argument("def_file")
     parser.add_argument("--list", required=True, help="hand-off file of the spare cells")
+    parser.add_argument("--changes", default=None, help="change list of a metal-only ECO; its spares are used")
     parser.add_argument("--distance", type=float, default=150.0, help="largest distance to a cluster, um")
     parser.add_argument("--mix", default="flow/spare_mix.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
