@@ -870,16 +870,19 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 
 .PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra power-groups
 
-# The whole design from the sources to GDS and views, the sign-off command,
-# then every own check, of which the strap current reads the sign-off run's
-# supply currents. A failure of any of them fails the target at the end.
+# The whole design and its ECO from the sources to GDS and views, the
+# sign-off command on each, then every own check, of which the strap
+# current reads the sign-off run's supply currents. A failure of any of
+# them fails the target at the end.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS :=
 
-signoff: final views doc/placement.png
+signoff: final views doc/placement.png eco-final eco-paths eco-views eco-design
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Every check runs even when an earlier one failed, prints one line and
@@ -905,7 +908,10 @@ scan-flush-routed:
 
 # The release bars on the same build, which leave nothing open
 signoff-release:
-	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release
+	status=0; \
+	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release || status=1; \
+	signoff run $(ECO_SIGNOFF) --release -j 8 --out build/signoff/release_eco || status=1; \
+	exit $$status
 
 # The kit's extra DRC rules on the routed block. They run on one core for
 # over an hour, so they stay out of CI and of the whole run above.

@@ -20,8 +20,9 @@ then appends the window to the readout chain. The arithmetic of every result is
 defined in the Arawana-PIR Implementation Specification, section 5, and by the
 reference model, which is normative where the two disagree.
 
-This edition describes release 1.3, which adds the mask coverage rule of
-section 4.2.
+This edition describes release 1.5. Release 1.3 added the mask coverage
+rule of section 4.2, and release 1.5 makes the cycles of a render pass
+independent of earlier passes (section 4.3).
 
 2. Ports
 ========
@@ -239,6 +240,14 @@ The render pass writes each region post into a 256-entry post queue and
 consumes the queue at up to one post every three cycles. Setup takes one
 triangle every two cycles, so the render rate is set by setup, which needs one
 post every four cycles. The chain is never slowed.
+
+A render pass's cycle count from the acceptance of RENDER to RENDER_DONE,
+and what a register read during the pass shows, depend only on that pass's
+inputs: its configuration and the timing of its post stream. Earlier passes
+do not enter. In releases up to 1.4 a render that followed another render
+could take one cycle more, and a QUEUE_LEVEL read during it could differ by
+one entry, depending on the cycles of that earlier render. Windows were
+equal in either case.
 
 Two shading lanes shade the covered pixels of a quad, two in a cycle, so
 ``FRAG_PEAK`` reads 2 after a pass in which any two pixels shaded together were

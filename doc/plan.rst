@@ -1167,3 +1167,174 @@ ties             Tie net of each tied input as ``pin=net``, separated by spaces,
                  and a tie's own output net
 loads            Loads on a tie's net (ties only)
 ===============  ================================================================
+
+17. Setup phase ECO
+===================
+
+Release 1.5 sets setup's ``phase`` register at the start of each render, so
+that a render's cycle pairing no longer depends on earlier passes
+(Interface Specification, section 4.3). It is the first use of the spare
+pool of section 16: the change is made in metal and vias on the routed
+database of release 1.4, with the RTL and bench changes as patches in
+``eco/phase_clear/`` that make applies to a copy in ``build/eco/src``. The
+mainline sources keep building release 1.4.
+
+17.1 Function
+-------------
+
+``phase`` toggles on every front clock edge that is not a phase-1 stall, and
+setup's reset is ``rst | render_abort``. The front clock runs while a render
+is busy and for one cycle after, so in release 1.4 the value that ``phase``
+holds when the next RENDER is accepted is the parity of the unstalled front
+clock edges since the last reset or abort. A render from reset is accepted
+in cycle A, and the latch clock gate blocks the edge at the end of A. The
+first front clock edge, at the end of A+1, comes with ``render_start`` and
+takes ``phase`` from 0 to 1. Release 1.5 therefore loads 1 with
+``render_start``, below the reset:
+
+.. code-block:: systemverilog
+
+   if (rst)               phase <= 1'b0;
+   else if (render_start) phase <= 1'b1;
+   else if (advance)      phase <= !phase;
+
+Every render from reset, and every render after an even history, keeps the
+cycles of release 1.4. A render after an odd history now takes the cycles
+of the same render from reset. A clear to 0 would instead have changed
+every render from reset.
+
+17.2 Cone and spare mapping
+---------------------------
+
+In the routed netlist of release 1.4 the flop's data pin is driven by an
+o21ai whose B1 input is ``_024013_``, formed by the nand2b ``_092107_``
+from the reset term on B and a copy of ``phase`` (``net13102``) on its
+inverted input A_N. The data function is therefore
+
+   D = !rst & (!phase | tri_valid & !tri_ready)
+
+and the term ``!rst & !phase`` lies inside ``_092107_``. A mux placed in
+front of A_N passes ``phase`` and gives 0 while ``render_start`` is set,
+so that term becomes ``!rst & (!phase | render_start)``. The reset still
+wins, because ``_092107_`` gives 1 and the data pin 0 whenever ``rst`` is
+set. No new load goes onto ``phase``'s own output net: the mux takes the
+A_N load of ``net13102``, four buffers and inverters past the flop.
+
+The mapping is listed below, gate by gate. Each spare keeps its other
+inputs on their tie nets.
+
+=======================  ===========  ==========================================================
+Spare                    Cluster      Connection
+=======================  ===========  ==========================================================
+``spare_c009_buf4_0``    c009         A from ``control.render_start``, X drives
+                                      ``eco_render_start_near``
+``spare_c035_buf4_0``    c035         A from ``eco_render_start_near``, X drives
+                                      ``eco_render_start_far``
+``spare_c071_mux2_0``    c071         S from ``eco_render_start_far``, A0 from ``net13102``,
+                                      A1 on its tie-low net, X drives ``eco_phase_held``
+``_092107_`` (logic)     --           A_N moves from ``net13102`` to ``eco_phase_held``
+``spare_c035_diode_0``   c035         On ``eco_render_start_near`` at the c035 buffer's input
+``spare_c071_diode_0``   c071         On ``eco_render_start_far`` at the mux's select
+=======================  ===========  ==========================================================
+
+The pulse is taken at the control register itself, because every other
+load of ``control.render_start`` combines it with another signal. The
+register stands at (1,052, 295) um and ``_092107_`` at (469, 1,712) um,
+2,000 um apart along the routing directions. Cluster c009 lies 171 um from
+the register, c035 about half way, and c071 18 um from ``_092107_``, nearer
+than c070, the sizing case's cluster of section 16.6.
+
+17.3 Layout
+-----------
+
+The change list ``eco/phase_clear/changes.txt`` drives the layout stage
+``flow/eco_metal.tcl``, so that a later metal-only fix needs only a new
+list. A ``net`` line creates a net, and a ``pin`` line moves one pin of an
+instance from its net (a tie net, or the connection that it cuts) onto a
+named net. The stage runs the following steps on the release 1.4 routed
+database.
+
+#. The master, place, orientation and status of every instance, fill
+   included, are recorded.
+#. Incremental global routing starts, the list's nets are created and its
+   pins moved. A used spare is released from dont_touch for the move and
+   held again after it.
+#. Every net that gains or loses a pin loses its wires, and the stage
+   fails if any of them is left with fewer than two pins.
+#. Global routing ends, and the router routes the block with the changed
+   nets open.
+#. Supplies are connected, the router's check and the antenna check must
+   find nothing, and every instance is compared with step 1. Any cell
+   added, removed, moved, turned or resized fails the stage.
+
+The router is given the whole block rather than the changed nets alone, as
+in release 1.3. It may take up the wires of neighbours, so the rerouted
+nets goal leaves room for them (section 17.4). Holding every other net as
+special wiring and splicing the changed nets into the DEF would have frozen
+the rest exactly, at the cost of a scratch session and a splice that no
+release has used yet. No antenna repair runs, since it inserts diodes. The
+router's layer changes come first, and the spare diode of the cluster at
+each long net's receiving input is connected by the list.
+
+17.4 Sign-off
+-------------
+
+``signoff/arawana_pir_eco.toml`` includes the locked limits and the common
+settings of every release. ``files.synth`` is the synthesis of the patched
+RTL, so ``equiv`` compares the ECO netlist with it and ``rtl`` with the
+patched RTL. Its ``[frozen]`` table keeps ports, pins, pin order, outline,
+base layers and clock tree against the release 1.4 DEF. The clock tree item
+compares cells, places and sinks, not delays, so the ECO's clock figures
+are measured again by the own checks.
+
+=================  =====  ==================================================================
+Figure             Goal   Reason
+=================  =====  ==================================================================
+cells_added        0      Metal-only change
+cells_removed      0      Metal-only change
+cells_moved        0      Metal-only change
+cells_resized      0      Metal-only change
+nets_rerouted      30     10 nets gain or lose a pin (3 new nets, the ``render_start``
+                          branch, ``net13102`` and the 5 tie nets that used spares leave),
+                          with room for 20 neighbours that the router takes up
+=================  =====  ==================================================================
+
+The goals were committed before the first routed sign-off run.
+
+17.5 Verification
+-----------------
+
+The model carries no cycle counts and is unchanged. Two cases join
+existing runs of the patched bench, which keeps its twelve runs. Each
+render is timed from the AXI acceptance of RENDER to the rise of
+``cfg_irq`` for RENDER_DONE, and QUEUE_LEVEL is read throughout it.
+
+=========  =====  ===================================================  =============  =============
+Case       Run    Sequence                                             Release 1.4    Release 1.5
+=========  =====  ===================================================  =============  =============
+history    narrow ``rst_n``, render of narrow3 from reset, render of   Fails          Passes
+                  narrow2 (leaves ``phase`` at 1), narrow3 again
+                  compared with the first
+abort      overrun Same reference, narrow2 cut by REGION_ERR, narrow3  Passes         Passes
+                  compared with the reference
+=========  =====  ===================================================  =============  =============
+
+Whether a render leaves ``phase`` at 1 depends on its content, not on the
+gap before the next frame start, because ``phase`` holds during phase-1
+stalls. The parity was read from ``setup.phase`` in simulation when the
+cases were chosen, and ``make eco-bench-14`` keeps the history case failing
+on the release 1.4 RTL, so that it cannot silently stop testing the change.
+
+``make eco-compare`` repeats the twelve runs on both RTLs with the port
+recorder. Four renders of the existing runs already follow an odd history:
+those of narrow2, narrow3 and clamp_albedo in the narrow run, whose extra
+cycle does not reach the ports, and that of sun_max after reverse in the
+reverse run, which takes 2,940 cycles instead of 2,941. The paced post
+stream of that run then moves, with equal windows and registers. Each of
+these is listed with its cause in ``eco/phase_clear/bench.mk``, and every
+other run is identical at the ports in every cycle.
+
+``make eco-gate-case`` runs the history case alone on a routed netlist, in
+four states with the kit's cell models and no cell delays. It must pass on
+the ECO netlist, and ``make eco-gate-case-14`` must see it fail on the
+release 1.4 netlist.

@@ -44,26 +44,63 @@ $(ECO_SRC)/applied: $(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
 
 ECO_FLOW    := $(ECO)/flow
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_NETLIST := $(ECO_FLOW)/synth/$(TOP).synth.v
+ECO_RESYNTH := $(ECO_FLOW)/synth/$(TOP).synth.v
+ECO_NETLIST := $(ECO_FLOW)/patched/$(TOP).synth.v
 
 ifndef ECO_OWN
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-resynth
 
 eco-synth: $(ECO_NETLIST)
 
-# The same script and constraints as release 1.4, on the patched copy
-$(ECO_NETLIST): FLOW      := $(ECO_FLOW)
-$(ECO_NETLIST): NETLIST   := $(ECO_NETLIST)
-$(ECO_NETLIST): SYNTH_DIR := $(ECO_FLOW)/synth
-$(ECO_NETLIST): RTL_FILES := $(ECO_RTL)
+eco-resynth: $(ECO_RESYNTH)
+
+# The same script and constraints as release 1.4, on the patched copy.
+# The cone of setup.phase in this netlist is the reference for the spare
+# mapping. Elsewhere its structure differs from release 1.4's, and the
+# sign-off equivalence left 27 vertex multiplier registers undecided
+# against it, so the ECO is compared with the patched netlist below.
+$(ECO_RESYNTH): FLOW      := $(ECO_FLOW)
+$(ECO_RESYNTH): NETLIST   := $(ECO_RESYNTH)
+$(ECO_RESYNTH): SYNTH_DIR := $(ECO_FLOW)/synth
+$(ECO_RESYNTH): RTL_FILES := $(ECO_RTL)
 # Synthesis is redone for a change of the patched RTL's content only.
 $(call stamp,$(ECO_RTL)): $(ECO_SRC)/applied
 
-$(ECO_NETLIST): $(call stamp,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/register_names.py)
+$(ECO_RESYNTH): $(call stamp,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/register_names.py)
 	$(run_synthesis)
 
+# The release 1.4 synthesis with the change list's logic, the ECO's
+# synthesized netlist for sign-off. It is proved equal to the patched RTL
+# by make eco-equivalence, and the sign-off rtl check compares the ECO's
+# routed netlist with that RTL.
+ECO_SYNTH_CHANGES := $(ECO_CASE)/synth_changes.txt
+
+$(ECO_NETLIST): $(FROZEN_NETLIST) $(call stamp,$(ECO_SYNTH_CHANGES) flow/eco_netlist.py)
+	mkdir -p $(@D)
+	$(PYTHON) flow/eco_netlist.py $(FROZEN_NETLIST) $(ECO_SYNTH_CHANGES) -o $@
+
 endif
+
+# ======================================================================
+# Equivalence of the patched netlist with the patched RTL
+# ======================================================================
+
+# With the release 1.4 synthesis's hints and register names. The bad
+# case patches the netlist with the mux's data inputs swapped, so that
+# render_start would pass phase and clear it otherwise.
+.PHONY: eco-equivalence eco-equivalence-bad
+
+eco-equivalence: $(ECO_NETLIST) $(ECO_SRC)/applied
+	$(call prove_netlist,$(ECO_NETLIST),$(FROZEN_FLOW)/synth/stages,$(ECO)/proof,$(ECO_RTL),$(ECO)/proof.log)
+
+eco-equivalence-bad: $(FROZEN_NETLIST) $(ECO_SRC)/applied flow/eco_netlist.py
+	mkdir -p $(ECO)/proof_bad
+	sed -e 's/^\(pin  *eco_phase_mux  *\)A0 /\1A9 /' -e 's/^\(pin  *eco_phase_mux  *\)A1 /\1A0 /' \
+	  -e 's/^\(pin  *eco_phase_mux  *\)A9 /\1A1 /' $(ECO_SYNTH_CHANGES) > $(ECO)/proof_bad/changes.txt
+	$(PYTHON) flow/eco_netlist.py $(FROZEN_NETLIST) $(ECO)/proof_bad/changes.txt -o $(ECO)/proof_bad/netlist.v
+	! $(call prove_netlist,$(ECO)/proof_bad/netlist.v,$(FROZEN_FLOW)/synth/stages,$(ECO)/proof_bad/work,$(ECO_RTL),$(ECO)/proof_bad/proof.log)
+	$(call proof_names_register,setup.phase,$(ECO)/proof_bad/proof.log)
 
 # ======================================================================
 # Sign-off configuration's design file
@@ -105,7 +142,7 @@ $(ECO_FLOW)/final.odb: $(ECO_START) $(call stamp,$(ECO_CHANGES) flow/eco_metal.t
 	$(call check_unmatched,$(ECO_FLOW)/eco_metal.log)
 	cat $(ECO_FLOW)/reports/eco_changes.txt
 
-$(ECO_FLOW)/final.v $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb ;
+$(ECO_FLOW)/final.v $(ECO_FLOW)/final.def $(ECO_FINAL).def: $(ECO_FLOW)/final.odb ;
 
 $(ECO_FINAL).gds: $(ECO_FLOW)/final.odb $(call stamp,flow/gds.py)
 	$(PYTHON) flow/gds.py $(ECO_FINAL).def $@ --top $(TOP)
@@ -155,7 +192,7 @@ ECO_SIGNOFF     := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_RUN := build/signoff/$(TOP)_eco
 ECO_OWN_LOGS    := $(ECO)/checks/own
 ECO_TAKEN       := $(ECO_NETLIST) $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v \
-                   $(ECO_FLOW)/final/$(TOP).gds $(ECO_FLOW)/synth/summary.txt
+                   $(ECO_FLOW)/final/$(TOP).gds
 ECO_MAKE         = $(MAKE) --no-print-directory ECO_OWN=1 FLOW=$(ECO_FLOW) NETLIST=$(ECO_NETLIST) \
                    RTL_FILES='$(ECO_RTL)' VIEWS=$(ECO)/views POWER=$(ECO)/power CHECKS=$(ECO)/checks \
                    IR_RUN=$(ECO_SIGNOFF_RUN) SCAN_REPORT=$(FROZEN_FLOW)/reports/scan_chains.txt \
@@ -163,7 +200,7 @@ ECO_MAKE         = $(MAKE) --no-print-directory ECO_OWN=1 FLOW=$(ECO_FLOW) NETLI
 
 ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-check-views eco-check-clocks eco-check-abstract \
                   eco-check-cells eco-check-current eco-power-ratio eco-scan-flush-routed \
-                  eco-check-spares eco-masks
+                  eco-check-spares eco-check-spares-bad eco-masks eco-masks-bad
 
 .PHONY: eco-own-checks eco-views $(ECO_OWN_CHECKS)
 
@@ -178,8 +215,9 @@ eco-xcheck:
 eco-check-views eco-check-clocks eco-check-abstract eco-check-current eco-power-ratio:
 	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
+# The ECO's logic cells are release 1.4's, with one spare mux in use.
 eco-check-cells:
-	$(PYTHON) checks/check_cells.py $(ECO_FLOW)/synth/summary.txt --spares $(FROZEN_FLOW)/reports/spares.txt
+	$(PYTHON) checks/check_cells.py $(FROZEN_FLOW)/synth/summary.txt --spares $(FROZEN_FLOW)/reports/spares.txt
 
 eco-scan-flush-routed:
 	$(ECO_MAKE) scan-flush SCAN_NETLIST=$(ECO_FLOW)/final.v
@@ -219,5 +257,6 @@ eco-early: $(ECO_NETLIST) $(ECO)/design.json
 # The kit's extra DRC rules on the ECO layout, once for the release
 eco-drc-extra: $(ECO)/design.json
 	signoff run signoff/$(TOP)_eco.drc.toml --only drc -j 4 --out build/signoff/eco_drc_extra
+include eco/checks.mk
 include $(ECO_CASE)/bench.mk
 ci: eco-early

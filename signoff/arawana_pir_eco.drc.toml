@@ -6,7 +6,7 @@ include = ["signoff/arawana_pir.limits.toml", "signoff/arawana_pir.common.toml"]
 design  = "build/eco/design.json"
 
 [files]
-synth = "build/eco/flow/synth/arawana_pir.synth.v"
+synth = "build/eco/flow/patched/arawana_pir.synth.v"
 def   = "build/eco/flow/final/arawana_pir.def"
 gds   = "build/eco/flow/final/arawana_pir.gds"
 

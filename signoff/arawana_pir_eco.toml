@@ -6,8 +6,12 @@ include = ["signoff/arawana_pir.limits.toml", "signoff/arawana_pir.common.toml",
            "signoff/arawana_pir.sources.toml"]
 design  = "build/eco/design.json"
 
+# The synthesized netlist is release 1.4's with the ECO's logic
+# (make eco-synth), proved equal to the patched RTL by make
+# eco-equivalence. A full synthesis of the patched RTL restructures the
+# vertex multipliers, which the equivalence check could not decide.
 [files]
-synth = "build/eco/flow/synth/arawana_pir.synth.v"
+synth = "build/eco/flow/patched/arawana_pir.synth.v"
 def   = "build/eco/flow/final/arawana_pir.def"
 gds   = "build/eco/flow/final/arawana_pir.gds"
 
