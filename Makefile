@@ -868,7 +868,7 @@ ci: check-spares-bad
 
 SIGNOFF_RUN := build/signoff/$(TOP)
 
-.PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra power-groups
+.PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra power-groups power-branches
 
 # The whole design and its ECO from the sources to GDS and views, the
 # sign-off command on each, then every own check, of which the strap
@@ -975,6 +975,18 @@ $(POWER)/groups_%.txt: $(POWER)/workload.vcd flow/power_groups.tcl $(SDC_FUNC) $
 
 power-groups: $(POWER_GROUPS)
 	cat $(POWER_GROUPS)
+
+# Clock tree power by clock, gated or ungated branch and role, with the
+# buffers split by the spare flops in their fanout (a report)
+POWER_BRANCHES := $(foreach window,load idle,$(POWER)/branches_$(window).txt)
+
+$(POWER)/branches_%.txt: $(POWER)/workload.vcd flow/power_branches.tcl $(SDC_FUNC) $(LAYOUT_COMMON) flow/corners.tcl
+	THREADS=2 WINDOW=$* DUMP=$(POWER)/workload.vcd BENCH_LOG=$(POWER)/dump.log OUTPUT=$@ \
+	  $(LAYOUT) flow/power_branches.tcl > $(POWER)/branches_$*.log 2>&1 || { tail -n 30 $(POWER)/branches_$*.log; false; }
+	$(call check_unmatched,$(POWER)/branches_$*.log)
+
+power-branches: $(POWER_BRANCHES)
+	cat $(POWER_BRANCHES)
 
 # The check must fail on a report pair whose idle power is 20% of load.
 power-ratio-bad: checks/check_power_ratio.py
