@@ -57,10 +57,6 @@ define prove_netlist
 	tail -n 1 $(5)
 endef
 
-# A failed proof must name the register whose next state differs:
-# $(call proof_names_register,REGISTER,LOG)
-proof_names_register = grep -F 'points that differ' $(2) | grep -F '$(1)'
-
 # The last layout netlist of the flow
 run_equivalence = $(call prove_netlist,$(FLOW)/place.v,$(FLOW)/synth/stages,$(FLOW)/eqcheck,$(RTL_FILES),$(FLOW)/eqcheck.log)
 
