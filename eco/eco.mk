@@ -71,9 +71,9 @@ $(ECO_RESYNTH): $(call stamp,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/regist
 	$(run_synthesis)
 
 # The release 1.4 synthesis with the change list's logic, the ECO's
-# synthesized netlist for sign-off. It is proved equal to the patched RTL
-# by make eco-equivalence, and the sign-off rtl check compares the ECO's
-# routed netlist with that RTL.
+# synthesized netlist for sign-off. The sign-off equivalence check proves
+# the ECO's routed netlist equal to it, and the rtl check compares that
+# routed netlist with the patched RTL.
 ECO_SYNTH_CHANGES := $(ECO_CASE)/synth_changes.txt
 
 $(ECO_NETLIST): $(FROZEN_NETLIST) $(call stamp,$(ECO_SYNTH_CHANGES) flow/eco_netlist.py)
@@ -81,26 +81,6 @@ $(ECO_NETLIST): $(FROZEN_NETLIST) $(call stamp,$(ECO_SYNTH_CHANGES) flow/eco_net
 	$(PYTHON) flow/eco_netlist.py $(FROZEN_NETLIST) $(ECO_SYNTH_CHANGES) -o $@
 
 endif
-
-# ======================================================================
-# Equivalence of the patched netlist with the patched RTL
-# ======================================================================
-
-# With the release 1.4 synthesis's hints and register names. The bad
-# case patches the netlist with the mux's data inputs swapped, so that
-# render_start would pass phase and clear it otherwise.
-.PHONY: eco-equivalence eco-equivalence-bad
-
-eco-equivalence: $(ECO_NETLIST) $(ECO_SRC)/applied
-	$(call prove_netlist,$(ECO_NETLIST),$(FROZEN_FLOW)/synth/stages,$(ECO)/proof,$(ECO_RTL),$(ECO)/proof.log)
-
-eco-equivalence-bad: $(FROZEN_NETLIST) $(ECO_SRC)/applied flow/eco_netlist.py
-	mkdir -p $(ECO)/proof_bad
-	sed -e 's/^\(pin  *eco_phase_mux  *\)A0 /\1A9 /' -e 's/^\(pin  *eco_phase_mux  *\)A1 /\1A0 /' \
-	  -e 's/^\(pin  *eco_phase_mux  *\)A9 /\1A1 /' $(ECO_SYNTH_CHANGES) > $(ECO)/proof_bad/changes.txt
-	$(PYTHON) flow/eco_netlist.py $(FROZEN_NETLIST) $(ECO)/proof_bad/changes.txt -o $(ECO)/proof_bad/netlist.v
-	! $(call prove_netlist,$(ECO)/proof_bad/netlist.v,$(FROZEN_FLOW)/synth/stages,$(ECO)/proof_bad/work,$(ECO_RTL),$(ECO)/proof_bad/proof.log)
-	$(call proof_names_register,setup.phase,$(ECO)/proof_bad/proof.log)
 
 # ======================================================================
 # Sign-off configuration's design file
@@ -198,6 +178,19 @@ ECO_MAKE         = $(MAKE) --no-print-directory ECO_OWN=1 FLOW=$(ECO_FLOW) NETLI
                    IR_RUN=$(ECO_SIGNOFF_RUN) SCAN_REPORT=$(FROZEN_FLOW)/reports/scan_chains.txt \
                    $(addprefix -o ,$(ECO_TAKEN))
 
+# The second make takes the ECO's layout as given (-o), so its views and
+# power would not follow a changed layout. Both are cleared when the
+# layout's DEF changes.
+ECO_TAKEN_STAMP := $(ECO)/taken.sha
+
+ifndef ECO_OWN
+$(ECO_TAKEN_STAMP): $(ECO_FLOW)/final.def
+	if ! sha256sum $(ECO_FLOW)/final.def | cmp -s - $@; then \
+	  rm -rf $(ECO)/views $(ECO)/power; \
+	  sha256sum $(ECO_FLOW)/final.def > $@; \
+	fi
+endif
+
 ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-check-views eco-check-clocks eco-check-abstract \
                   eco-check-cells eco-check-current eco-power-ratio eco-scan-flush-routed \
                   eco-check-spares eco-check-spares-bad eco-masks eco-masks-bad
@@ -212,23 +205,23 @@ eco-check-floorplan:
 eco-xcheck:
 	$(ECO_MAKE) xcheck
 
-eco-check-views eco-check-clocks eco-check-abstract eco-check-current eco-power-ratio:
+eco-check-views eco-check-clocks eco-check-abstract eco-check-current eco-power-ratio: $(ECO_TAKEN_STAMP)
 	$(ECO_MAKE) $(patsubst eco-%,%,$@)
 
 # The ECO's logic cells are release 1.4's, with one spare mux in use.
 eco-check-cells:
 	$(PYTHON) checks/check_cells.py $(FROZEN_FLOW)/synth/summary.txt --spares $(FROZEN_FLOW)/reports/spares.txt
 
-eco-scan-flush-routed:
+eco-scan-flush-routed: $(ECO_TAKEN_STAMP)
 	$(ECO_MAKE) scan-flush SCAN_NETLIST=$(ECO_FLOW)/final.v
 
 # Hand-off views of the ECO block
-eco-views:
+eco-views: $(ECO_TAKEN_STAMP)
 	$(ECO_MAKE) $(ECO)/views/$(TOP).gds $(ECO)/views/$(TOP).lef $(ECO)/views/$(TOP).v \
 	  $(foreach mode,$(MODES),$(ECO)/views/$(TOP).$(mode).sdc) \
 	  $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib $(ECO)/views/$(TOP)_$(corner).spef)
 
-eco-own-checks:
+eco-own-checks: $(ECO_TAKEN_STAMP)
 	rm -rf $(ECO_OWN_LOGS)
 	mkdir -p $(ECO_OWN_LOGS)
 	for check in $(ECO_OWN_CHECKS); do \

@@ -6,10 +6,10 @@ include = ["signoff/arawana_pir.limits.toml", "signoff/arawana_pir.common.toml",
            "signoff/arawana_pir.sources.toml"]
 design  = "build/eco/design.json"
 
-# The synthesized netlist is release 1.4's with the ECO's logic
-# (make eco-synth), proved equal to the patched RTL by make
-# eco-equivalence. A full synthesis of the patched RTL restructures the
-# vertex multipliers, which the equivalence check could not decide.
+# The synthesized netlist is release 1.4's with the ECO's logic (make
+# eco-synth). A full synthesis of the patched RTL restructures the vertex
+# multipliers, which the equivalence check could not decide. The rtl
+# check compares the routed netlist with the patched RTL.
 [files]
 synth = "build/eco/flow/patched/arawana_pir.synth.v"
 def   = "build/eco/flow/final/arawana_pir.def"
