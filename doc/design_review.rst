@@ -388,3 +388,76 @@ The release build then measured the idle power at 11.3% of full load at the
 typical corner, against 6.7% in release 1.3. That is inside the 15% limit,
 but higher than the review expected: the 264 spare flops and their 57 leaf
 buffers take about 1.75 mW of the 2.7 mW rise (Record 024).
+
+5. Review of release 1.5
+========================
+
+The metal-only ECO of release 1.5 (Implementation Specification, section
+17) was reviewed as a plan against the requirements, the spare pool plan,
+the project as it stood and the sign-off command's notes. The plan carried
+each fix before the ECO was built. Records 025 and 026 hold the runs named
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clear of ``phase`` to 0 loads the wrong value. From reset the first
+       front clock edge comes with ``render_start`` and takes ``phase``
+       from 0 to 1, so a clear to 0 would change every render from reset,
+       and a check of the patched RTL against itself from reset cannot
+       see it.
+     - serious
+     - ``phase`` loads 1 with ``render_start``, below the reset. Renders
+       from reset or after an even history keep release 1.4's cycles.
+     - ``make eco-compare``: the twelve runs on both RTLs at the ports,
+       identical but for the renders that follow an odd history, each
+       listed with its cause (Record 025)
+   * - P2
+     - The planned failing case does not fail. The abort resets setup, so
+       a render cut by an abort leaves ``phase`` at 0, and a case built on
+       that route passes on release 1.4 as well.
+     - serious
+     - The failing case is a completed render that leaves ``phase`` at 1,
+       then a second render compared with the same render from reset. The
+       abort route is a case that passes on both releases.
+     - Cases history and abort: ``make eco-bench`` and ``eco-bench-14`` on
+       the RTLs, ``make eco-gate-case`` and ``eco-gate-case-14`` on the
+       routed netlists (Records 025 and 026)
+   * - P3
+     - The rerouted nets goal would fail if it counted only the pulse, the
+       gate output and the cut input, since tie nets that used spares leave
+       and the new branch of ``render_start`` change too, and the router
+       moves neighbours. The ``clock_tree`` item does not compare delays.
+     - serious
+     - Every net that gains or loses a pin counts (10), with room for 20
+       neighbours. The ECO's clocks are measured again.
+     - ECO sign-off ``frozen`` and ``goals`` (10 nets rerouted, 0 cells
+       added, removed, moved or resized) and ``make eco-check-clocks``
+       (Record 026)
+   * - P4
+     - Antenna repair would add cells. A 2 mm net in segments ending at
+       drive-1 and drive-4 inputs can break the antenna ratio, and the
+       usual repair inserts diodes.
+     - serious
+     - No repair that inserts diodes runs. The router's layer changes come
+       first, and the list connects the spare diode of the cluster at each
+       long segment's receiving input. The layout stage fails on any
+       changed cell.
+     - ECO sign-off ``frozen`` (base layers, cells added 0) and
+       ``antenna``, the stage's own antenna check, and the kit's extra DRC
+       rules on the ECO GDS (Record 026)
+
+The review also checked and found sound that the set is reachable, since
+``busy[RENDER]`` holds the front clock's enable in the cycle where
+``render_start`` is set, and that ``render_start`` and ``render_abort``
+never coincide. Back-to-back renders, a render accepted in the cycle after
+an abort, the four-cycle reset minimum, the timing of the new path at both
+corners and the absence of a new load on ``phase``'s output net were found
+sound as well.
