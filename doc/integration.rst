@@ -11,7 +11,10 @@ neighbours, with the chained post and readout streams passing straight from
 one instance to the next. The figures below come from the release 1.4 build
 of commit faf5467 (Record 024) unless they name another run. Release 1.4
 has the function of release 1.3 and carries a pool of spare cells for
-metal-only changes (section 9). Its outline is 1,702.56 um by 2,555.28 um,
+metal-only changes (section 9). Release 1.5 is a metal-only change of the
+release 1.4 layout that sets the cycle pairing of each render at its start
+(section 10). Its base layers, outline, pins, clock trees and timing views
+equal release 1.4's within the figures given there. Its outline is 1,702.56 um by 2,555.28 um,
 against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
 offset moves by the same step (section 2). Commit 513ebf1 still rebuilds
 release 1.3 and its views.
@@ -40,6 +43,11 @@ arawana_pir.shift.sdc          Constraints of the shift mode
 arawana_pir.spares.csv         Every spare cell with its cluster, function, cell, place,
                                clock port and leaf net or tie nets (section 9)
 =============================  ==========================================================
+
+The views of release 1.5 have the same names under ``build/eco/views/``,
+with ``arawana_pir.spares.csv`` marking the spares in use, and
+``build/eco/masks.txt`` lists the masks that differ from release 1.4:
+Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5.
 
 Each timing model and SPEF is written in a session that has only its own
 corner loaded, so no corner's delays leak into another's model. The models
@@ -254,7 +262,31 @@ next stage or ``scan_out``, with ``SCE`` moved from its tie to the
 needs the reset. The tie cells and the base cells must not move, and the
 abstract, views and pin order are written again after such a change.
 
-10. What Was Not Checked
+Release 1.5 uses five spares: the buf4 cells of clusters c009 and c035,
+the mux of c071 and the diodes of c035 and c071 (Implementation
+Specification, section 17.2). The spare check on its layout names them and
+holds every other item for the rest of the pool. The 129 clusters with no
+cell in use still reach every logic cell but 145 within 150 um (at most
+176.2 um), and every cluster but c009 and c035 keeps its buf4.
+
+10. Render Cycles
+=================
+
+From release 1.5 a render pass's cycle count, from the acceptance of
+RENDER to RENDER_DONE, and what a register read during it shows depend
+only on that pass's configuration and post stream (Interface
+Specification, section 4.3). Up to release 1.4 a render that followed
+another render could take one cycle more, and a QUEUE_LEVEL read during it
+could differ by one entry, when the earlier render had left setup's
+``phase`` register at 1. That happens after an odd number of unstalled
+front clock edges, which depends on the earlier render's content. A render
+after ``rst_n``, after an abort by REGION_ERR or OVERRUN, or after an even
+history keeps exactly the cycles of release 1.4, and windows are equal in
+every case. A processor that paces its posts by ``STATUS.ROOM`` needs no
+change. One that counted on a fixed render length measured after reset now
+gets that length for every render.
+
+11. What Was Not Checked
 ========================
 
 The following were not checked inside the block and remain with chip

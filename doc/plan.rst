@@ -1280,10 +1280,17 @@ each long net's receiving input is connected by the list.
 -------------
 
 ``signoff/arawana_pir_eco.toml`` includes the locked limits and the common
-settings of every release. ``files.synth`` is the synthesis of the patched
-RTL, so ``equiv`` compares the ECO netlist with it and ``rtl`` with the
-patched RTL. Its ``[frozen]`` table keeps ports, pins, pin order, outline,
-base layers and clock tree against the release 1.4 DEF. The clock tree item
+settings of every release. ``files.synth`` is release 1.4's synthesized
+netlist with the logic of the change, one mux before the inverted input of
+``_092107_`` (``eco/phase_clear/synth_changes.txt``, applied by
+``flow/eco_netlist.py``). ``equiv`` compares the ECO's routed netlist with
+it, and ``rtl`` compares that routed netlist with the patched RTL. A full
+synthesis of the patched RTL gives the same function at ``phase``'s data
+pin but maps the rest of the flat design differently, and against it the
+equivalence check left 27 bits of the vertex rotation product undecided
+(Record 025). It is kept (``make eco-resynth``) as the reference for the
+cone. The ``[frozen]`` table keeps ports, pins, pin order, outline, base
+layers and clock tree against the release 1.4 DEF. The clock tree item
 compares cells, places and sinks, not delays, so the ECO's clock figures
 are measured again by the own checks.
 

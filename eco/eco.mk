@@ -253,3 +253,12 @@ eco-drc-extra: $(ECO)/design.json
 include eco/checks.mk
 include $(ECO_CASE)/bench.mk
 ci: eco-early
+
+# Placement picture of the ECO block for the README, with the instances of
+# the change list and the two registers of the new path in green
+.PHONY: eco-picture
+eco-picture: doc/placement_phase_eco.png
+
+doc/placement_phase_eco.png: $(ECO_FLOW)/final.def $(ECO_CHANGES) $(call stamp,flow/placement_picture.py)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/placement_picture.py -rd def_file=$< -rd png_file=$@ \
+	  -rd highlight="^($$(awk '$$1 == "pin" { print $$2 }' $(ECO_CHANGES) | sort -u | paste -sd '|')|control\.render_start\\\$$_SDFF_PP0_|setup\.phase\\\$$_DFFE_PP_)\$$"
