@@ -877,7 +877,7 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS :=
 
-signoff: final views doc/placement.png eco-final eco-paths eco-views eco-design
+signoff: final views doc/placement.png eco-synth eco-final eco-paths eco-views eco-design
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF_RUN) || status=1; \
