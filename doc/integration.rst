@@ -13,8 +13,9 @@ of commit faf5467 (Record 024) unless they name another run. Release 1.4
 has the function of release 1.3 and carries a pool of spare cells for
 metal-only changes (section 9). Release 1.5 is a metal-only change of the
 release 1.4 layout that sets the cycle pairing of each render at its start
-(section 10). Its base layers, outline, pins, clock trees and timing views
-equal release 1.4's within the figures given there. Its outline is 1,702.56 um by 2,555.28 um,
+(section 10). Its base layers, outline, pins and clock trees are release
+1.4's, and its figures, from the build of commit cc6cbc4 (Record 026),
+equal release 1.4's within 3 ps of setup slack and 0.01 mW of power. Its outline is 1,702.56 um by 2,555.28 um,
 against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
 offset moves by the same step (section 2). Commit 513ebf1 still rebuilds
 release 1.3 and its views.

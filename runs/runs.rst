@@ -26,6 +26,14 @@ figures.
 Runs 025 to 027 are the release build of release 1.4, a fresh clone of
 commit faf5467 beside the lock: the recording sign-off run, the kit's extra
 DRC rules and the release run.
+Runs 028 and 029 are the setup phase ECO of release 1.5 on the routed
+database of release 1.4, made in the working tree: the first whole ECO
+run, which failed the equivalence check against a full resynthesis and the
+record check, and a run of the equivalence, frozen and goals checks on the
+patched netlist. Runs 030 to 034 are the release build of release 1.5, a
+fresh clone of commit cc6cbc4 beside the lock: the recording run of the
+base, the recording run of the ECO, the kit's extra DRC rules on the ECO
+and the release runs of both.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -59,4 +67,11 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 025   faf5467   sign-off PASS   +0.323  0       +0.204       +0.048       0         0      1,450,510  024-release
 026   faf5467   extra DRC       --      --      --           --           --        0      --         024-release
 027   faf5467   release PASS    +0.323  0       +0.204       +0.048       0         0      1,450,510  024-release
+028   9a8b264   ECO, sign-off   +0.320  0       +0.204       +0.048       0         0      1,450,506  025-phase-eco
+029   10b4b63   ECO, equiv      --      --      --           --           --        --     --         025-phase-eco
+030   cc6cbc4   sign-off PASS   +0.323  0       +0.204       +0.048       0         0      1,450,506  026-release
+031   cc6cbc4   ECO sign-off    +0.320  0       +0.204       +0.048       0         0      1,450,506  026-release
+032   cc6cbc4   ECO extra DRC   --      --      --           --           --        0      --         026-release
+033   cc6cbc4   release PASS    +0.323  0       +0.204       +0.048       0         0      1,450,506  026-release
+034   cc6cbc4   ECO release     +0.320  0       +0.204       +0.048       0         0      1,450,506  026-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============

@@ -33,15 +33,15 @@ arawana_pir_eco,bench_render_triangles_per_kcycle,499
 arawana_pir_eco,bench_sweep_cycles,16393
 arawana_pir_eco,bench_sweep_posts_per_kcycle,999
 arawana_pir_eco,bench_workload_frag_peak,1
-arawana_pir_eco,cell_area_um2,1.40371e+06
-arawana_pir_eco,core_area_um2,4.22453e+06
-arawana_pir_eco,die_area_um2,4.27422e+06
+arawana_pir_eco,cell_area_um2,1.45051e+06
+arawana_pir_eco,core_area_um2,4.30039e+06
+arawana_pir_eco,die_area_um2,4.35052e+06
 arawana_pir_eco,excepted_endpoints,0
 arawana_pir_eco,exceptions,1
-arawana_pir_eco,hold_slack_ns,0.063005
+arawana_pir_eco,hold_slack_ns,0.048013
 arawana_pir_eco,period_ns,8.333
-arawana_pir_eco,power_mw,49.7987
-arawana_pir_eco,setup_slack_ns,0.346203
-arawana_pir_eco,synth_cells,79154
+arawana_pir_eco,power_mw,52.7953
+arawana_pir_eco,setup_slack_ns,0.319756
+arawana_pir_eco,synth_cells,79155
 arawana_pir_eco,timed_endpoints,53368
-arawana_pir_eco,wire_length_um,4.65882e+06
+arawana_pir_eco,wire_length_um,4.80996e+06
