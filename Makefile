@@ -870,25 +870,23 @@ SIGNOFF_RUN := build/signoff/$(TOP)
 
 .PHONY: signoff own-checks scan-flush-routed signoff-release drc-extra power-groups power-branches
 
-# The whole design and its ECO from the sources to GDS and views, the
-# sign-off command on each, then every own check, of which the strap
-# current reads the sign-off run's supply currents. A failure of any of
-# them fails the target at the end.
+# The whole design from the sources to GDS and views, the sign-off
+# command, then every own check, of which the strap current reads the
+# sign-off run's supply currents. A failure of any of them fails the
+# target at the end.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run's figures.
 SIGNOFF_FLAGS :=
 
-signoff: final views doc/placement.png eco-synth eco-final eco-paths eco-views eco-design
+signoff: final views doc/placement.png
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_RUN) || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks IR_RUN=$(SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Every check runs even when an earlier one failed, prints one line and
 # keeps its log. The routed netlist's scan flush runs under its own name.
 OWN_CHECKS := check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract \
-              check-cells check-current power-ratio scan-flush-routed check-spares
+              check-cells check-current power-ratio scan-flush-routed check-spares eco-masks-bad
 OWN_LOGS   := $(CHECKS)/own
 
 own-checks:
@@ -908,10 +906,7 @@ scan-flush-routed:
 
 # The release bars on the same build, which leave nothing open
 signoff-release:
-	status=0; \
-	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release || status=1; \
-	signoff run $(ECO_SIGNOFF) --release -j 8 --out build/signoff/release_eco || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF) --release -j 8 --out build/signoff/release
 
 # The kit's extra DRC rules on the routed block. They run on one core for
 # over an hour, so they stay out of CI and of the whole run above.
@@ -994,4 +989,4 @@ power-ratio-bad: checks/check_power_ratio.py
 	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
 	cat $(POWER)/power_ratio_bad.txt
 	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt
-include eco/eco.mk
+include eco/metal.mk

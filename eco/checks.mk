@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------
-# checks.mk    Spare pool and mask checks of the metal-only ECO
+# checks.mk    Spare pool and mask checks of a metal-only change
 # ----------------------------------------------------------------------
 
 ECO_DEF        := $(ECO_FLOW)/final/$(TOP).def
 ECO_GDS        := $(ECO_FLOW)/final/$(TOP).gds
-FROZEN_GDS     := $(FROZEN_FLOW)/final/$(TOP).gds
 ECO_CHECKS     := $(ECO)/checks
 ECO_SPARE_LIST := $(ECO)/views/$(TOP).spares.csv
 ECO_MASKS      := $(ECO)/masks.txt
@@ -16,13 +15,10 @@ MASK_CASES     := $(ECO_CHECKS)/mask_list
 # Spare cells
 # ======================================================================
 
-# Hand-off list of the spare cells, with the used ones marked. The second
-# make on the ECO's files has the release's rule for the same file.
-ifndef ECO_OWN
+# Hand-off list of the spare cells, with the used ones marked
 $(ECO_SPARE_LIST): $(ECO_DEF) $(ECO_CHANGES) flow/spare_list.py checks/check_spares.py flow/spare_mix.txt
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/spare_list.py $(ECO_DEF) --changes $(ECO_CHANGES) -o $@
-endif
 
 eco-spare-list: $(ECO_SPARE_LIST)
 
@@ -56,30 +52,30 @@ ci: eco-check-spares-bad
 # Masks
 # ======================================================================
 
-# Hand-off list of the masks that differ from release 1.4. A list with a
+# Hand-off list of the masks that differ from the base. A list with a
 # base layer or a moved cell fails and is not kept.
-$(ECO_MASKS): $(FROZEN_GDS) $(ECO_GDS) checks/compare_masks.py
-	$(PYTHON) checks/compare_masks.py $(FROZEN_GDS) $(ECO_GDS) --top $(TOP) --threads $(THREADS) \
+$(ECO_MASKS): $(BASE_GDS) $(ECO_GDS) checks/compare_masks.py
+	$(PYTHON) checks/compare_masks.py $(BASE_GDS) $(ECO_GDS) --top $(TOP) --threads $(THREADS) \
 	  > $@.new || { cat $@.new; false; }
 	mv $@.new $@
 	cat $@
 
 eco-masks: $(ECO_MASKS)
 
-# Copies of the release 1.4 GDS: itself lists no mask, one more Metal2
+# Copies of the base GDS: itself lists no mask, one more Metal2
 # rectangle lists Metal2 alone and passes, and one moved cell fails.
-eco-masks-bad: $(FROZEN_GDS) checks/compare_masks.py tests/cases/mask_list/make_cases.py
+eco-masks-bad: $(BASE_GDS) checks/compare_masks.py tests/cases/mask_list/make_cases.py
 	rm -rf $(MASK_CASES)
 	mkdir -p $(MASK_CASES)
-	$(PYTHON) tests/cases/mask_list/make_cases.py $(FROZEN_GDS) --out $(MASK_CASES) --top $(TOP)
-	$(PYTHON) checks/compare_masks.py $(FROZEN_GDS) $(FROZEN_GDS) --top $(TOP) --threads $(THREADS) \
+	$(PYTHON) tests/cases/mask_list/make_cases.py $(BASE_GDS) --out $(MASK_CASES) --top $(TOP)
+	$(PYTHON) checks/compare_masks.py $(BASE_GDS) $(BASE_GDS) --top $(TOP) --threads $(THREADS) \
 	  > $(MASK_CASES)/same.txt || { cat $(MASK_CASES)/same.txt; false; }
 	grep -qx 'MASKS none' $(MASK_CASES)/same.txt
-	$(PYTHON) checks/compare_masks.py $(FROZEN_GDS) $(MASK_CASES)/metal2_rectangle.gds --top $(TOP) \
+	$(PYTHON) checks/compare_masks.py $(BASE_GDS) $(MASK_CASES)/metal2_rectangle.gds --top $(TOP) \
 	  --threads $(THREADS) > $(MASK_CASES)/metal2_rectangle.txt || { cat $(MASK_CASES)/metal2_rectangle.txt; false; }
 	cat $(MASK_CASES)/metal2_rectangle.txt
 	grep -qx 'MASKS Metal2' $(MASK_CASES)/metal2_rectangle.txt
-	! $(PYTHON) checks/compare_masks.py $(FROZEN_GDS) $(MASK_CASES)/moved_cell.gds --top $(TOP) \
+	! $(PYTHON) checks/compare_masks.py $(BASE_GDS) $(MASK_CASES)/moved_cell.gds --top $(TOP) \
 	  --threads $(THREADS) > $(MASK_CASES)/moved_cell.txt
 	cat $(MASK_CASES)/moved_cell.txt
 	grep -q 'FAIL  placement .* 1 moved, 0 added, 0 removed' $(MASK_CASES)/moved_cell.txt

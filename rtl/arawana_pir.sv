@@ -557,6 +557,7 @@ module arawana_pir #(
   pir_setup setup (
     .clk             (front_clk),
     .rst             (render_rst),
+    .render_start    (render_start),
     .vtx_valid       (vtx_valid),
     .vtx_ready       (vtx_ready),
     .vtx_cur         (vtx_cur),
