@@ -65,7 +65,7 @@ $(NETLIST): $(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/register
 	$(run_synthesis)
 
 # Layout stages, each leaving a database and a DEF
-LAYOUT_COMMON := flow/settings.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/constraint_check.tcl
 SPARE_PLAN    := flow/spare_plan.tcl flow/spare_mix.txt
 
 $(FLOW)/floorplan.odb: $(NETLIST) $(call stamp,flow/floorplan.tcl flow/pins.tcl $(SPARE_PLAN) $(LAYOUT_COMMON))
@@ -148,6 +148,23 @@ check-vertex-side-bad: flow/unit_side.py
 	  > $(FLOW)/vertex_side_bad.txt
 	cat $(FLOW)/vertex_side_bad.txt
 	grep -q 'FAIL  2 vertex cells south' $(FLOW)/vertex_side_bad.txt
+
+# The flow's constraint check passes the spare flops' clock pins only in
+# function mode, where their gates are shut, and fails on any other
+# unclocked pin.
+.PHONY: constraint-check-bad
+constraint-check-bad: checks/constraint_findings.tcl flow/constraint_check.tcl
+	mkdir -p $(FLOW)
+	tclsh checks/constraint_findings.tcl tests/cases/constraints/spare_only.txt 1
+	! tclsh checks/constraint_findings.tcl tests/cases/constraints/spare_only.txt 0 > $(FLOW)/constraint_shift.txt
+	cat $(FLOW)/constraint_shift.txt
+	grep -q ': 0 spare flop clock pins passed, 3 findings' $(FLOW)/constraint_shift.txt
+	! tclsh checks/constraint_findings.tcl tests/cases/constraints/other_pin.txt 1 > $(FLOW)/constraint_other.txt
+	cat $(FLOW)/constraint_other.txt
+	grep -q 'setup.phase' $(FLOW)/constraint_other.txt
+	grep -q 'dem_out_tdata' $(FLOW)/constraint_other.txt
+
+ci: constraint-check-bad
 
 # Constraints and taps of the placed block before routing
 early: $(FLOW)/place.odb
@@ -344,7 +361,7 @@ ci: xcheck xcheck-bad scan-flush scan-flush-bad
 # Every run of the bench is repeated on the release RTL and on the RTL
 # under test with a recorder bound to the block's ports. The runs and the
 # clock period are those of the sign-off bench run.
-RELEASE        := 9afddc3
+RELEASE        := 0a1142a
 COMPARE        := build/compare
 COMPARE_BENCH  := tb/arawana_pir_tb.sv checks/port_recorder.sv
 COMPARE_RUNS   := $(shell $(PYTHON) -c 'import json; print(" ".join(entry.removeprefix("+test=") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -833,8 +850,11 @@ check-spares: $(SPARE_LIST) checks/check_spares.py
 
 # The committed cases must equal their generator's output. The check must
 # pass on the good case and fail on a removed cluster, a loaded spare
-# output, a spare flop behind a clock gate and a tie net of nine loads.
-check-spares-bad: checks/check_spares.py flow/spare_list.py flow/spare_mix.txt $(SPARE_CASES)/make_cases.py
+# output, a spare flop behind a unit clock gate, a spare flop on a running
+# leaf, a tie net of nine loads, a spare gate on its tie-high net without
+# a change list and a spare gate serving 17 flops.
+check-spares-bad: checks/check_spares.py flow/spare_list.py flow/spare_mix.txt flow/settings.tcl \
+                  $(SPARE_CASES)/make_cases.py
 	rm -rf $(SPARE_BAD)
 	mkdir -p $(SPARE_BAD)
 	$(PYTHON) $(SPARE_CASES)/make_cases.py --out $(SPARE_BAD)/cases
@@ -854,11 +874,29 @@ check-spares-bad: checks/check_spares.py flow/spare_list.py flow/spare_mix.txt $
 	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/gated_leaf.def --list $(SPARE_CASES)/spares.csv \
 	  > $(SPARE_BAD)/gated_leaf.txt
 	cat $(SPARE_BAD)/gated_leaf.txt
-	grep -q 'FAIL  spare flop clocks .*spare_c001_flop_1 net gclk_render driven by render_gate' $(SPARE_BAD)/gated_leaf.txt
+	grep -q 'FAIL  spare flop clocks .*spare_c001_flop_1 behind render_gate (sg13g2_slgcp_1) through net gclk_render, not a spare gate' \
+	  $(SPARE_BAD)/gated_leaf.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/running_leaf.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/running_leaf.txt
+	cat $(SPARE_BAD)/running_leaf.txt
+	grep -q 'FAIL  spare flop clocks .*spare_c002_flop_0 on a running leaf: net clknet_1_1_clk reaches clk without a spare gate' \
+	  $(SPARE_BAD)/running_leaf.txt
 	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/tie_nine.def --list $(SPARE_CASES)/spares.csv \
 	  > $(SPARE_BAD)/tie_nine.txt
 	cat $(SPARE_BAD)/tie_nine.txt
 	grep -q 'FAIL  tie loads .*net spare_c001_lo_0 of spare_c001_tielo_0 has 9 loads' $(SPARE_BAD)/tie_nine.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/gate_tied_high.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/gate_tied_high.txt
+	cat $(SPARE_BAD)/gate_tied_high.txt
+	grep -q 'FAIL  spare gate enables .*spare_g01_cgate_0/GATE on its tie-high net spare_g01_hi_0, with no change list' \
+	  $(SPARE_BAD)/gate_tied_high.txt
+	grep -q 'FAIL  spare gate tie-high .*net spare_g01_hi_0 of spare_g01_tiehi_0 loads spare_g01_cgate_0/GATE' \
+	  $(SPARE_BAD)/gate_tied_high.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/gate_seventeen.def --list $(SPARE_CASES)/spares.csv \
+	  > $(SPARE_BAD)/gate_seventeen.txt
+	cat $(SPARE_BAD)/gate_seventeen.txt
+	grep -q 'FAIL  flops per spare gate .*limit 16: spare_g01_cgate_0 serves 17 flops' $(SPARE_BAD)/gate_seventeen.txt
+	grep -q 'FAIL  flops per spare gate .*spare_g00_cgate_0 serves no flop' $(SPARE_BAD)/gate_seventeen.txt
 
 ci: check-spares-bad
 

@@ -12,6 +12,7 @@ import sys
 from collections import defaultdict
 
 SPARE       = re.compile(r"^spare_c(\d{3})_([a-z0-9]+)_(\d+)$")
+SPARE_GATE  = re.compile(r"^spare_g(\d{2,})_(cgate|tielo|tiehi|sebuf)_0$")
 FILLER      = re.compile(r"^sg13g2_(fill|decap)_")
 MACRO       = re.compile(r"^RM_IHPSG13_")
 TREE_CELL   = re.compile(r"^sg13g2_(buf|inv)_")
@@ -19,14 +20,17 @@ INVERTER    = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE  = re.compile(r"^sg13g2_s?lgcp_")
 FLOP        = re.compile(r"^sg13g2_s?df")
 SCAN_HOP    = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+BUFFER      = re.compile(r"^sg13g2_buf_")
 TERM        = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 COMPONENT   = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT   = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
 TIES        = {"tielo": ("sg13g2_tielo", "L_LO", "lo"), "tiehi": ("sg13g2_tiehi", "L_HI", "hi")}
+GATE_CELLS  = {"cgate": "sg13g2_slgcp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi", "sebuf": "sg13g2_buf_4"}
 HIGH_PINS   = {"RESET_B", "SET_B"}
 CLOCK_PIN   = "CLK"
 CLOCK_PORTS = ("clk", "cfg_clk")
+SCAN_ENABLE = "scan_en"
 TIE_LOADS   = 8
 LEAF_SINKS  = 8
 TRACE_HOPS  = 64
@@ -338,29 +342,49 @@ def read_list(path):
 # ======================================================================
 
 class Pool:
-    """Spare cells of a layout sorted into clusters."""
+    """Spare cells of a layout sorted into clusters and clock gate groups."""
 
     def __init__(self, layout, library, mix):
-        self.layout   = layout
-        self.library  = library
-        self.mix      = mix
-        self.cells    = {}                      # name: (cluster, function, index)
-        self.clusters = defaultdict(dict)       # cluster: {(function, index): name}
-        self.misnamed = []
+        self.layout      = layout
+        self.library     = library
+        self.mix         = mix
+        self.cells       = {}                   # name: (cluster, function, index)
+        self.clusters    = defaultdict(dict)    # cluster: {(function, index): name}
+        self.gate_cells  = {}                   # name: (group, function)
+        self.groups      = defaultdict(dict)    # group: {function: name}
+        self.misnamed    = []
+        self.gate_clocks = {}
         functions = {function for function, _, _ in mix} | set(TIES)
         for name in layout.components:
             if not name.startswith("spare_"):
                 continue
             match = SPARE.match(name)
-            if not match or match.group(2) not in functions:
-                self.misnamed.append(name)
+            if match and match.group(2) in functions:
+                key = (int(match.group(1)), match.group(2), int(match.group(3)))
+                self.cells[name] = key
+                self.clusters[key[0]][key[1:]] = name
                 continue
-            key = (int(match.group(1)), match.group(2), int(match.group(3)))
-            self.cells[name] = key
-            self.clusters[key[0]][key[1:]] = name
+            match = SPARE_GATE.match(name)
+            if match:
+                self.gate_cells[name] = (int(match.group(1)), match.group(2))
+                self.groups[int(match.group(1))][match.group(2)] = name
+                continue
+            self.misnamed.append(name)
+        self.gates = sorted(name for name, (_, function) in self.gate_cells.items() if function == "cgate")
+
+    def names(self):
+        return sorted(set(self.cells) | set(self.gate_cells))
 
     def master(self, name):
         return self.layout.components[name][0]
+
+    def label(self, name):
+        if name in self.gate_cells:
+            return "g%02d" % self.gate_cells[name][0]
+        return "c%03d" % self.cells[name][0]
+
+    def group_cell(self, gate, function):
+        return self.groups[self.gate_cells[gate][0]].get(function)
 
     def is_tie(self, name):
         return self.cells[name][1] in TIES
@@ -381,31 +405,66 @@ class Pool:
         return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
 
-    def clock_source(self, flop):
-        """Clock port and leaf net of a flop, traced through the tree's
-        buffers and inverters, or the fault that stops the trace."""
+    def clock_trace(self, instance, pin=CLOCK_PIN):
+        """First driver above a clock pin that is no buffer or inverter of
+        the tree: the driver, the net at the pin, the driver's net, and
+        the fault that stops the trace or None."""
         layout, library = self.layout, self.library
-        leaf = net = layout.net_of.get((flop, CLOCK_PIN))
+        leaf = net = layout.net_of.get((instance, pin))
         inversions = 0
         if net is None:
-            return None, None, "%s unconnected" % CLOCK_PIN
+            return None, None, None, "%s/%s unconnected" % (instance, pin)
         for _ in range(TRACE_HOPS):
             drivers = layout.drivers(net, library)
             if len(drivers) != 1:
-                return None, leaf, "net %s has %d drivers" % (net, len(drivers))
-            instance, pin = drivers[0]
-            if instance == "PIN":
+                return None, leaf, net, "net %s has %d drivers" % (net, len(drivers))
+            driver = drivers[0]
+            master = layout.components[driver[0]][0] if driver[0] != "PIN" else None
+            if master is None or not TREE_CELL.match(master):
                 if inversions % 2:
-                    return pin, leaf, "reaches %s through an odd number of inverters (%d)" % (pin, inversions)
-                return pin, leaf, None
-            master = layout.components[instance][0]
-            if not TREE_CELL.match(master):
-                return None, leaf, "net %s driven by %s (%s)" % (net, instance, master)
+                    return driver, leaf, net, "reaches %s through an odd number of inverters (%d)" % (
+                        driver[1] if master is None else "%s/%s" % driver, inversions)
+                return driver, leaf, net, None
             inversions += bool(INVERTER.match(master))
-            net = layout.net_of.get((instance, "A"))
+            net = layout.net_of.get((driver[0], "A"))
             if net is None:
-                return None, leaf, "%s/A unconnected" % instance
-        return None, leaf, "no port within %d tree cells" % TRACE_HOPS
+                return None, leaf, None, "%s/A unconnected" % driver[0]
+        return None, leaf, net, "no driver within %d tree cells" % TRACE_HOPS
+
+    def driven_by(self, driver, net):
+        master = self.master(driver[0])
+        if CLOCK_GATE.match(master):
+            return "behind %s (%s) through net %s, not a spare gate" % (driver[0], master, net)
+        return "net %s driven by %s (%s)" % (net, driver[0], master)
+
+    def gate_clock(self, gate):
+        """Clock port and clock net of a spare gate, traced as a flop's,
+        or the fault that stops the trace."""
+        if gate not in self.gate_clocks:
+            driver, net, source, fault = self.clock_trace(gate)
+            if fault is None and driver[0] != "PIN":
+                fault = "%s/%s reaches %s (%s) through net %s, not a clock port" % (
+                    gate, CLOCK_PIN, driver[0], self.master(driver[0]), source)
+            elif fault is None and driver[1] not in CLOCK_PORTS:
+                fault = "%s/%s reaches port %s, not a clock port" % (gate, CLOCK_PIN, driver[1])
+            self.gate_clocks[gate] = (driver[1] if fault is None else None, net, fault)
+        return self.gate_clocks[gate]
+
+    def clock_source(self, flop):
+        """Clock port, leaf net and spare gate of a spare flop, or the
+        fault that stops the trace from the flop to a spare gate's GCLK
+        and on from the gate's CLK to a clock port."""
+        driver, leaf, source, fault = self.clock_trace(flop)
+        if fault is not None:
+            return None, leaf, None, fault
+        if driver[0] == "PIN":
+            return None, leaf, None, "on a running leaf: net %s reaches %s without a spare gate" % (leaf, driver[1])
+        if self.gate_cells.get(driver[0], (None, None))[1] != "cgate" or driver[1] != "GCLK":
+            return None, leaf, None, self.driven_by(driver, source)
+        port, _, fault = self.gate_clock(driver[0])
+        if fault is not None:
+            return None, leaf, driver[0], "behind %s: %s" % (driver[0], fault)
+        return port, leaf, driver[0], None
 
     def tie_fault(self, name, pin, level):
         """Why a spare input is not on a tie of its own cluster at the
@@ -511,6 +570,14 @@ def logic_clock_port(layout, library, flop):
     return None
 
 
+def counted(number, noun):
+    return "%d %s%s" % (number, noun, "" if number == 1 else "s")
+
+
+def term_name(term):
+    return term[1] if term[0] == "PIN" else "%s/%s" % term
+
+
 def scan_reach(layout, library):
     """Scan flops reached from every scan_in port through scan data pins,
     buffers, inverters and delay cells."""
@@ -541,12 +608,15 @@ def scan_reach(layout, library):
 def run(args):
     library = Library(args.lef)
     mix = read_mix(args.mix)
+    settings = read_settings(args.settings)
     south_strip = args.south_strip
     if south_strip is None:
-        settings = read_settings(args.settings)
         if "south_strip" not in settings:
             raise InputError("%s sets no south_strip" % args.settings)
         south_strip = float(settings["south_strip"])
+    if not settings.get("spare_gate_flops", "").isdigit() or int(settings["spare_gate_flops"]) < 1:
+        raise InputError("%s sets no spare_gate_flops as a count" % args.settings)
+    gate_flops = int(settings["spare_gate_flops"])
     layout = Layout(args.def_file)
     unknown = sorted({master for master, _ in layout.components.values()
                       if master not in library.sizes and not MACRO.match(master)})
@@ -558,15 +628,15 @@ def run(args):
     pool = Pool(layout, library, mix)
     report = Report()
     changes = Changes(args.changes) if args.changes else None
-    used = sorted(changes.instances() & set(pool.cells)) if changes else []
+    used = sorted(changes.instances() & set(pool.names())) if changes else []
 
     # ==================================================================
     # Clusters
     # ==================================================================
 
     report.check("spare names", not pool.misnamed,
-                 "%d spare cells, %d named outside spare_cNNN_FUNCTION_K or the mix%s"
-                 % (len(pool.cells), len(pool.misnamed), listed(pool.misnamed)))
+                 "%d spare cells, %d named outside spare_cNNN_FUNCTION_K of the mix and spare_gNN_FUNCTION_0%s"
+                 % (len(pool.names()), len(pool.misnamed), listed(pool.misnamed)))
 
     need = pool.tie_need()
     wanted = [(function, cell, count) for function, cell, count in mix]
@@ -720,10 +790,14 @@ def run(args):
     flops = sorted(name for name in pool.cells if library.direction(pool.master(name), CLOCK_PIN) == "INPUT")
     clock_faults, leaves = [], defaultdict(list)
     by_port = defaultdict(int)
+    gates_of_port = defaultdict(set)
+    served = defaultdict(list)
     spare_ports = defaultdict(list)
     cfg_clusters = set()
     for flop in flops:
-        port, leaf, fault = pool.clock_source(flop)
+        port, leaf, gate, fault = pool.clock_source(flop)
+        if gate is not None:
+            served[gate].append(flop)
         centre = pool.centre(pool.cells[flop][0])
         # The first flop of a cluster is on cfg_clk in the south strip
         # and on clk elsewhere. The others may take either clock, so
@@ -742,13 +816,16 @@ def run(args):
             spare_ports[port].append(pool.cells[flop][0])
         if fault is None:
             by_port[port] += 1
+            gates_of_port[port].add(gate)
             leaves[leaf].append(flop)
         else:
             clock_faults.append("%s %s" % (flop, fault))
     report.check("spare flop clocks", bool(flops) and not clock_faults,
-                 "%d of %d spare flops on ungated leaves of their clock (%s)%s"
+                 "%d of %d spare flops behind a spare gate on their clock (%s)%s"
                  % (len(flops) - len(clock_faults), len(flops),
-                    ", ".join("%s %d" % (port, by_port[port]) for port in CLOCK_PORTS), listed(clock_faults)))
+                    ", ".join("%s %s behind %s" % (port, counted(by_port[port], "flop"),
+                                                    counted(len(gates_of_port[port]), "gate"))
+                              for port in CLOCK_PORTS), listed(clock_faults)))
 
     # Every flop of the design lies within the distance of a complete
     # cluster with a spare flop of its own clock.
@@ -792,6 +869,139 @@ def run(args):
                  % (len(leaves), most[0], most[1], LEAF_SINKS, listed(crowded)))
 
     # ==================================================================
+    # Spare clock gates
+    # ==================================================================
+
+    # Gate groups
+    group_faults = []
+    groups = max(pool.groups) + 1 if pool.groups else 0
+    for group in range(groups):
+        members = pool.groups.get(group, {})
+        for function in ("cgate", "tielo", "tiehi"):
+            if function not in members:
+                group_faults.append("spare_g%02d_%s_0 missing" % (group, function))
+        for function, name in sorted(members.items()):
+            if pool.master(name) != GATE_CELLS[function]:
+                group_faults.append("%s is %s, not %s" % (name, pool.master(name), GATE_CELLS[function]))
+            elif layout.components[name][1] is None:
+                group_faults.append("%s unplaced" % name)
+    report.check("spare gate groups", bool(pool.groups) and not group_faults,
+                 "%s of a clock gate, a tie-low and a tie-high, %s%s"
+                 % (counted(groups, "gate group"),
+                    counted(sum("sebuf" in members for members in pool.groups.values()), "scan enable buffer"),
+                    listed(group_faults) if pool.groups else ": no instance named spare_gNN_*"))
+
+    # A gate is opened only by a listed move of GATE onto its own
+    # group's tie-high net.
+    opened, shut, enable_faults = [], [], []
+    for gate in pool.gates:
+        low, high = pool.group_cell(gate, "tielo"), pool.group_cell(gate, "tiehi")
+        net = layout.net_of.get((gate, "GATE"))
+        change = changes.pins.get((gate, "GATE")) if changes else None
+        if net is None:
+            enable_faults.append("%s/GATE unconnected" % gate)
+            continue
+        drivers = layout.drivers(net, library)
+        others = ["%s/%s" % term for term in layout.nets[net] if term not in drivers and term != (gate, "GATE")]
+        if change is not None and change[0] == net and drivers != [(high, "L_HI")]:
+            enable_faults.append("%s/GATE moved onto net %s (driven by %s) by line %d of %s, "
+                                 "but only its own tie-high net %s opens it"
+                                 % (gate, net, ", ".join(term_name(term) for term in drivers) or "nothing",
+                                    change[1], changes.path, "spare_g%02d_hi_0" % pool.gate_cells[gate][0]))
+        elif drivers == [(low, "L_LO")] and low is not None:
+            if others:
+                enable_faults.append("%s/GATE on tie-low net %s, which also loads %s" % (gate, net, others[0]))
+            else:
+                shut.append(gate)
+        elif drivers == [(high, "L_HI")] and high is not None:
+            if change is None or change[0] != net:
+                enable_faults.append("%s/GATE on its tie-high net %s, %s" % (
+                    gate, net, "not in the change list" if changes else "with no change list that opens it"))
+            else:
+                opened.append(gate)
+        else:
+            enable_faults.append("%s/GATE on net %s driven by %s, not its own tie-low %s"
+                                 % (gate, net, ", ".join(term_name(term) for term in drivers) or "nothing", low))
+    for flop in used:
+        gate = pool.clock_source(flop)[2] if flop in pool.cells else None
+        if gate is not None and gate not in opened:
+            enable_faults.append("%s used behind %s, which the change list leaves shut" % (flop, gate))
+    report.check("spare gate enables", bool(pool.gates) and not enable_faults,
+                 "%d of %d spare gates shut by their own tie-low%s%s"
+                 % (len(shut), len(pool.gates),
+                    ", %d opened onto their own tie-high by the change list" % len(opened) if changes else "",
+                    listed(enable_faults)))
+
+    # Test enables
+    test_faults, test_nets, most_buffers, tested = [], set(), 0, 0
+    for gate in pool.gates:
+        net = layout.net_of.get((gate, "SCE"))
+        test_nets.add(net)
+        for buffers in range(TRACE_HOPS):
+            if net is None:
+                test_faults.append("%s/SCE unconnected on the way to %s" % (gate, SCAN_ENABLE))
+                break
+            drivers = layout.drivers(net, library)
+            if len(drivers) != 1:
+                test_faults.append("%s/SCE: net %s has %d drivers" % (gate, net, len(drivers)))
+                break
+            instance, pin = drivers[0]
+            if instance == "PIN":
+                if pin != SCAN_ENABLE:
+                    test_faults.append("%s/SCE reaches port %s" % (gate, pin))
+                else:
+                    tested += 1
+                    most_buffers = max(most_buffers, buffers)
+                break
+            if not BUFFER.match(pool.master(instance)):
+                test_faults.append("%s/SCE: net %s driven by %s (%s)" % (gate, net, instance, pool.master(instance)))
+                break
+            net = layout.net_of.get((instance, "A"))
+        else:
+            test_faults.append("%s/SCE reaches no port within %d buffers" % (gate, TRACE_HOPS))
+    report.check("spare gate test", bool(pool.gates) and not test_faults,
+                 "%d of %d spare gates with SCE on %s, %s, at most %s on the way%s"
+                 % (tested, len(pool.gates), SCAN_ENABLE, counted(len(test_nets - {None}), "SCE net"),
+                    counted(most_buffers, "buffer"), listed(test_faults)))
+
+    # Open tie-high nets
+    high_faults, open_nets, carrying = [], 0, 0
+    for group in range(groups):
+        high = pool.groups.get(group, {}).get("tiehi")
+        if high is None:
+            continue
+        net = layout.net_of.get((high, "L_HI"))
+        if net is None:
+            high_faults.append("%s/L_HI on no net" % high)
+            continue
+        gate = pool.groups[group].get("cgate")
+        loads = [term for term in layout.nets[net] if term != (high, "L_HI")]
+        strangers = [term for term in loads if not (term == (gate, "GATE") and gate in opened)]
+        high_faults += ["net %s of %s loads %s" % (net, high, term_name(term)) for term in strangers]
+        open_nets += not loads
+        carrying += bool(loads) and not strangers
+    report.check("spare gate tie-high", bool(pool.gates) and not high_faults,
+                 "%d of %d tie-high nets of spare gate groups without loads%s%s"
+                 % (open_nets, len([group for group in pool.groups.values() if "tiehi" in group]),
+                    ", %d carrying their opened gate" % carrying if changes else "",
+                    listed(high_faults)))
+
+    # Flops of each gate
+    counts = {gate: len(served.get(gate, ())) for gate in pool.gates}
+    load_faults = ["%s serves %d flops" % (gate, counts[gate]) for gate in pool.gates if counts[gate] > gate_flops]
+    load_faults += ["%s serves no flop" % gate for gate in pool.gates if counts[gate] == 0]
+    gate_ports = defaultdict(int)
+    for gate in pool.gates:
+        gate_ports[pool.gate_clock(gate)[0] or "no clock"] += 1
+    port_order = list(CLOCK_PORTS) + ([] if "no clock" not in gate_ports else ["no clock"])
+    most = max(pool.gates, key=lambda gate: (counts[gate], gate)) if pool.gates else None
+    fewest = min(pool.gates, key=lambda gate: (counts[gate], gate)) if pool.gates else None
+    report.check("flops per spare gate", bool(pool.gates) and not load_faults,
+                 "gates %s; most %d flops (%s), fewest %d (%s), limit %d%s"
+                 % (", ".join("%s %d" % (port, gate_ports[port]) for port in port_order),
+                    counts.get(most, 0), most, counts.get(fewest, 0), fewest, gate_flops, listed(load_faults)))
+
+    # ==================================================================
     # Scan
     # ==================================================================
 
@@ -821,12 +1031,13 @@ def run(args):
     # ==================================================================
 
     handed = read_list(args.list)
-    differences = ["%s not in the list" % name for name in sorted(set(pool.cells) - set(handed))]
-    differences += ["%s listed but not in the DEF" % name for name in sorted(set(handed) - set(pool.cells))]
+    names = set(pool.names())
+    differences = ["%s not in the list" % name for name in sorted(names - set(handed))]
+    differences += ["%s listed but not in the DEF" % name for name in sorted(set(handed) - names)]
     differences += ["%s listed as %s, placed as %s" % (name, handed[name], pool.master(name))
-                    for name in sorted(set(handed) & set(pool.cells)) if handed[name] != pool.master(name)]
+                    for name in sorted(set(handed) & names) if handed[name] != pool.master(name)]
     report.check("hand-off count", bool(pool.cells) and not differences,
-                 "%d spare cells in the DEF, %d in %s%s" % (len(pool.cells), len(handed), args.list,
+                 "%d spare cells in the DEF, %d in %s%s" % (len(names), len(handed), args.list,
                                                              listed(differences)))
 
     # ==================================================================
@@ -860,13 +1071,20 @@ def run(args):
             changed += len(pins)
             unlisted += ["%s/%s on net %s not in the change list" % (name, pin, net or "none")
                          for pin, net in pins if (name, pin) not in changes.pins]
+        for gate in pool.gates:
+            net = layout.net_of.get((gate, "GATE"))
+            if layout.drivers(net, library) == [(pool.group_cell(gate, "tielo"), "L_LO")]:
+                continue
+            changed += 1
+            if (gate, "GATE") not in changes.pins:
+                unlisted.append("%s/GATE on net %s not in the change list" % (gate, net or "none"))
         report.check("spare changes listed", not unlisted,
                      "%d spare pins off their ties or driving loads, %d of them listed%s"
                      % (changed, changed - len(unlisted), listed(unlisted)))
 
         for name in used:
-            report.figure("used spare", "%s (%s, c%03d): %s"
-                          % (name, pool.master(name), pool.cells[name][0],
+            report.figure("used spare", "%s (%s, %s): %s"
+                          % (name, pool.master(name), pool.label(name),
                              ", ".join("%s %s" % term for term in changes.pins_of(name))))
 
     # ==================================================================
@@ -874,23 +1092,24 @@ def run(args):
     # ==================================================================
 
     spare_area = sum(library.sizes[pool.master(name)][0] * library.sizes[pool.master(name)][1]
-                     for name in pool.cells)
+                     for name in pool.names())
     south_clusters = [cluster for cluster, centre in centres if centre[1] < south]
     report.figure("clusters", "%d, %d complete, %d in the south strip, %d with a flop on cfg_clk"
                   % (top + 1, len(complete), len(south_clusters), len(cfg_clusters)))
-    report.figure("spare cells", "%d, %.1f um2, %.2f%% of %.1f um2 of standard cells without fill"
-                  % (len(pool.cells), spare_area, 100.0 * spare_area / (spare_area + logic_area)
+    report.figure("spare cells", "%d, %d of them in %d gate groups, %.1f um2, %.2f%% of %.1f um2 "
+                  "of standard cells without fill"
+                  % (len(pool.names()), len(pool.gate_cells), groups, spare_area, 100.0 * spare_area / (spare_area + logic_area)
                      if spare_area + logic_area else 0.0, spare_area + logic_area))
     report.figure("distance", "largest %.1f um, mean %.1f um"
                   % (worst[0], sum(distances) / len(distances) if distances else 0.0))
 
     # Distance to what is left of the pool, after the used spares
     if changes:
-        spent = {pool.cells[name][0] for name in used}
+        spent = {pool.cells[name][0] for name in used if name in pool.cells}
         untouched = [(cluster, centre) for cluster, centre in centres if cluster not in spent]
         report.figure("remaining pool", "%d of %d complete clusters with no used cell, %s"
                       % (len(untouched), len(centres), reach_figures(untouched, points, reach)))
-        for function in sorted({pool.cells[name][1] for name in used}):
+        for function in sorted({pool.cells[name][1] for name in used if name in pool.cells}):
             holding = [(cluster, centre) for cluster, centre in centres
                        if any(kind == function and name not in used
                               for (kind, _), name in pool.clusters[cluster].items())]

@@ -32,8 +32,11 @@ eco-check-spares: $(ECO_SPARE_LIST) $(ECO_CHANGES) checks/check_spares.py
 
 # The cases come from tests/cases/spares/make_cases.py, which
 # check-spares-bad compares with the committed files. The listed change
-# must pass, and a spare used but not listed must fail.
-eco-check-spares-bad: checks/check_spares.py $(SPARE_CASES)/eco_changes.txt
+# must pass, and a spare used but not listed must fail. A used spare flop
+# whose gate is opened onto its own tie-high net must pass, and one whose
+# gate is moved onto a unit's enable must fail.
+eco-check-spares-bad: checks/check_spares.py $(SPARE_CASES)/eco_changes.txt \
+                      $(SPARE_CASES)/eco_opened_changes.txt $(SPARE_CASES)/eco_unit_enable_changes.txt
 	mkdir -p $(ECO_CHECKS)
 	$(PYTHON) checks/check_spares.py $(SPARE_CASES)/eco_used.def --list $(SPARE_CASES)/spares.csv \
 	  --changes $(SPARE_CASES)/eco_changes.txt > $(ECO_CHECKS)/spares_used.txt \
@@ -45,6 +48,16 @@ eco-check-spares-bad: checks/check_spares.py $(SPARE_CASES)/eco_changes.txt
 	cat $(ECO_CHECKS)/spares_unlisted.txt
 	grep -q 'FAIL  spare changes listed .*spare_c001_inv_0/A on net q_core_reg_0 not in the change list' \
 	  $(ECO_CHECKS)/spares_unlisted.txt
+	$(PYTHON) checks/check_spares.py $(SPARE_CASES)/eco_opened.def --list $(SPARE_CASES)/spares.csv \
+	  --changes $(SPARE_CASES)/eco_opened_changes.txt > $(ECO_CHECKS)/spares_opened.txt \
+	  || { cat $(ECO_CHECKS)/spares_opened.txt; false; }
+	grep -q 'PASS  spare gate enables .*, 1 opened onto their own tie-high by the change list' \
+	  $(ECO_CHECKS)/spares_opened.txt
+	! $(PYTHON) checks/check_spares.py $(SPARE_CASES)/eco_unit_enable.def --list $(SPARE_CASES)/spares.csv \
+	  --changes $(SPARE_CASES)/eco_unit_enable_changes.txt > $(ECO_CHECKS)/spares_unit_enable.txt
+	cat $(ECO_CHECKS)/spares_unit_enable.txt
+	grep -q 'FAIL  spare gate enables .*spare_g00_cgate_0/GATE moved onto net q_core_reg_2 .*only its own tie-high net spare_g00_hi_0 opens it' \
+	  $(ECO_CHECKS)/spares_unit_enable.txt
 
 ci: eco-check-spares-bad
 

@@ -21,6 +21,10 @@ read_routed_block
 read_spef $views/${top}_$corner.spef
 read_constraints $sdc_func
 
+# The spare clock gates are shut in function mode. With scan_en free, as
+# in shift, their flops count among the sinks.
+unset_case_analysis [get_ports scan_en]
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 

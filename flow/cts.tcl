@@ -40,8 +40,9 @@ buffer_ports
 set unit_gates {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $clock_gate &&
-      [lindex [split [$inst getName] .] end] eq $unit_gate_cell} {
+  set path [split [$inst getName] .]
+  if {[[$inst getMaster] getName] eq $clock_gate && [llength $path] == 2 &&
+      [lindex $path end] eq $unit_gate_cell} {
     lappend unit_gates $inst
   }
 }
@@ -59,12 +60,36 @@ foreach name [lsort [lmap inst $unit_gates { $inst getName }]] {
   incr index
 }
 
+# The spare clock gates stand in the rows above them, so that the running
+# trunk ends at the gates and each spare branch starts at the root. They
+# stay touchable until the tree is built, since the tree builder buffers
+# their branches.
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g\d+_cgate_\d+$} [$inst getName]]} {
+    lappend spare_gates $inst
+  }
+}
+if {![llength $spare_gates]} {
+  error "no spare clock gate found"
+}
+set index 0
+foreach name [lsort [lmap inst $spare_gates { $inst getName }]] {
+  set inst   [$block findInst $name]
+  set column [expr {$index % $spare_gate_columns}]
+  set row    [expr {$unit_gate_row + 1 + $index / $spare_gate_columns}]
+  set offset [expr {($column - ($spare_gate_columns - 1) / 2.0) * $spare_gate_pitch}]
+  $inst setLocation [expr {round($clock_x + $offset * $dbu)}] \
+                    [expr {[$core yMin] + round($row * $row_height * $dbu)}]
+  incr index
+}
+
 # Every other clock gate moves to the middle of its sinks. Placement puts
 # a gate near its enable logic, and a gate 700 um from its registers made
 # the latest sinks of the clk tree.
 set moved 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate || $inst in $unit_gates} {
+  if {[[$inst getMaster] getName] ne $clock_gate || $inst in $unit_gates || $inst in $spare_gates} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
@@ -90,7 +115,7 @@ puts "clock gates moved to their sinks: $moved"
 # Legal first, then fixed, since the tree builder would move them to
 # the middle of their loads.
 detailed_placement
-foreach inst $unit_gates {
+foreach inst [concat $unit_gates $spare_gates] {
   $inst setPlacementStatus FIRM
 }
 
@@ -103,8 +128,8 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Spare flops are sinks of the built tree, and from here on as fixed as
-# the other spares.
+# Spare flops and spare clock gates are parts of the built tree, and from
+# here on as fixed as the other spares.
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match spare_*_flop_* [$inst getName]]} {
@@ -112,7 +137,10 @@ foreach inst [$block getInsts] {
     incr spare_flops
   }
 }
-puts "spare flops held: $spare_flops"
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
+puts "spare flops held: $spare_flops, spare clock gates held: [llength $spare_gates]"
 
 # A tree buffer that the builder left outside the box of its driver and
 # loads only adds wire. Where it also stands beyond the spare placing

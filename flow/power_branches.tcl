@@ -68,6 +68,8 @@ proc cell_kind {inst} {
   set master [$inst getMaster]
   if {[string match clkbuf_* $name] || [string match *_root_delay* $name]} {
     return buffer
+  } elseif {[regexp {^spare_g[0-9]+_cgate_[0-9]+$} $name]} {
+    return spare_gate
   } elseif {[string match *lgcp* [$master getName]]} {
     return gate
   } elseif {[$master isBlock]} {
@@ -80,7 +82,7 @@ proc cell_kind {inst} {
   return other
 }
 
-proc walk {net clock gated} {
+proc walk {net clock branch} {
   global kind_of place_of loads
   set driver ""
   foreach iterm [$net getITerms] {
@@ -102,20 +104,26 @@ proc walk {net clock gated} {
     }
     set kind [cell_kind $inst]
     dict set kind_of $name $kind
-    dict set place_of $name [list $clock $gated]
-    if {$kind ni {buffer gate}} {
+    dict set place_of $name [list $clock $branch]
+    if {$kind ni {buffer gate spare_gate}} {
       continue
+    }
+    set below $branch
+    if {$branch eq "ungated" && $kind eq "gate"} {
+      set below gated
+    } elseif {$branch eq "ungated" && $kind eq "spare_gate"} {
+      set below spare
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        walk [$output getNet] $clock [expr {$gated || $kind eq "gate"}]
+        walk [$output getNet] $clock $below
       }
     }
   }
 }
 
 foreach clock {clk cfg_clk} {
-  walk [[$block findBTerm $clock] getNet] $clock 0
+  walk [[$block findBTerm $clock] getNet] $clock ungated
 }
 
 # Sinks below each cell: registers, spare flops and SRAMs, through gates
@@ -175,8 +183,7 @@ proc buffer_class {name} {
 set classes [dict create]
 set wire    [dict create]
 foreach name [dict keys $kind_of] {
-  lassign [dict get $place_of $name] clock gated
-  set branch [expr {$gated ? "gated" : "ungated"}]
+  lassign [dict get $place_of $name] clock branch
   set kind [dict get $kind_of $name]
   if {$kind eq "buffer"} {
     set class "$clock $branch buffer [buffer_class $name]"
@@ -188,7 +195,7 @@ foreach name [dict keys $kind_of] {
   # Routed length of the clock net that the cell drives
   set length 0
   foreach iterm [[$block findInst $name] getITerms] {
-    if {$kind ni {buffer gate} || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {$kind ni {buffer gate spare_gate} || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set routed [[$iterm getNet] getWire]
@@ -203,7 +210,7 @@ foreach name [dict keys $kind_of] {
 set missed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $kind_of $name] && [cell_kind $inst] in {buffer gate register spare_flop}} {
+  if {![dict exists $kind_of $name] && [cell_kind $inst] in {buffer gate spare_gate register spare_flop}} {
     lappend missed $name
   }
 }
@@ -262,11 +269,99 @@ foreach class [lsort [dict keys $classes]] {
     [llength $names] [dict get $counts register] [dict get $counts spare_flop] \
     [expr {double([dict get $wire $class]) / $dbu}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$total * 1e3}]]
 }
+# The spare pool: its flops and gates, every cell behind a spare gate and
+# the ungated buffers that serve spare flops alone
+set pool 0.0
+set pool_cells 0
+foreach class [dict keys $classes] {
+  lassign $class clock branch kind role reach
+  if {$branch eq "spare" || $kind in {spare_flop spare_gate} || ($branch eq "ungated" && $reach eq "spare_only")} {
+    foreach name [dict get $classes $class] {
+      set pool [expr {$pool + [lindex [dict get $power $name] 3]}]
+      incr pool_cells
+    }
+  }
+}
+lappend lines [format "%-41s %6d %56.3f" "spare pool" $pool_cells [expr {$pool * 1e3}]]
 set missed_power 0.0
 foreach name $missed {
   set missed_power [expr {$missed_power + [lindex [dict get $power $name] 3]}]
 }
 lappend lines [format "%-41s %6d %56.3f" "off every tree" [llength $missed] [expr {$missed_power * 1e3}]]
+
+# ======================================================================
+# Registers on the ungated branches
+# ======================================================================
+
+# Each register that no clock gate stands above is filed under its RTL
+# register (the name without bit index and cell suffix), with the leaf
+# buffers that clock it. A leaf's power is shared among its sinks, so
+# that a group's leaf figure is what its registers cost the tree's last
+# level. A register with an enable has one in its cell suffix.
+set groups [dict create]
+set leaf_of [dict create]
+dict for {driver names} $loads {
+  foreach name $names {
+    dict set leaf_of $name $driver
+  }
+}
+foreach name [dict keys $kind_of] {
+  lassign [dict get $place_of $name] clock branch
+  if {[dict get $kind_of $name] ne "register" || $branch ne "ungated"} {
+    continue
+  }
+  regsub {\$_.*$} $name {} base
+  regsub -all {\\?\[[0-9]+\\?\]} $base {} base
+  dict lappend groups "$clock $base" $name
+}
+
+proc leaf_share {name} {
+  global leaf_of loads power
+  if {![dict exists $leaf_of $name]} {
+    return 0.0
+  }
+  set leaf [dict get $leaf_of $name]
+  if {![dict exists $power $leaf]} {
+    return 0.0
+  }
+  expr {[lindex [dict get $power $leaf] 3] / [llength [dict get $loads $leaf]]}
+}
+
+set rows {}
+foreach key [dict keys $groups] {
+  set names [dict get $groups $key]
+  set register 0.0
+  set leaf 0.0
+  set leaves {}
+  set enables 0
+  foreach name $names {
+    set register [expr {$register + [lindex [dict get $power $name] 3]}]
+    set leaf [expr {$leaf + [leaf_share $name]}]
+    if {[dict exists $leaf_of $name]} {
+      lappend leaves [dict get $leaf_of $name]
+    }
+    if {[regexp {\$_[A-Z]*E_} $name]} {
+      incr enables
+    }
+  }
+  set enable [expr {$enables == 0 ? "no" : ($enables == [llength $names] ? "yes" : "mixed")}]
+  lappend rows [list {*}$key [llength $names] [llength [lsort -unique $leaves]] $enable \
+    [expr {$register * 1e3}] [expr {$leaf * 1e3}] [expr {($register + $leaf) * 1e3}]]
+}
+lappend lines "" [format "# registers on ungated branches, %s window, by RTL register" $window] \
+  [format "%-8s %-44s %5s %6s %-6s %8s %8s %8s" clock register bits leaves enable reg_mw leaf_mw total_mw]
+set total_register 0.0
+set total_leaf 0.0
+set total_bits 0
+foreach row [lsort -real -decreasing -index 7 $rows] {
+  lappend lines [format "%-8s %-44s %5d %6d %-6s %8.4f %8.4f %8.4f" {*}$row]
+  set total_register [expr {$total_register + [lindex $row 5]}]
+  set total_leaf [expr {$total_leaf + [lindex $row 6]}]
+  incr total_bits [lindex $row 2]
+}
+lappend lines [format "%-8s %-44s %5d %6s %-6s %8.4f %8.4f %8.4f" all "[llength $rows] registers" $total_bits - - \
+  $total_register $total_leaf [expr {$total_register + $total_leaf}]]
+
 set file [open $output w]
 puts $file [join $lines \n]
 close $file

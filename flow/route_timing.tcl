@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] constraint_check.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $threads
 
@@ -50,10 +51,7 @@ read_constraints $sdc
 # Constraint coverage
 # ======================================================================
 
-check_setup -verbose > $prefix.check_setup.txt
-if {[file size $prefix.check_setup.txt] > 0} {
-  error "constraint check in $mode mode at $corner: see $prefix.check_setup.txt"
-}
+check_constraints $prefix.check_setup.txt "in $mode mode at $corner" [expr {$mode eq "func"}]
 
 # ======================================================================
 # Slack, paths and clocks

@@ -174,6 +174,14 @@ set spare_tie_loads    8
 set spare_clock_flops  8
 set spare_channel_gap  10.0
 
+# Spare flops stand behind spare clock gates, one for each region of at
+# most this many flops of one clock, so that opening one for a fix
+# restarts only its region. The gates stand by the clock entry in rows
+# above the unit group gates, this many to a row at this pitch.
+set spare_gate_flops   16
+set spare_gate_columns 9
+set spare_gate_pitch   9.6
+
 # The outline counts the spares before they exist: one cluster for each
 # grid square of the area left beside the macros, and a share more for
 # the dense squares and the cells that the grid leaves too far away.

@@ -586,6 +586,118 @@ foreach port {clk cfg_clk} {
 }
 
 # ======================================================================
+# Spare clock gates
+# ======================================================================
+
+# Each spare flop is a sink behind a spare clock gate of its clock, so
+# that the spare pool stands still in every functional cycle. A gate
+# serves one region of at most spare_gate_flops flops, which bisection
+# of the clock's spare flops along the longer side gives. Its functional
+# enable is on a tie-low net of its own and its test enable on scan_en,
+# as on every gate, so that scan shift clocks each flop. A tie-high cell
+# beside it drives an open net, onto which a later metal-only fix moves
+# the enable to open the gate. The gates stand by the clock entry; the
+# clock tree stage places them beside the unit group gates.
+proc region_split {flops limit} {
+  if {[llength $flops] <= $limit} {
+    return [list $flops]
+  }
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $flops]
+  set half [expr {[llength $sorted] / 2}]
+  concat [region_split [lrange $sorted 0 $half-1] $limit] [region_split [lrange $sorted $half end] $limit]
+}
+
+set gate_regions {}
+foreach port {clk cfg_clk} {
+  set flops {}
+  foreach iterm [[dict get $clock_nets $port] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^spare_c\d+_flop_\d+$} [$inst getName]]} {
+      lappend flops [list $inst {*}[centre_of $inst]]
+    }
+  }
+  foreach region [region_split $flops $spare_gate_flops] {
+    lappend gate_regions [list $port $region]
+  }
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_x      [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set se_net      NULL
+set se_nets     {}
+set gate_report {}
+foreach entry $gate_regions {
+  lassign $entry port region
+  set index  [llength $gate_report]
+  set prefix [format spare_g%02d $index]
+  set column [expr {$index % $spare_gate_columns}]
+  set row    [expr {$unit_gate_row + 1 + $index / $spare_gate_columns}]
+  set x [expr {round($gate_x + ($column - ($spare_gate_columns - 1) / 2.0) * [um $spare_gate_pitch])}]
+  set y [expr {[$core yMin] + $row * $row_step}]
+
+  set gate  [odb::dbInst_create $block [$db findMaster $clock_gate] ${prefix}_cgate_0]
+  set low   [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_0]
+  set high  [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tiehi_0]
+  set cell_x $x
+  foreach inst [list $gate $low $high] {
+    set orient [segment_holds $y $cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]]
+    if {$orient ne ""} {
+      $inst setOrient $orient
+    }
+    $inst setLocation $cell_x $y
+    $inst setPlacementStatus PLACED
+    set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+  }
+
+  # Enables: tie-low on GATE, scan_en through a buffer for each eight
+  set low_net [odb::dbNet_create $block ${prefix}_lo_0]
+  [$low findITerm L_LO] connect $low_net
+  [$gate findITerm GATE] connect $low_net
+  $low_net setDoNotTouch 1
+  set high_net [odb::dbNet_create $block ${prefix}_hi_0]
+  [$high findITerm L_HI] connect $high_net
+  $high_net setDoNotTouch 1
+  if {$index % $scan_enable_fanout == 0} {
+    set se_buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] ${prefix}_sebuf_0]
+    $se_buffer setLocation $x [expr {$y + $row_step}]
+    $se_buffer setPlacementStatus PLACED
+    set se_net [odb::dbNet_create $block ${prefix}_se_0]
+    $scan_enable setDoNotTouch 0
+    [$se_buffer findITerm A] connect $scan_enable
+    $scan_enable setDoNotTouch 1
+    [$se_buffer findITerm X] connect $se_net
+    $se_buffer setDoNotTouch 1
+    lappend se_nets $se_net
+  }
+  [$gate findITerm SCE] connect $se_net
+
+  # Clocks: the gate on its port's net, its flops on the gated net
+  [$gate findITerm CLK] connect [dict get $clock_nets $port]
+  set gclk [odb::dbNet_create $block ${prefix}_gclk]
+  [$gate findITerm GCLK] connect $gclk
+  foreach flop $region {
+    set clock_pin [[lindex $flop 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gclk
+  }
+  foreach inst [list $low $high] {
+    $inst setDoNotTouch 1
+  }
+  lappend gate_report [list $prefix $port [llength $region]]
+}
+foreach net $se_nets {
+  $net setDoNotTouch 1
+}
+if {![llength $gate_report]} {
+  error "no spare flop found for a spare clock gate"
+}
+
+# ======================================================================
 # Results
 # ======================================================================
 
@@ -608,12 +720,17 @@ foreach {label value} [list \
   mixed_clusters    [llength [lsearch -all -index 3 $clusters {cfg_clk clk}]] \
   spare_cells       $spare_cells \
   spare_area_um2    [format %.1f $area] \
-  cluster_width_um  [format %.2f [expr {double($cluster_width) / $dbu}]]] {
+  cluster_width_um  [format %.2f [expr {double($cluster_width) / $dbu}]] \
+  spare_gates       [llength $gate_report]] {
   puts $report [format "%-18s %12s" $label $value]
 }
 foreach cluster $clusters {
   lassign $cluster prefix x y clock
   puts $report [format "%s  %9.2f %9.2f  %s" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $clock +]]
+}
+foreach gate $gate_report {
+  lassign $gate prefix port flops
+  puts $report [format "%s  %-8s %3d flops" $prefix $port $flops]
 }
 close $report
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] constraint_check.tcl]
 set_thread_count $threads
 
 set mode   $::env(MODE)
@@ -29,10 +30,7 @@ estimate_parasitics -placement
 
 # Any finding of the constraint check, an unconstrained endpoint first
 # among them, stops the flow.
-check_setup -verbose > $prefix.check_setup.txt
-if {[file size $prefix.check_setup.txt] > 0} {
-  error "constraint check in $mode mode at $corner: see $prefix.check_setup.txt"
-}
+check_constraints $prefix.check_setup.txt "in $mode mode at $corner" [expr {$mode eq "func"}]
 
 # ======================================================================
 # Slack and paths

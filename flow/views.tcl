@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] constraint_check.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] view_setup.tcl]
 set_thread_count $threads
@@ -32,9 +33,6 @@ read_spef $spef
 # ======================================================================
 
 read_constraints $views/$top.views.sdc
-check_setup -verbose > $views/logs/views_$corner.check_setup.txt
-if {[file size $views/logs/views_$corner.check_setup.txt] > 0} {
-  error "constraint check at $corner: see $views/logs/views_$corner.check_setup.txt"
-}
+check_constraints $views/logs/views_$corner.check_setup.txt "at $corner" 1
 
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib

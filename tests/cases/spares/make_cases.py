@@ -12,7 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
-from check_spares import TIE_LOADS, TIES, Library, read_mix  # noqa: E402
+from check_spares import CLOCK_PORTS, LEAF_SINKS, TIE_LOADS, TIES, Library, read_mix, read_settings  # noqa: E402
 import spare_list  # noqa: E402
 
 UNITS      = 1000
@@ -25,10 +25,27 @@ ROWS       = 154
 SITES      = 813
 CLUSTER_ROW_WIDTH = 40.0
 
-# Cluster 0 lies in the south strip, so its flops take cfg_clk.
-CLUSTERS = [(80.0, 30.0, "cfg_clknet_0"),
-            (280.0, 250.0, "clknet_1_0_clk"),
-            (80.0, 450.0, "clknet_1_1_clk")]
+# Clusters with the clocks of their two flops. Cluster 0 lies in the
+# south strip, so its flops take cfg_clk, and cluster 3 gives its second
+# flop to cfg_clk. The 17 clk flops split into gates of 8 and 9.
+CLUSTERS = [(80.0,  30.0,  ("cfg_clk", "cfg_clk")),
+            (280.0, 250.0, ("clk", "clk")),
+            (80.0,  450.0, ("clk", "clk")),
+            (280.0, 130.0, ("clk", "cfg_clk")),
+            (80.0,  250.0, ("clk", "clk")),
+            (180.0, 520.0, ("clk", "clk")),
+            (300.0, 520.0, ("clk", "clk")),
+            (20.0,  140.0, ("clk", "clk")),
+            (160.0, 360.0, ("clk", "clk")),
+            (340.0, 480.0, ("clk", "clk"))]
+
+# Spare clock gates stand by the clock entry, the tree's root nets feed
+# them, and every eighth gate group has a scan enable buffer.
+GATE_X             = 160.0
+GATE_Y             = 24.0
+GATE_PITCH         = 16.0
+SCAN_ENABLE_FANOUT = 8
+CLOCK_ROOTS        = {"clk": "clknet_0_clk", "cfg_clk": "cfg_clknet_0"}
 
 # Logic flops with their place and clock leaf, in scan order
 FLOPS = [("cfg_reg_0",         150.0, 60.0,  "cfg_clknet_0"),
@@ -74,12 +91,33 @@ class Design:
                 terms.remove((instance, pin))
         self.connect(net, instance, pin)
 
+    def centre(self, name, library):
+        cell, x, y, _ = self.components[name]
+        width, height = library.sizes[cell]
+        return (x / UNITS + width / 2, y / UNITS + height / 2)
+
+
+# Regions by halving along the longer side, as the flow forms them
+def region_split(points, limit):
+    if len(points) <= limit:
+        return [points]
+    spread_x = max(point[1] for point in points) - min(point[1] for point in points)
+    spread_y = max(point[2] for point in points) - min(point[2] for point in points)
+    axis = 1 if spread_x >= spread_y else 2
+    ordered = sorted(points, key=lambda point: point[axis])
+    half = len(ordered) // 2
+    return region_split(ordered[:half], limit) + region_split(ordered[half:], limit)
+
+
+def middle(points):
+    return (sum(point[1] for point in points) / len(points), sum(point[2] for point in points) / len(points))
+
 
 # ======================================================================
 # Good design
 # ======================================================================
 
-def build(library, mix):
+def build(library, mix, gate_flops):
     design = Design()
 
     # Clock trees
@@ -160,7 +198,8 @@ def build(library, mix):
     for _, cell, count in mix:
         for _, level in library.tied_inputs(cell):
             need["tie" + level] += count
-    for cluster, (x0, y0, leaf) in enumerate(CLUSTERS):
+    flop_clocks = {}
+    for cluster, (x0, y0, clocks) in enumerate(CLUSTERS):
         cells = [(function, index, cell) for function, cell, count in mix for index in range(count)]
         for kind in ("tielo", "tiehi"):
             cells += [(kind, index, TIES[kind][0]) for index in range(-(-need[kind] // TIE_LOADS))]
@@ -180,13 +219,55 @@ def build(library, mix):
             for pin, level in library.tied_inputs(cell):
                 loads[level].append((name, pin))
             if library.direction(cell, "CLK") == "INPUT":
-                design.connect(leaf, name, "CLK", "CLOCK")
+                flop_clocks[name] = clocks[index]
         for level, terms in loads.items():
             for position, (name, pin) in enumerate(terms):
                 design.connect("spare_c%03d_%s_%d" % (cluster, level, position // TIE_LOADS), name, pin)
 
     # A dangling net on a spare output, as the router may leave one
     design.connect("spare_c000_open_0", "spare_c000_buf4_0", "X")
+
+    # Spare clock gates, one for each region of at most gate_flops flops
+    regions = []
+    for port in CLOCK_PORTS:
+        points = [(name, *design.centre(name, library)) for name in sorted(flop_clocks) if flop_clocks[name] == port]
+        regions += [(port, region) for region in region_split(points, gate_flops)]
+    se_net = None
+    for index, (port, region) in enumerate(regions):
+        prefix = "spare_g%02d" % index
+        x = GATE_X + index * GATE_PITCH
+        design.place(prefix + "_cgate_0", "sg13g2_slgcp_1", x, GATE_Y)
+        design.place(prefix + "_tielo_0", "sg13g2_tielo", x + library.sizes["sg13g2_slgcp_1"][0], GATE_Y)
+        design.place(prefix + "_tiehi_0", "sg13g2_tiehi", x + library.sizes["sg13g2_slgcp_1"][0]
+                     + library.sizes["sg13g2_tielo"][0], GATE_Y)
+        design.connect(prefix + "_lo_0", prefix + "_tielo_0", "L_LO")
+        design.connect(prefix + "_lo_0", prefix + "_cgate_0", "GATE")
+        design.connect(prefix + "_hi_0", prefix + "_tiehi_0", "L_HI")
+        if index % SCAN_ENABLE_FANOUT == 0:
+            se_net = prefix + "_se_0"
+            design.place(prefix + "_sebuf_0", "sg13g2_buf_4", x, GATE_Y + ROW_HEIGHT)
+            design.connect("scan_en", prefix + "_sebuf_0", "A")
+            design.connect(se_net, prefix + "_sebuf_0", "X")
+        design.connect(se_net, prefix + "_cgate_0", "SCE")
+        design.connect(CLOCK_ROOTS[port], prefix + "_cgate_0", "CLK", "CLOCK")
+        design.connect(prefix + "_gclk", prefix + "_cgate_0", "GCLK", "CLOCK")
+
+        # Branch as the tree builder leaves it, a root buffer where the
+        # region needs more than one leaf
+        leaves = region_split(region, LEAF_SINKS)
+        source = prefix + "_gclk"
+        if len(leaves) > 1:
+            design.place("clkbuf_0_%s_gclk" % prefix, "sg13g2_buf_8", *middle(region))
+            design.connect(source, "clkbuf_0_%s_gclk" % prefix, "A", "CLOCK")
+            source = "clknet_0_%s_gclk" % prefix
+            design.connect(source, "clkbuf_0_%s_gclk" % prefix, "X", "CLOCK")
+        for number, leaf in enumerate(leaves):
+            buffer = "clkbuf_leaf_%d_%s_gclk" % (number, prefix)
+            design.place(buffer, "sg13g2_buf_4", *middle(leaf))
+            design.connect(source, buffer, "A", "CLOCK")
+            design.connect("clknet_leaf_%d_%s_gclk" % (number, prefix), buffer, "X", "CLOCK")
+            for name, _, _ in leaf:
+                design.connect("clknet_leaf_%d_%s_gclk" % (number, prefix), name, "CLK", "CLOCK")
     return design
 
 
@@ -208,9 +289,22 @@ def gated_leaf(design):
     design.move("spare_c001_flop_1", "CLK", "gclk_render")
 
 
+def running_leaf(design):
+    design.move("spare_c002_flop_0", "CLK", "clknet_1_1_clk")
+
+
 def tie_nine(design):
     name, pin = design.nets["spare_c001_lo_1"][1][-1]
     design.move(name, pin, "spare_c001_lo_0")
+
+
+def gate_tied_high(design):
+    design.move("spare_g01_cgate_0", "GATE", "spare_g01_hi_0")
+
+
+# The leaf of the 8 flops of gate 0 joins the branch of gate 1's 9.
+def gate_seventeen(design):
+    design.move("clkbuf_leaf_0_spare_g00_gclk", "A", "clknet_0_spare_g01_gclk")
 
 
 # A metal-only change in cluster 2: a spare buffer carries a start pulse
@@ -226,25 +320,47 @@ ECO_CHANGES = [("net", "eco_start_0"),
                ("pin", "spare_c002_diode_0", "A", "eco_start_0"),
                ("pin", "setup.phase[0]",     "D", "eco_phase_d")]
 
+# A spare flop of cluster 1 delays one input of the output NAND, and its
+# gate opens onto its own tie-high net.
+ECO_OPENED = [("net", "eco_delayed_q"),
+              ("pin", "spare_c001_flop_0", "D",    "q_core_reg_1"),
+              ("pin", "spare_c001_flop_0", "Q",    "eco_delayed_q"),
+              ("pin", "out_nand",          "B",    "eco_delayed_q"),
+              ("pin", "spare_g00_cgate_0", "GATE", "spare_g00_hi_0")]
 
-def eco_used(design):
-    for change in ECO_CHANGES:
-        if change[0] == "pin":
-            design.move(*change[1:])
+# The same change with the gate on the render group's enable
+ECO_UNIT_ENABLE = ECO_OPENED[:-1] + [("pin", "spare_g00_cgate_0", "GATE", "q_core_reg_2")]
+
+
+def eco(changes):
+    def change(design):
+        for entry in changes:
+            if entry[0] == "pin":
+                design.move(*entry[1:])
+    return change
 
 
 def eco_unlisted(design):
-    eco_used(design)
+    eco(ECO_CHANGES)(design)
     design.move("spare_c001_inv_0", "A", "q_core_reg_0")
 
 
-CASES = [("good",            "Spare pool that passes every item",          None),
-         ("cluster_removed", "Spare pool with cluster 1 removed",          cluster_removed),
-         ("output_loaded",   "Spare NAND2 output driving a logic input",   output_loaded),
-         ("gated_leaf",      "Spare flop clocked behind a clock gate",     gated_leaf),
-         ("tie_nine",        "Tie-low net with nine loads",                tie_nine),
-         ("eco_used",        "Spares used as eco_changes.txt lists",       eco_used),
-         ("eco_unlisted",    "Also a spare inverter used but not listed",  eco_unlisted)]
+CASES = [("good",            "Spare pool that passes every item",            None),
+         ("cluster_removed", "Spare pool with cluster 1 removed",            cluster_removed),
+         ("output_loaded",   "Spare NAND2 output driving a logic input",     output_loaded),
+         ("gated_leaf",      "Spare flop clocked behind a unit clock gate",  gated_leaf),
+         ("running_leaf",    "Spare flop on a running clk leaf",             running_leaf),
+         ("tie_nine",        "Tie-low net with nine loads",                  tie_nine),
+         ("gate_tied_high",  "Spare gate opened without a change list",      gate_tied_high),
+         ("gate_seventeen",  "Spare gate serving 17 flops",                  gate_seventeen),
+         ("eco_used",        "Spares used as eco_changes.txt lists",         eco(ECO_CHANGES)),
+         ("eco_unlisted",    "Also a spare inverter used but not listed",    eco_unlisted),
+         ("eco_opened",      "Spare flop used, its gate opened",             eco(ECO_OPENED)),
+         ("eco_unit_enable", "Spare flop used, its gate on a unit enable",   eco(ECO_UNIT_ENABLE))]
+
+CHANGE_LISTS = [("eco_changes.txt",             "eco_used",        ECO_CHANGES),
+                ("eco_opened_changes.txt",      "eco_opened",      ECO_OPENED),
+                ("eco_unit_enable_changes.txt", "eco_unit_enable", ECO_UNIT_ENABLE)]
 
 
 # ======================================================================
@@ -314,13 +430,13 @@ def write_def(design, path, description):
         target.write("\n".join(lines) + "\n")
 
 
-def write_changes(path):
+def write_changes(path, case, changes):
     lines = ["# " + "-" * 70,
-             "# %-16s  %s" % (os.path.basename(path), "Change list of the eco_used case"),
+             "# %-16s  Change list of the %s case" % (os.path.basename(path), case),
              "# " + "-" * 70,
              "# Generated by tests/cases/spares/make_cases.py; do not edit",
              "# kind  instance            pin  net"]
-    for change in ECO_CHANGES:
+    for change in changes:
         lines.append("  ".join("%-18s" % word if position == 1 else "%-4s" % word
                                for position, word in enumerate(change)).rstrip())
     with open(path, "w") as target:
@@ -332,12 +448,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the spare check's cases.")
     parser.add_argument("--out", default=HERE)
     parser.add_argument("--mix", default=os.path.join(ROOT, "flow", "spare_mix.txt"))
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--lef", default=os.path.join(platform, "sg13g2_stdcell.lef"))
     args = parser.parse_args()
 
     library = Library(args.lef)
     mix = read_mix(args.mix)
-    good = build(library, mix)
+    settings = read_settings(args.settings)
+    if not settings.get("spare_gate_flops", "").isdigit():
+        sys.exit("make_cases: %s sets no spare_gate_flops" % args.settings)
+    good = build(library, mix, int(settings["spare_gate_flops"]))
     os.makedirs(args.out, exist_ok=True)
     for name, description, change in CASES:
         design = copy.deepcopy(good)
@@ -345,7 +465,8 @@ def main():
             change(design)
         write_def(design, os.path.join(args.out, name + ".def"), description)
     spare_list.write(os.path.join(args.out, "good.def"), os.path.join(args.out, "spares.csv"), args.lef, args.mix)
-    write_changes(os.path.join(args.out, "eco_changes.txt"))
+    for name, case, changes in CHANGE_LISTS:
+        write_changes(os.path.join(args.out, name), case, changes)
 
 
 if __name__ == "__main__":
