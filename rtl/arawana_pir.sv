@@ -249,6 +249,7 @@ module arawana_pir #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .command_valid        (command_valid),
     .command_bits         (command_bits),
     .clear_valid          (clear_valid),

@@ -6,6 +6,7 @@ module pir_control (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst,
+  input  logic               scan_en,
 
   // Commands and error clears from the configuration side
   input  logic               command_valid,
@@ -203,8 +204,53 @@ module pir_control (
     end
   end
 
+  // Clocks of the parameter copies and the triangle count. Each group
+  // loads only at an acceptance, a counted triangle or the reset, so its
+  // gate's enable is that condition with the reset.
+  logic region_clock_enable;
+  logic sweep_copy_enable;
+  logic render_copy_enable;
+  logic triangle_clock_enable;
+  logic region_clk;
+  logic sweep_copy_clk;
+  logic render_copy_clk;
+  logic triangle_clk;
+
+  assign region_clock_enable   = rst | accepted[SWEEP] | accepted[RENDER];
+  assign sweep_copy_enable     = rst | accepted[SWEEP];
+  assign render_copy_enable    = rst | accepted[RENDER];
+  assign triangle_clock_enable = rst | accepted[RENDER] | (busy[RENDER] & tri_count_pulse);
+
+  pir_clock_gate region_gate (
+    .clk         (clk),
+    .enable      (region_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (region_clk)
+  );
+
+  pir_clock_gate sweep_copy_gate (
+    .clk         (clk),
+    .enable      (sweep_copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_copy_clk)
+  );
+
+  pir_clock_gate render_copy_gate (
+    .clk         (clk),
+    .enable      (render_copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (render_copy_clk)
+  );
+
+  pir_clock_gate triangle_gate (
+    .clk         (clk),
+    .enable      (triangle_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (triangle_clk)
+  );
+
   // Triangle counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge triangle_clk) begin
     if (rst | accepted[RENDER])
       triangles <= 16'd0;
     else if (busy[RENDER] & tri_count_pulse)
@@ -212,15 +258,34 @@ module pir_control (
   end
 
   // Parameter copies at acceptance
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_clk) begin
     if (rst) begin
       region_x0 <= '0;
       region_y0 <= '0;
       region_w  <= '0;
       region_h  <= '0;
+    end else if (accepted[SWEEP] | accepted[RENDER]) begin
+      region_x0 <= cfg_region_x0;
+      region_y0 <= cfg_region_y0;
+      region_w  <= cfg_region_w;
+      region_h  <= cfg_region_h;
+    end
+  end
+
+  always_ff @(posedge sweep_copy_clk) begin
+    if (rst) begin
       dem_rows  <= '0;
       sweep_dir <= '0;
       sun_tan   <= '0;
+    end else if (accepted[SWEEP]) begin
+      dem_rows  <= cfg_dem_rows;
+      sweep_dir <= cfg_sweep_dir;
+      sun_tan   <= cfg_sun_tan;
+    end
+  end
+
+  always_ff @(posedge render_copy_clk) begin
+    if (rst) begin
       pose_r    <= '{default: '0};
       pose_t    <= '{default: '0};
       focal     <= '0;
@@ -228,33 +293,24 @@ module pir_control (
       center_y  <= '0;
       znear     <= '0;
       sun       <= '{default: '0};
+    end else if (accepted[RENDER]) begin
+      pose_r    <= cfg_pose_r;
+      pose_t    <= cfg_pose_t;
+      focal     <= cfg_focal;
+      center_x  <= cfg_center_x;
+      center_y  <= cfg_center_y;
+      znear     <= cfg_znear;
+      sun       <= cfg_sun;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       chain_pos <= '0;
       frame_err <= '0;
-    end else begin
-      if (accepted[SWEEP] | accepted[RENDER]) begin
-        region_x0 <= cfg_region_x0;
-        region_y0 <= cfg_region_y0;
-        region_w  <= cfg_region_w;
-        region_h  <= cfg_region_h;
-      end
-      if (accepted[SWEEP]) begin
-        dem_rows  <= cfg_dem_rows;
-        sweep_dir <= cfg_sweep_dir;
-        sun_tan   <= cfg_sun_tan;
-      end
-      if (accepted[RENDER]) begin
-        pose_r    <= cfg_pose_r;
-        pose_t    <= cfg_pose_t;
-        focal     <= cfg_focal;
-        center_x  <= cfg_center_x;
-        center_y  <= cfg_center_y;
-        znear     <= cfg_znear;
-        sun       <= cfg_sun;
-      end
-      if (accepted[READOUT]) begin
-        chain_pos <= cfg_chain_pos;
-        frame_err <= sweep_fault | render_fault;
-      end
+    end else if (accepted[READOUT]) begin
+      chain_pos <= cfg_chain_pos;
+      frame_err <= sweep_fault | render_fault;
     end
   end
 
