@@ -461,3 +461,89 @@ never coincide. Back-to-back renders, a render accepted in the cycle after
 an abort, the four-cycle reset minimum, the timing of the new path at both
 corners and the absence of a new load on ``phase``'s output net were found
 sound as well.
+
+6. Review of release 1.6
+========================
+
+The idle power recovery of release 1.6 (Implementation Specification,
+section 18) was reviewed as a plan against the requirements, the
+architecture, the spare pool and release 1.5 plans, the project as it
+stood and the sign-off command's notes. The plan carried each fix before
+the spare clock gates and the clock-enable change were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A fix that opens a spare gate on a unit's enable breaks scan and
+       function. With the gate's test enable tied low, the flop that the
+       fix joins to a chain follows the functional enable in shift, misses
+       shift edges, and the scan flush of that chain fails. In function
+       mode the unit-group gate is shut in the cycle where a command is
+       accepted and at a pass's end, where release 1.3's extent flops would
+       have missed their loads (Implementation Specification, section
+       15.4).
+     - serious
+     - Every spare gate has its test enable on ``scan_en`` from creation. A
+       fix moves only the functional enable, from the group's tie-low net
+       to its tie-high net, and a unit's enable is never used.
+     - Own spare check, items ``spare gate enables`` and ``spare gate
+       test``, with cases ``gate_tied_high`` and ``eco_unit_enable``; scan
+       flush of the routed netlist; Integration Notes, section 9
+   * - Q2
+     - One gate for each quadrant restarts a quarter of the pool. With
+       about 61 spare flops behind each of four ``clk`` gates, the first
+       fix that uses one flop restarts all 61 with their leaves and branch,
+       about 0.6 mW, which takes idle from about 2.5 to 3.1 mW (about 6%),
+       and every later fix in that quadrant inherits the first one's
+       enable.
+     - serious
+     - One spare gate for each region of 8 to 16 spare flops of one clock,
+       all at the root, so that opening one restarts about 0.1 to 0.2 mW.
+     - Own spare check, item ``flops per spare gate``, with case
+       ``gate_seventeen``; power by branch in the run record
+   * - Q3
+     - The two idle goals contradict each other. 2.8 mW is 5% of release
+       1.5's full load, but full load falls to about 53 to 54 mW once the
+       spare branches stop, so an idle figure of 2.7 to 2.8 mW meets the mW
+       goal and misses 5% in the same run.
+     - serious
+     - One goal, the idle share at most 5% of the same run's full load at
+       each corner, with full load not above release 1.5's 56.07 mW. No
+       fixed idle figure in mW.
+     - ``make power-ratio`` at the three corners; power by group in the run
+       record
+   * - Q4
+     - The tree stage cannot take the spare gates as first planned. Marked
+       dont-touch at creation, as the pool's cells are, they stop the tree
+       builder, which is why spare flops are marked only after the tree,
+       and one drive-1 gate is left on about 61 flops against the fanout
+       limit. Left touchable, the step that moves every gate but the
+       unit-group gates to the middle of its sinks takes them out to their
+       regions, and the running trunk follows.
+     - serious
+     - The spare gates are placed and fixed beside the unit-group gates
+       before the tree, left out of the centring step, and marked
+       dont-touch only after the tree is built.
+     - The flow's clock tree stage; own spare check; sign-off
+       ``electrical`` and ``clocks``; power by branch in the run record
+
+The review also checked and found sound that the locked bench holds release
+1.5's phase cases, so the roll-in passes the lock, and that the chains'
+payload registers and the parameter copies load only under their enables
+while valid and ready stay ungated, so the ports can match release 1.5
+cycle for cycle with the three-cycle latency unchanged. Enable timing from
+the chained ports and through ``rst_n`` with gates at their sinks, spare
+gates without data paths, power windows taken from the run's own FIGURE
+lines, outline and utilization, and spare branches that reach no farther
+from the root than the unit-group branches were found sound as well, with
+the latest ``clk`` sink at 2.575 of 2.7 ns to be watched. The risk that the
+timer takes a tied gate as a constant was left to the first clock tree run.
+The flow's timer did so in function mode while the sign-off checks passed
+(Implementation Specification, section 18.4).

@@ -20,6 +20,11 @@ against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
 offset moves by the same step (section 2). Commit 513ebf1 still rebuilds
 release 1.3 and its views.
 
+Release 1.6 is a new layout built from the sources with the function of
+release 1.5. Its spare flops stand behind spare clock gates, and the
+control unit's parameter copies have clock gates of their own, to lower
+the idle power (sections 8 and 9). Its figures follow from its run record.
+
 1. Hand-off Views
 =================
 
@@ -41,11 +46,13 @@ arawana_pir_*.spef             Parasitics of each corner's extraction (slow, typ
                                fast)
 arawana_pir.func.sdc           Constraints of the functional mode
 arawana_pir.shift.sdc          Constraints of the shift mode
-arawana_pir.spares.csv         Every spare cell with its cluster, function, cell, place,
-                               clock port and leaf net or tie nets (section 9)
+arawana_pir.spares.csv         Every spare cell with its cluster or spare gate group,
+                               function, cell, place, clock port, leaf net and spare
+                               gate or tie nets (section 9)
 =============================  ==========================================================
 
-The views of release 1.5 have the same names under ``build/eco/views/``,
+A build of commit cc6cbc4 writes the views of release 1.5 under the same
+names in ``build/eco/views/``,
 with ``arawana_pir.spares.csv`` marking the spares in use, and
 ``build/eco/masks.txt`` lists the masks that differ from release 1.4:
 Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5.
@@ -217,10 +224,14 @@ processor must pace the two streams as follows.
 8. Power
 ========
 
-The standard-cell power below comes from the testbench's workload on the
-routed netlist, in its full-load window (render pass) and its idle window,
-from ``make power-ratio``. The SRAMs are listed apart and are not part of the
-ratio.
+The table below gives the standard-cell power of release 1.5 (Record 026),
+and the figures of release 1.6 follow from its run record. Release 1.5's
+figures equal release 1.4's within 0.01 mW. They come from the testbench's
+workload on the routed netlist, in its full-load window (render pass) and
+its idle window, by ``make power-ratio``. The SRAMs are listed apart and are
+not part of the ratio. In release 1.6 the clocks of the spare pool and of
+the control unit's parameter copies stand still in idle (Implementation
+Specification, section 18).
 
 ========  ===============  ===============  ============  ====================
 Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
@@ -230,45 +241,63 @@ slow      46.06            5.17             11.2%         5.36
 fast      68.11            7.68             11.3%         8.70
 ========  ===============  ===============  ============  ====================
 
-Of the idle power at the typical corner, 4.13 mW (65%) is the ungated part
-of the clock tree, 1.31 mW the registers, 0.65 mW the clock pins of the
-264 spare flops and 0.22 mW the clock gates (``make power-groups``). The
-57 leaf buffers that drive spare flops take 1.10 mW of the clock tree's
-share. In release 1.3 the idle share
-was 6.7%. The sign-off command's own estimate of the whole block over the
-workload, SRAMs included, is 52.8 mW at its default corner. All figures of
-this section are those of release 1.4 (Record 024).
+Of release 1.4's idle power at the typical corner (Record 024), 4.13 mW
+(65%) is the ungated part of the clock tree, 1.31 mW the registers, 0.65 mW
+the clock pins of the 264 spare flops and 0.22 mW the clock gates (``make
+power-groups``). The 57 leaf buffers that drive spare flops take 1.10 mW of
+the clock tree's share. In release 1.3 the idle share was 6.7%. The sign-off
+command's own estimate of release 1.4 over the workload, SRAMs included, is
+52.8 mW at its default corner.
 
 9. Spare Cells
 ==============
 
-The block carries 132 clusters of spare cells, 2,772 cells and 38,560 um2,
-placed, powered, tied and locked in the base layers (Implementation
-Specification, section 16). A cluster holds two each of NAND2, NOR2 and
-inverter, one each of AND2, OR2, MUX2, XOR2, AOI21 and OAI21, a buffer of
-drive 4, two scan flops, an antenna diode, and four tie-low and one tie-high
-cells. Every logic cell lies within 150 um of a cluster, and every flop
-within 150 um of a spare flop of its own clock. ``arawana_pir.spares.csv``
-lists every spare cell.
+The block carries clusters of spare cells, placed, powered, tied and locked
+in the base layers (Implementation Specification, section 16). A cluster
+holds two each of NAND2, NOR2 and inverter, one each of AND2, OR2, MUX2,
+XOR2, AOI21 and OAI21, a buffer of drive 4, two scan flops, an antenna
+diode, and four tie-low and one tie-high cells. Every logic cell lies within
+150 um of a cluster, and every flop within 150 um of a spare flop of its own
+clock. Release 1.5 carries 132 clusters, 2,772 cells and 38,560 um2, and
+the counts of release 1.6 follow from its run record.
+``arawana_pir.spares.csv`` lists every spare cell.
+
+Every spare flop sits behind the spare clock gate of its region, one gate
+for 8 to 16 spare flops of one clock, placed beside the unit-group gates at
+the clock entry (Implementation Specification, section 16.5). The gate's
+GATE input is on a tie-low net of its own, so the gate is shut in function
+mode, and its SCE input is on ``scan_en``, so scan shift clocks the flops.
+A tie-high cell beside each gate drives an open net for a later fix. The
+list names the gate of each spare flop (``clock_gate``) and the number of
+flops behind each gate (``flops``).
 
 A metal-only change may use any spare gate, buffer, flop or diode. It
 disconnects the inputs that it uses from their tie nets, connects them and
 the output by new wires, and leaves the other cells of the cluster tied. A
 spare flop keeps its clock pin on the leaf where it stands, so the trees,
-their insertion delay and their skew stay as built. A flop that holds state
-is joined to the nearest scan chain of its clock by metal, from the last
-flop of that chain to its ``SCD`` pin and from its ``Q`` to the chain's
-next stage or ``scan_out``, with ``SCE`` moved from its tie to the
-``scan_en`` buffer net beside it. ``RESET_B`` stays high unless the change
-needs the reset. The tie cells and the base cells must not move, and the
-abstract, views and pin order are written again after such a change.
+their insertion delay and their skew stay as built. A fix that uses a spare
+flop moves its gate's GATE from the tie-low net to the gate's tie-high net
+in metal, so that the flop runs on every edge. It also joins the flop to
+the nearest scan chain of its clock by metal, from the last flop of that
+chain to its ``SCD`` pin and from its ``Q`` to the chain's next stage or
+``scan_out``, with ``SCE`` moved from its tie to the ``scan_en`` buffer net
+beside it. ``RESET_B`` stays high unless the change needs the
+reset. The tie cells and the base cells must not move, and the abstract,
+views and pin order are written again after such a change.
 
-Release 1.5 uses five spares: the buf4 cells of clusters c009 and c035,
-the mux of c071 and the diodes of c035 and c071 (Implementation
-Specification, section 17.2). The spare check on its layout names them and
-holds every other item for the rest of the pool. The 129 clusters with no
-cell in use still reach every logic cell but 145 within 150 um (at most
-176.2 um), and every cluster but c009 and c035 keeps its buf4.
+A unit's gated enable must not be used to open a spare gate. A unit-group
+gate is shut in the cycles where a command is accepted and where a pass
+ends (Implementation Specification, section 15.4), so a flop behind it would
+miss its loads there. Opening one gate restarts its whole region of 8 to 16
+flops, their leaf buffers and the branch from the gate, in idle and at full
+load, and adds their clock power to the idle figure. A second fix in the
+same region adds nothing more. The spare check passes a gate as opened only
+when the change list moves its GATE onto its own tie-high net.
+
+Release 1.5 used five spares of the release 1.4 layout for its change of
+setup's ``phase`` register (Implementation Specification, section 17.2).
+Release 1.6 is a new layout with that change in its sources, and no spare
+is in use.
 
 10. Render Cycles
 =================

@@ -384,8 +384,49 @@ Readout             readout                                     readout, reset
 ==================  ==========================================  =================================
 
 Synthesis infers further gates for register banks with load enables, the
-register file included. The chains, the reset registers, the control unit, the
-AXI4-Lite handshake, status and interrupt stay on ungated branches.
+register file included. It left the control unit's parameter copies and
+triangle count on the ungated ``clk``, although they load only at a command's
+acceptance or on a counted triangle. From release 1.6 the control unit gives
+them four gates of its own, listed below. Each enable is the group's load
+condition with the core reset, and each gate moves to the middle of its
+sinks before the tree is built (section 13).
+
+==================  ==============================================  ====  ======================================
+Gate                Registers                                       Bits  Enabled while
+==================  ==============================================  ====  ======================================
+region_gate         ``region_x0``, ``region_y0``, ``region_w``,     40    SWEEP or RENDER accepted, reset
+                    ``region_h``
+sweep_copy_gate     ``dem_rows``, ``sweep_dir``, ``sun_tan``        30    SWEEP accepted, reset
+render_copy_gate    ``pose_r``, ``pose_t``, ``focal``,              336   RENDER accepted, reset
+                    ``center_x``, ``center_y``, ``znear``, ``sun``
+triangle_gate       ``triangles``                                   16    RENDER accepted, a counted triangle
+                                                                          of a render, reset
+==================  ==============================================  ====  ======================================
+
+The registers that stay on ungated branches are listed below with the
+reason for each. The others left there are single flags and counters of
+one or two bits.
+
+======================================================  ==============================================
+Registers                                               Reason
+======================================================  ==============================================
+Valid, ready and skid valid flags of both chains        Handshake of the fixed three-cycle latency
+Control ``busy``, ``busy_held``, ``events``,            Status and interrupt, which follow the
+``event_first``, ``errors``                             ``clk`` side with the bus idle
+``command_seen``, ``clear_seen``                        Edge detection of the commands from
+                                                        ``cfg_clk``
+``render_start``, ``sweep_start``, ``readout_start``,   One-cycle pulses of one flop each
+``zclear_start``
+Core and configuration reset registers                  Reset registers
+``mask_extent_w``, ``mask_extent_h``,                   Must load at a sweep's end (section 15.4)
+``mask_extent_valid``
+``chain_pos``, ``frame_err`` of the control unit        Three bits in all, too few to pay for a gate
+Register file's ``irq``, handshake and held flags on    AXI4-Lite handshake, status and interrupt
+``cfg_clk``
+======================================================  ==============================================
+
+Spare flops stand behind spare clock gates of their own, which are shut in
+function mode (section 16.5).
 
 6.3 Resets
 ----------
@@ -715,12 +756,28 @@ equals the patched copy that commit 513ebf1 makes, and the RTL's synthesis
 at the slow corner gives 77,840 logic cells (79,154 with buffers and ties),
 9,488 flops, 1,560 clock gates and 1,158,669 um2 of cell area (Record 021).
 
+Release 1.6 is a new base built from the sources, so the frozen RTL moves
+to commit 0a1142a. It holds release 1.5's change of setup's ``phase``
+register (section 17) in ``rtl/`` and ``tb/`` as plain sources, each file
+equal to the patched copy that commit cc6cbc4 makes. Its synthesis at the
+slow corner gives 76,831 logic cells (78,984 with buffers and ties), 9,488
+flops, 1,560 clock gates and 1,162,725 um2 of cell area. The later RTL
+change of this release is the clock-enable change of section 6.2, made for
+the idle power (section 18.3). Its synthesis gives 77,625 logic cells
+(79,039 with buffers and ties), 9,488 flops, 1,564 clock gates and
+1,157,852 um2 of cell area. Over the twelve bench runs its ports are
+identical to those of commit 0a1142a's RTL in every cycle
+(``make compare-release``).
+
 13. Clock trees
 ===============
 
 The four unit-group clock gates are placed in the rows just north of the
 clock entry at the south edge centre and fixed there, so that the ungated
-trunk stays short. The tree builder works with clusters of at most eight
+trunk stays short. The spare clock gates of section 16.5 stand in the rows
+above them, nine to a row at a 9.6 um pitch, and are fixed with them, so
+that the running trunk ends at the gates and each spare branch starts at
+the root. The tree builder works with clusters of at most eight
 sinks, because of the kit's fanout limit, and with its trunks on Metal4 to
 TopMetal1, and it uses buffers of size 4 and up, because size 2 buffers on
 the long wires behind the synthesized gates made both ends of the routed
@@ -730,16 +787,21 @@ the routed insertion delay in its 2.0 to 2.7 ns window. Their target of
 2.11 ns for the middle of the spread after the tree comes from the routed
 figures, which read the earliest sink 0.13 ns and the latest 0.24 ns later
 than the estimates there. Before the tree is built, every clock gate but the
-four unit-group gates moves to the middle of its sinks, since placement
-leaves a gate beside its enable logic and its gated branch would otherwise
-run back across the block (release 1.4 found the latest ``clk`` sinks
-behind gates 500 to 700 um from their registers). After the tree, a tree
-buffer that the builder left outside the box of its driver and loads, and
-beyond the spare cells' placing reach (section 16), moves to the nearest
-point of that box, where it saves wire and a cluster is near. The routed trees keep at least 50 ps inside every
-bound of section 6.1. After the tree the constraints are read again, so that
-the port budgets follow the tree, and setup and hold are repaired at both
-corners with 0.1 ns of hold margin at the SRAM clock pins.
+four unit-group gates and the spare clock gates moves to the middle of its
+sinks, since placement leaves a gate beside its enable logic and its gated
+branch would otherwise run back across the block (release 1.4 found the
+latest ``clk`` sinks behind gates 500 to 700 um from their registers). A
+spare clock gate moved that way would stand in its region and draw the
+running trunk after it. The spare clock gates are marked dont-touch only
+after the tree is built, as the spare flops are, because the tree builder
+buffers their branches to the fanout limit and cannot do so below a cell
+that it may not touch. After the tree, a tree buffer that the builder left
+outside the box of its driver and loads, and beyond the spare cells' placing
+reach (section 16), moves to the nearest point of that box, where it saves
+wire and a cluster is near. The routed trees keep at least 50 ps inside
+every bound of section 6.1. After the tree the constraints are read again,
+so that the port budgets follow the tree, and setup and hold are repaired at
+both corners with 0.1 ns of hold margin at the SRAM clock pins.
 
 14. Routing and repair
 ======================
@@ -966,9 +1028,10 @@ mask_reverse_tall  Reverse sweep, then a render taller than it                  
 Release 1.4 rebuilds the block from its sources with the function of release
 1.3 and a pool of unused cells in its base layers, so that a fix found after
 the base masks can be made in metal and vias only. Spare cells are named
-``spare_cNNN_FUNCTION_K`` and are not logic cells, since synthesis does not
-make them. They count in the starting utilization, in the cell area and in
-power, and are reported on a line of their own.
+``spare_cNNN_FUNCTION_K``, and the cells of the spare clock gate groups of
+section 16.5 ``spare_gNN_FUNCTION_0``. They are not logic cells, since
+synthesis does not make them. They count in the starting utilization, in
+the cell area and in power, and are reported on a line of their own.
 
 16.1 Cluster mix
 ----------------
@@ -1009,7 +1072,8 @@ flops' ``RESET_B`` and the diode go to the tie-high cell, and the 32 other
 inputs to four tie-low cells, eight on each net, the kit's fanout limit.
 Every spare output is left open. Spare gates, ties and tie nets are marked
 dont-touch when they are created, so repair, buffering, resizing and fill
-leave them alone.
+leave them alone. The spare clock gates and the spare flops are marked only
+after the clock tree (section 16.5).
 
 16.3 Places
 -----------
@@ -1048,13 +1112,37 @@ stage adds port and hold buffers.
 16.5 Clocks and scan
 --------------------
 
-Spare flops are sinks of the built clock trees. Their clock pins are joined
-to the ``clk`` or ``cfg_clk`` port net when they are created, so that the
-tree builder puts them on ungated leaves of at most eight sinks. They are
-locked in place but marked dont-touch only after the tree is built, since
-the tree builder refuses a sink that it may not touch. Their insertion delay
-and skew count in their clock's bounds, and their clock pins in the idle
-power.
+Spare flops are sinks of the built clock trees, each behind a spare clock
+gate of its own clock, so that the pool stands still in every functional
+cycle. ``flow/spares.tcl`` halves each clock's spare flops along the longer
+side of their spread until no region holds more than 16
+(``spare_gate_flops``), so that a region holds 8 to 16 flops, and gives each
+region a gate group at the clock entry. The cells of a group are listed
+below.
+
+=====================  ==================  ================================================
+Cell                   Master              Connections
+=====================  ==================  ================================================
+``spare_gNN_cgate_0``  ``sg13g2_slgcp_1``  CLK from the clock's root, GCLK to the region's
+                                           flops, GATE on ``spare_gNN_lo_0``, SCE on
+                                           ``scan_en`` through a buffer
+``spare_gNN_tielo_0``  ``sg13g2_tielo``    Drives ``spare_gNN_lo_0``, which loads the
+                                           gate's GATE alone
+``spare_gNN_tiehi_0``  ``sg13g2_tiehi``    Drives ``spare_gNN_hi_0``, an open net for a
+                                           later fix
+``spare_gNN_sebuf_0``  ``sg13g2_buf_4``    In every eighth group, from ``scan_en`` to the
+                                           SCE pins of its own gate and the next seven
+=====================  ==================  ================================================
+
+The functional enable is tied low, so that the gates are shut in function
+mode. The test enable is on ``scan_en``, as on every gate, so that scan
+shift clocks every spare flop. The clock tree stage places the gates above
+the unit-group gates, and the tree builder clusters each region's flops
+into leaves of at most eight sinks behind its gate. The spare flops and
+gates are locked in place, and marked dont-touch only after the tree is
+built (section 13). The spare flops' insertion delay and skew count in
+their clock's bounds. The own clock check frees ``scan_en``, as in shift,
+so that the flops behind the shut gates count among the sinks.
 
 The first flop of a cluster is on ``cfg_clk`` in the south strip and on
 ``clk`` elsewhere. The second takes the other clock where at least eight
@@ -1064,22 +1152,35 @@ registers of the strip both have flops of their own clock nearby. Spare
 flops join no scan chain. Their data, scan data and scan enable inputs are
 tied low, their outputs are open, and the scan stitch skips ``spare_*``.
 
+A fix that puts a spare flop into use opens its region's gate by moving
+GATE from the tie-low net to the group's tie-high net in metal, so that the
+flop runs on every edge, as on an ungated leaf. A unit's gated enable must
+not be used for this. A unit-group gate is shut in the cycles where a
+command is accepted and where a pass ends (section 15.4), so a flop behind
+it would miss its loads there. Opening a gate restarts its whole region of
+8 to 16 flops with their leaves and branch (section 18.5).
+
 16.6 Sizing case
 ----------------
 
-The pool is sized for the listed fix of setup's ``phase`` register, which is
-not cleared at the render start. Clearing it takes one or two gates before
-its data pin and the start pulse from the control unit. The cluster nearest
-the ``phase`` flop holds those gates. ``flow/spare_reach.py`` reports the
-route from ``control.render_start`` to that cluster along the routing
-directions. The pulse would cross the block from the south strip to the
-middle band, so its route can be repeated by the drive-4 buffers of the
-clusters on its way. In the release layout (Record 024) the ``phase`` flop
-stands 42 um from cluster ``c070``, and the route from
-``control.render_start`` to that cluster is 2,107 um, with 57 um on to the
-flop (Record 022's layout: ``c091``, 2,091 um). The pool also serves
-a change of up to about ten gates and two flops in any one unit from
-clusters within the distance rule.
+The pool was sized for the fix of setup's ``phase`` register, which was
+not set at the render start. Release 1.5 made that fix from the pool
+(section 17), and release 1.6 holds it in its sources, but the case stays
+the measure of the pool's reach on each new layout. The fix takes one or
+two gates before the flop's data pin and the start pulse from the control
+unit, and the cluster nearest the ``phase`` flop holds those gates.
+``flow/spare_reach.py`` reports the route from ``control.render_start``
+to that cluster along the routing directions. The pulse crosses the block
+from the south strip to the middle band, so its route can be repeated by
+the drive-4 buffers of the clusters on its way.
+
+In the release 1.4 layout (Record 024) the ``phase`` flop stood 42 um from
+cluster ``c070``, and the route from ``control.render_start`` to that
+cluster was 2,107 um, with 57 um on to the flop (Record 022's layout:
+``c091``, 2,091 um). On a development layout of release 1.6 the flop
+stands 53.5 um from cluster ``c072``, and the route is 2,168 um, with 67 um
+on to the flop. The pool also serves a change of up to about ten gates and
+two flops in any one unit from clusters within the distance rule.
 
 16.7 Spare check and hand-off list
 ----------------------------------
@@ -1089,15 +1190,18 @@ below with ``checks/check_spares.py``. The DEF is read line by line, so a
 routed block of about 110 MB takes a few seconds. Each item prints one line,
 PASS or FAIL, with its figures, and a failing line names the cells or nets
 at fault. The check fails on an input that it cannot read, such as a DEF
-whose component or net count differs from its header, or a mix line that is
-not a function, a cell and a count. Logic cells are every standard cell that
+whose component or net count differs from its header, a mix line that is
+not a function, a cell and a count, or settings without
+``spare_gate_flops`` as a count. Logic cells are every standard cell that
 is neither a spare nor a fill or decap cell.
 
 ====================  ==============================================================
 Item                  Passes when
 ====================  ==============================================================
 spare names           Every ``spare_*`` instance is named
-                      ``spare_cNNN_FUNCTION_K`` with a function of the mix or a tie
+                      ``spare_cNNN_FUNCTION_K`` with a function of the mix or a tie,
+                      or ``spare_gNN_FUNCTION_0`` with ``cgate``, ``tielo``,
+                      ``tiehi`` or ``sebuf``
 cluster complete      Clusters run from ``c000`` without a gap, and each holds every
                       cell of the mix and four tie-low and one tie-high cells, all
                       placed and of their planned masters
@@ -1110,62 +1214,119 @@ tie loads             No tie net has more than eight loads, and every load belon
                       to the tie's own cluster
 spare outputs open    No spare output (Y, X, Q) has a load
 spare flop clocks     Each spare flop's clock net leads through buffers and an even
-                      number of inverters to a clock port, with no clock gate or
-                      other cell on the way. The first flop of a cluster reaches
-                      ``cfg_clk`` where the cluster's centre lies in the south
-                      strip and ``clk`` elsewhere
+                      number of inverters to the GCLK of a spare clock gate, and
+                      that gate's CLK in the same way to a clock port, with no
+                      other gate or cell on the way. The first flop of a cluster
+                      reaches ``cfg_clk`` where the cluster's centre lies in the
+                      south strip and ``clk`` elsewhere
 spare flops by clock  Every flop of the design lies within 150 um of a complete
                       cluster with a spare flop of its own clock
 clock leaf sinks      No leaf net that carries a spare flop has more than eight sinks
+spare gate groups     Gate groups run from ``g00`` without a gap, and each holds a
+                      clock gate, a tie-low and a tie-high cell, and any scan enable
+                      buffer, all placed and of their planned masters
+spare gate enables    Each spare gate's GATE is on its own group's tie-low net, which
+                      loads nothing else
+spare gate test       Each spare gate's SCE reaches the ``scan_en`` port through
+                      buffers alone
+spare gate tie-high   No group's tie-high net has a load
+flops per spare gate  Each spare gate serves at least one and at most 16 spare flops
+                      (``spare_gate_flops``)
 spare flops off scan  Each spare flop has SCD and SCE tied and Q open, and no path
                       from a ``scan_in`` port through scan data pins, buffers,
                       inverters or delay cells reaches it
-hand-off count        The hand-off list names exactly the spare cells of the DEF,
-                      each with its master
+hand-off count        The hand-off list names exactly the spare cells and gate group
+                      cells of the DEF, each with its master
 ====================  ==============================================================
 
 The check also reports the clusters, those in the south strip and those with
-a flop on ``cfg_clk``, the spare cells and their area from the library's cell
-sizes, that area's share of the standard-cell area without fill, and the
-largest and mean distance from a logic cell to a complete cluster.
+a flop on ``cfg_clk``, the spare cells with those of the gate groups and
+their area from the library's cell sizes, that area's share of the
+standard-cell area without fill, and the largest and mean distance from a
+logic cell to a complete cluster.
+
+With the change list of a metal-only change (``make eco-check-spares``,
+section 17) the used spares are excepted from ``spare inputs tied``, and
+two items join. ``change list`` holds every listed pin on its listed net,
+and ``spare changes listed`` holds every spare pin that is off its tie or
+drives a load, a spare gate's GATE off its tie-low net included, to a line
+of the list. A spare gate counts as opened, and passes ``spare gate
+enables`` and ``spare gate tie-high``, only where the list moves its GATE
+onto its own group's tie-high net. A gate moved onto any other net fails,
+and so does a used spare flop behind a gate that the list leaves shut.
 
 ``make check-spares-bad`` must see the check fail. It regenerates the small
 DEFs of ``tests/cases/spares`` from ``make_cases.py`` and compares them with
-the committed ones. Each case holds three clusters of the full mix, one of
-them in the south strip, a ``clk`` tree with a clock gate leaf, a ``cfg_clk``
-tree, a scan chain and logic cells. The cases and the items that must fail
-are listed below.
+the committed ones. Each case holds ten clusters of the full mix, one of
+them in the south strip, three spare gate groups (two on ``clk`` with 8 and
+9 flops, one on ``cfg_clk`` with 3) with one scan enable buffer, a ``clk``
+tree with a unit clock gate (``render_gate``), a ``cfg_clk`` tree, a scan
+chain and logic cells. The cases and the items that must fail are listed
+below.
 
 ===============  ====================================================  ==============================
 Case             Change from the good case                             Failing items
 ===============  ====================================================  ==============================
 good             None                                                  None
 cluster_removed  Every cell of cluster ``c001`` removed                cluster complete, distance,
+                                                                       spare flops by clock,
                                                                        hand-off count
 output_loaded    ``spare_c002_nand2_0/Y`` drives a logic inverter      spare outputs open
-gated_leaf       ``spare_c001_flop_1`` clocked from a clock gate       spare flop clocks
+gated_leaf       ``spare_c001_flop_1`` clocked behind ``render_gate``  spare flop clocks
+running_leaf     ``spare_c002_flop_0`` on a running ``clk`` leaf with  spare flop clocks
+                 no spare gate above it
 tie_nine         A ninth load on ``spare_c001_lo_0``                   tie loads
+gate_tied_high   GATE of ``spare_g01_cgate_0`` on its tie-high net     spare gate enables,
+                 with no change list                                   spare gate tie-high
+gate_seventeen   The leaf of gate ``g00``'s 8 flops moved to the       flops per spare gate
+                 branch of ``g01``, which then serves 17 and ``g00``
+                 none
+===============  ====================================================  ==============================
+
+``make eco-check-spares-bad`` runs the check with a change list on the
+cases below, each with its own list in the same folder.
+
+===============  ====================================================  ==============================
+Case             Change from the good case                             Result
+===============  ====================================================  ==============================
+eco_used         A spare buffer, OR2 and diode of ``c002`` carry a     Passes
+                 start pulse to the data pin of ``setup.phase[0]``
+eco_unlisted     As ``eco_used``, and a spare inverter used but not    Fails spare inputs tied,
+                 listed                                                spare changes listed
+eco_opened       ``spare_c001_flop_0`` delays one input of the         Passes
+                 output NAND, and ``spare_g00_cgate_0``'s GATE moves
+                 onto ``spare_g00_hi_0``
+eco_unit_enable  As ``eco_opened``, with the gate's GATE on the        Fails spare gate enables
+                 enable net of ``render_gate`` instead
 ===============  ====================================================  ==============================
 
 ``make spare-list`` writes the hand-off file ``arawana_pir.spares.csv`` into
 ``build/views/`` from the routed DEF with ``flow/spare_list.py``. Its first
-line says that it is generated and by which script, and its header row and
-one row for each spare cell follow. The columns are listed below.
+line says that it is generated and by which script, and its second how a
+fix opens a spare flop's gate and why a unit's gated enable is not used.
+The header row and one row for each spare cell and gate group cell follow.
+The columns are listed below.
 
 ===============  ================================================================
 Column           Contents
 ===============  ================================================================
 name             Instance name
-cluster          Cluster (``c000`` and up)
-function         Function of the mix, or ``tielo`` or ``tiehi``
+cluster          Cluster (``c000`` and up), or gate group (``g00`` and up)
+function         Function of the mix, ``tielo`` or ``tiehi``, or ``cgate`` or
+                 ``sebuf`` in a gate group
 cell             Master cell
 x_um, y_um       Origin of the placed cell in um
 orientation      DEF orientation
-clock_port       Clock port that the flop's tree starts from (flops only)
-clock_net        Leaf net at the flop's CLK pin (flops only)
+clock_port       Clock port that the tree of a flop or spare gate starts from
+clock_net        Leaf net at a flop's CLK pin, or the net at a spare gate's CLK
+clock_gate       Spare clock gate above the flop (flops only)
+flops            Spare flops behind the gate (spare gates only)
 ties             Tie net of each tied input as ``pin=net``, separated by spaces,
-                 and a tie's own output net
-loads            Loads on a tie's net (ties only)
+                 and a tie's own output net. A spare gate gives its GATE and SCE
+                 nets, a scan enable buffer its input net
+loads            Loads on the net of a tie or a scan enable buffer
+used             Pins that the change list moves, as ``pin=net`` (with a change
+                 list only)
 ===============  ================================================================
 
 17. Setup phase ECO
@@ -1173,11 +1334,18 @@ loads            Loads on a tie's net (ties only)
 
 Release 1.5 sets setup's ``phase`` register at the start of each render, so
 that a render's cycle pairing no longer depends on earlier passes
-(Interface Specification, section 4.3). It is the first use of the spare
-pool of section 16: the change is made in metal and vias on the routed
+(Interface Specification, section 4.3). It was the first use of the spare
+pool of section 16. The change was made in metal and vias on the routed
 database of release 1.4, with the RTL and bench changes as patches in
-``eco/phase_clear/`` that make applies to a copy in ``build/eco/src``. The
-mainline sources keep building release 1.4.
+``eco/phase_clear/`` that make applied to a copy in ``build/eco/src``.
+
+Release 1.6 holds this change in its sources (section 12). The ECO's
+patches, sign-off configuration and bench comparisons with release 1.4 have
+left the mainline, and commit cc6cbc4 keeps them and still rebuilds release
+1.5. Sections 17.2 to 17.5 describe the ECO as built from that commit.
+``eco/metal.mk`` keeps the metal-only stage of section 17.3, the spare check
+with a change list (section 16.7) and the mask comparison for later
+metal-only changes of the new base, which start from its routed database.
 
 17.1 Function
 -------------
@@ -1316,15 +1484,15 @@ existing runs of the patched bench, which keeps its twelve runs. Each
 render is timed from the AXI acceptance of RENDER to the rise of
 ``cfg_irq`` for RENDER_DONE, and QUEUE_LEVEL is read throughout it.
 
-=========  =====  ===================================================  =============  =============
-Case       Run    Sequence                                             Release 1.4    Release 1.5
-=========  =====  ===================================================  =============  =============
-history    narrow ``rst_n``, render of narrow3 from reset, render of   Fails          Passes
-                  narrow2 (leaves ``phase`` at 1), narrow3 again
-                  compared with the first
-abort      overrun Same reference, narrow2 cut by REGION_ERR, narrow3  Passes         Passes
-                  compared with the reference
-=========  =====  ===================================================  =============  =============
+=========  =======  ===================================================  =============  =============
+Case       Run      Sequence                                             Release 1.4    Release 1.5
+=========  =======  ===================================================  =============  =============
+history    narrow   ``rst_n``, render of narrow3 from reset, render of   Fails          Passes
+                    narrow2 (leaves ``phase`` at 1), narrow3 again
+                    compared with the first
+abort      overrun  Same reference, narrow2 cut by REGION_ERR, narrow3   Passes         Passes
+                    compared with the reference
+=========  =======  ===================================================  =============  =============
 
 Whether a render leaves ``phase`` at 1 depends on its content, not on the
 gap before the next frame start, because ``phase`` holds during phase-1
@@ -1345,3 +1513,106 @@ other run is identical at the ports in every cycle.
 four states with the kit's cell models and no cell delays. It must pass on
 the ECO netlist, and ``make eco-gate-case-14`` must see it fail on the
 release 1.4 netlist.
+
+18. Idle power recovery
+=======================
+
+Release 1.6 rebuilds the block from its sources with the function and the
+spare pool of release 1.5, and stops the clock of everything that the idle
+stretch does not need. Function, ports, cycle counts and every register
+value seen at the ports stay those of release 1.5, and every other target
+of the specification is held as in release 1.5. Release 1.5 drew 11.3% of
+full load in the bench's idle window at the typical corner, inside the 15%
+limit but well above release 1.3's 6.7%. Record 025 traced the rise of
+2.71 mW from release 1.3 to 1.4 to the spare flops, the leaf buffers that
+serve them and the ungated ``clk`` trunk, which grew from 58 to 137 buffers
+to reach them.
+
+18.1 Goals
+----------
+
+The goals below are measured from the bench's own activity, with the bench
+locked and its load and idle windows unchanged.
+
+=================================  ==========================  ===========================
+Figure                             Release 1.5                 Goal of release 1.6
+=================================  ==========================  ===========================
+Idle share of full load, both      11.3% typical, 11.2% slow,  At most 5% at each corner
+from the same run and corner       11.3% fast
+Full-load power, typical           56.07 mW                    Not above 56.07 mW
+Spare pool in idle, typical        About 2.7 mW                At most 0.1 mW
+=================================  ==========================  ===========================
+
+The spare pool counts the spare flops, the spare clock gates, every cell
+behind them and the ungated buffers that serve spare flops alone. Full
+load falls too once the spare branches stop, so the goal is the share of
+the same run's full load, and no fixed idle figure in mW is set.
+``make power-ratio`` gives the share at the three corners. ``make
+power-groups`` and ``make power-branches`` run with the same windows on
+release 1.5's layout (a build of commit cc6cbc4) and on release 1.6's, and
+the run record gives both by group and by branch. The insertion delay and
+skew bounds of section 6.1 hold over every sink, spare flops included.
+
+18.2 Spare clock gates
+----------------------
+
+Every spare flop stands behind a spare clock gate at the root, one for each
+region of 8 to 16 spare flops of one clock, with its functional enable tied
+low and its test enable on ``scan_en`` (section 16.5). The gates stand in
+the rows above the four unit-group gates by the clock entry. They are fixed
+with the unit-group gates before the tree, left out of the step that moves
+the other gates to the middle of their sinks, and marked dont-touch only
+after the tree is built (section 13). The running trunk therefore ends at
+the gates, and the spare branches stand still in idle and at full load.
+
+``make power-branches`` shows the spare gates (kind ``spare_gate``) and
+every cell behind them (branch ``spare``) as rows of their own, and sums
+the spare pool on a line of its own. A second table lists the registers on
+ungated branches by RTL register, with their share of the leaf buffers.
+
+18.3 Clock-enable change
+------------------------
+
+On release 1.5's layout, ``make power-branches`` found 1.30 mW in the
+registers on ungated branches in the idle window at the typical corner,
+and 0.78 mW more in their share of the leaf buffers. The control unit's
+parameter copies and triangle count took 1.71 mW of the two together.
+The largest were ``pose_r`` (144 bits, 0.569 mW), ``pose_t`` (72 bits,
+0.294 mW), ``sun`` (48 bits, 0.195 mW) and ``znear`` (24 bits, 0.102 mW),
+and ``triangles`` (16 bits) took 0.064 mW. These groups get the four gates
+of section 6.2, and the other registers stay ungated for the reasons given
+there. The gates change no port. Over the twelve bench runs the ports are
+identical to those of commit 0a1142a's RTL in every cycle, so the chains
+keep their three-cycle latency (section 12).
+
+18.4 Constraint check
+---------------------
+
+The flow's timer takes a clock gate with a tied enable as a constant in
+function mode, so its constraint check lists the spare flops' clock pins as
+unclocked there. ``flow/constraint_check.tcl`` passes exactly those pins,
+the ``spare_cNNN_flop_K/CLK`` lines under the unclocked pin warning, in
+function mode and in the sessions that write the timing models, and fails
+on any other line. In shift mode the gates are open and nothing is passed.
+``make constraint-check-bad`` must see it fail on spare pins in shift mode
+and on another unclocked pin or an unconstrained endpoint in function mode.
+
+The sign-off command's ``clocks`` and ``constrained`` checks, run on the
+routed database with the spare gates, found no register clock pin without
+a clock in function mode and no register that is clocked in neither
+mode. The planned
+fallback was therefore not built. It would have put each spare flop behind
+the nearest unit-group gate's branch and kept a few spare flops for the
+ungated control and register logic.
+
+18.5 Opening a spare gate
+-------------------------
+
+A later metal-only fix that uses a spare flop opens its region's gate by
+moving GATE onto the group's tie-high net (section 16.5). From then on the
+region's 8 to 16 flops, their leaf buffers and the branch from the gate
+run on every edge, in idle and at full load, and count in the idle share.
+The other gates stay shut, and a second fix in the same region adds
+nothing. The spare pool line of ``make power-branches`` on the changed
+layout shows the cost, and the run record of release 1.6 gives each spare
+branch as built.
