@@ -924,7 +924,7 @@ signoff: final views doc/placement.png
 # Every check runs even when an earlier one failed, prints one line and
 # keeps its log. The routed netlist's scan flush runs under its own name.
 OWN_CHECKS := check-floorplan check-vertex-side xcheck check-views check-clocks check-abstract \
-              check-cells check-current power-ratio scan-flush-routed check-spares eco-masks-bad
+              check-cells check-current power-ratio spare-pool scan-flush-routed check-spares eco-masks-bad
 OWN_LOGS   := $(CHECKS)/own
 
 own-checks:
@@ -992,8 +992,12 @@ $(FLOW)/reports/power_%_typical.txt $(FLOW)/reports/power_%_slow.txt $(FLOW)/rep
 	$(call run_power,$*,$(POWER)/power_$*.log,THREADS=2 DUMP=$(POWER)/workload.vcd BENCH_LOG=$(POWER)/dump.log)
 	$(call check_unmatched,$(POWER)/power_$*.log)
 
+# Goals of this release, tighter than the specification's limit: the idle
+# share of the same run's full load, and full load not above release 1.5's
+POWER_GOALS := --share-goal 5 --load-most typical=56.07
+
 power-ratio: $(POWER_REPORTS) checks/check_power_ratio.py
-	$(PYTHON) checks/check_power_ratio.py $(FLOW)/reports --corners $(POWER_CORNERS) \
+	$(PYTHON) checks/check_power_ratio.py $(FLOW)/reports --corners $(POWER_CORNERS) $(POWER_GOALS) \
 	  > $(POWER)/power_ratio.txt || { cat $(POWER)/power_ratio.txt; false; }
 	cat $(POWER)/power_ratio.txt
 
@@ -1024,7 +1028,26 @@ power-branches: $(POWER_BRANCHES)
 # The check must fail on a report pair whose idle power is 20% of load.
 power-ratio-bad: checks/check_power_ratio.py
 	mkdir -p $(POWER)
-	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical > $(POWER)/power_ratio_bad.txt
+	! $(PYTHON) checks/check_power_ratio.py tests/cases/power --corners typical $(POWER_GOALS) > $(POWER)/power_ratio_bad.txt
 	cat $(POWER)/power_ratio_bad.txt
 	grep -q 'FAIL  typical  idle .* 20.0% of load' $(POWER)/power_ratio_bad.txt
+	grep -q 'FAIL  typical  idle share 20.00%, release goal at most 5.0%' $(POWER)/power_ratio_bad.txt
+
+# The spare pool in the idle window, this release's goal
+SPARE_POOL_MOST := 0.1
+
+.PHONY: spare-pool spare-pool-bad
+
+spare-pool: $(POWER)/branches_idle.txt checks/check_spare_pool.py
+	$(PYTHON) checks/check_spare_pool.py $(POWER)/branches_idle.txt --most $(SPARE_POOL_MOST)
+
+# The check must fail on release 1.5's pool, whose flops ran on every edge.
+spare-pool-bad: checks/check_spare_pool.py
+	mkdir -p $(POWER)
+	! $(PYTHON) checks/check_spare_pool.py tests/cases/power/branches_idle.txt --most $(SPARE_POOL_MOST) \
+	  > $(POWER)/spare_pool_bad.txt
+	cat $(POWER)/spare_pool_bad.txt
+	grep -q 'FAIL  spare pool 1.991 mW in 344 cells, idle window' $(POWER)/spare_pool_bad.txt
+
+ci: spare-pool-bad
 include eco/metal.mk

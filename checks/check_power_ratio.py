@@ -73,7 +73,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="folder of power_WINDOW_CORNER.txt reports")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--share-goal", type=float, default=None,
+                        help="release goal on the idle share in percent, tighter than the limit")
+    parser.add_argument("--load-most", action="append", default=[], metavar="CORNER=MW",
+                        help="most full-load standard-cell power at a corner")
     args = parser.parse_args()
+    load_most = {}
+    for item in args.load_most:
+        corner, _, value = item.partition("=")
+        try:
+            load_most[corner] = float(value)
+        except ValueError:
+            parser.error("--load-most wants CORNER=MW, not %s" % item)
 
     figures = {}
     failures = 0
@@ -121,6 +132,21 @@ def main():
         print("%s  %-8s idle %.3f mW is %.1f%% of load %.3f mW, limit %.0f%%"
               % ("PASS" if passed else "FAIL", corner, 1e3 * idle, ratio, 1e3 * load, LIMIT_PCT))
         failures += not passed
+        if args.share_goal is not None:
+            passed = ratio <= args.share_goal
+            print("%s  %-8s idle share %.2f%%, release goal at most %.1f%%"
+                  % ("PASS" if passed else "FAIL", corner, ratio, args.share_goal))
+            failures += not passed
+        if corner in load_most:
+            passed = 1e3 * load <= load_most[corner]
+            print("%s  %-8s load %.3f mW, release goal at most %.2f mW"
+                  % ("PASS" if passed else "FAIL", corner, 1e3 * load, load_most[corner]))
+            failures += not passed
+
+    missing = [corner for corner in load_most if corner not in args.corners]
+    if missing:
+        print("FAIL  no reports for the load goal's corners %s" % ", ".join(missing))
+        failures += 1
 
     if failures:
         print("FAIL  %d power checks failed" % failures)
