@@ -128,6 +128,204 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ======================================================================
+# Spare gate roots
+# ======================================================================
+
+# The builder pads the spare gates' clock pins to the latency of the other
+# root sinks with buffers that serve them alone and run in idle. The gates
+# move onto buffers of their own at the tree's first buffer, and the same
+# delay goes behind each gate, where its branch stands still.
+unset_case_analysis [get_ports scan_en]
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc latest_load {net} {
+  set latest 0.0
+  foreach iterm [input_loads $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set spare_root_cell  sg13g2_buf_4
+set spare_delay_cell sg13g2_buf_2
+set spare_delay_most 12
+set spare_delay_tolerance 0.03
+
+# Arrival at each gate's branch before the move
+set branch_arrival [dict create]
+foreach inst $spare_gates {
+  dict set branch_arrival [$inst getName] [latest_load [output_net $inst]]
+}
+
+set roots 0
+foreach port {clk cfg_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_loads [input_loads $port_net]
+  if {[llength $port_loads] != 1} {
+    error "$port: the port drives [llength $port_loads] pins, one tree buffer expected"
+  }
+  set first     [[lindex $port_loads 0] getInst]
+  set first_net [output_net $first]
+
+  # Gates of this clock that the builder put below the first buffer's net
+  set gates {}
+  foreach inst $spare_gates {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$hops < 32 && $net ne $first_net} {incr hops} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq $first_net && [[$inst findITerm CLK] getNet] ne $first_net} {
+      lappend gates $inst
+    }
+  }
+  if {![llength $gates]} {
+    continue
+  }
+
+  # New root buffers, eight gates each, on the first buffer's net
+  set groups [expr {([llength $gates] + $cts_cluster_size - 1) / $cts_cluster_size}]
+  if {[llength [input_loads $first_net]] + $groups > $cts_cluster_size} {
+    error "$port: no room for $groups spare root buffers on [$first_net getName]"
+  }
+  set old_nets {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $gates [expr {$group * $cts_cluster_size}] [expr {($group + 1) * $cts_cluster_size - 1}]]
+    set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_root_cell] clkbuf_spare_root_${port}_$group]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_spare_root_${port}_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm X] connect $net
+    foreach inst $members {
+      set pin [$inst findITerm CLK]
+      lappend old_nets [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+    incr roots
+  }
+
+  # Buffers left without loads go, up to the first buffer
+  set pending [lsort -unique [lmap net $old_nets { $net getName }]]
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [input_loads $net]] || $net eq $first_net || $net eq $port_net} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      error "$port: [$net getName] lost its loads but is not driven by a tree buffer"
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    lappend pending [$above getName]
+  }
+}
+estimate_parasitics -placement
+
+# Delay behind each moved gate until its branch is as late as before. Each
+# buffer stands at the far end of the gate's wire, among the branch's first
+# loads, so that it adds its own delay and leaves the wire's. It takes the
+# size that brings the branch nearest its old arrival, and one that does
+# not help comes out again.
+set delay_buffers 0
+foreach inst $spare_gates {
+  set name   [$inst getName]
+  set target [dict get $branch_arrival $name]
+  set net    [output_net $inst]
+  set added  0
+  set known  {}
+  while {$target - [latest_load $net] > $spare_delay_tolerance} {
+    if {$added == $spare_delay_most} {
+      error "$name: $spare_delay_most delay buffers reach only [latest_load $net] of $target ns"
+    }
+    set shortfall [expr {$target - [latest_load $net]}]
+    set points [lmap iterm [input_loads $net] { [$iterm getInst] getLocation }]
+    set location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]) / $dbu}] \
+                       [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]) / $dbu}]]
+    insert_buffer -buffer_cell $spare_delay_cell -net [$net getName] -location $location \
+      -buffer_name clkbuf_spare_delay_$name -net_name clknet_spare_delay_$name
+    set fresh {}
+    foreach cell [get_cells -quiet clkbuf_spare_delay_${name}*] {
+      if {[get_full_name $cell] ni $known} {
+        lappend fresh [get_full_name $cell]
+      }
+    }
+    if {[llength $fresh] != 1} {
+      error "$name: [llength $fresh] new delay buffers found after one went in"
+    }
+    set buffer [$block findInst [lindex $fresh 0]]
+    lappend known [$buffer getName]
+    set next [output_net $buffer]
+    estimate_parasitics -placement
+
+    set best       $spare_delay_cell
+    set best_error inf
+    foreach size $root_delay_sizes {
+      replace_cell [get_cells [$buffer getName]] $size
+      set error [expr {abs($target - [latest_load $next])}]
+      if {$error < $best_error} {
+        set best       $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$buffer getName]] $best
+    if {$best_error >= $shortfall} {
+      remove_buffers [get_cells [$buffer getName]]
+      estimate_parasitics -placement
+      set net [output_net $inst]
+      foreach kept [lrange $known 0 end-1] {
+        set net [output_net [$block findInst $kept]]
+      }
+      break
+    }
+    set net $next
+    incr added
+    incr delay_buffers
+  }
+  puts [format "%s: branch at %.3f ns, %.3f before the move, %d delay buffers" $name [latest_load $net] $target $added]
+}
+puts "spare gate roots: $roots buffers added, $removed padding buffers removed, $delay_buffers delay buffers behind the gates"
+
 # Spare flops and spare clock gates are parts of the built tree, and from
 # here on as fixed as the other spares.
 set spare_flops 0
@@ -142,10 +340,14 @@ foreach inst $spare_gates {
 }
 puts "spare flops held: $spare_flops, spare clock gates held: [llength $spare_gates]"
 
-# A tree buffer that the builder left outside the box of its driver and
-# loads only adds wire. Where it also stands beyond the spare placing
-# reach of every cluster, it moves to the nearest point of that box, so
-# that a metal-only change can reach it.
+# ======================================================================
+# Tree buffers near the spares
+# ======================================================================
+
+# A tree buffer that stands beyond the spare placing reach of every
+# cluster moves to the point of its driver's and loads' box nearest the
+# nearest cluster, so that a metal-only change can reach it without the
+# buffer's wires leaving that box.
 set centres [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
@@ -161,10 +363,17 @@ dict for {cluster points} $centres {
 }
 
 proc nearest_cluster {x y} {
+  lindex [nearest_centre $x $y] 0
+}
+
+proc nearest_centre {x y} {
   global cluster_points
-  set nearest inf
+  set nearest [list inf $x $y]
   foreach point $cluster_points {
-    set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$distance < [lindex $nearest 0]} {
+      set nearest [list $distance {*}$point]
+    }
   }
   return $nearest
 }
@@ -199,8 +408,9 @@ foreach inst [$block getInsts] {
   if {![llength $xs]} {
     continue
   }
-  set new_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
-  set new_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  lassign [nearest_centre $x $y] - centre_x centre_y
+  set new_x [expr {min(max($centre_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set new_y [expr {min(max($centre_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
   if {$new_x == $x && $new_y == $y} {
     continue
   }
@@ -227,7 +437,8 @@ proc spread_middle {port} {
 }
 
 proc delay_root {port} {
-  global latency_target root_delay_cell root_delay_sizes root_delay_most row_height dbu
+  global latency_targets root_delay_cell root_delay_sizes root_delay_most row_height dbu
+  set latency_target [dict get $latency_targets $port]
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   lassign [port_centre $port] x y
   set core_y [[[ord::get_db_block] getCoreArea] yMin]
@@ -246,24 +457,41 @@ proc delay_root {port} {
     set middle [spread_middle $port]
   }
 
-  # The last buffer sets the step. Each of its sizes is tried, and the
-  # one that brings the middle nearest the target stays, or none if
-  # the middle was nearest without it.
+  # The last two buffers set the step. Each pair of their sizes is tried,
+  # and the pair that brings the middle nearest the target stays, or the
+  # last one goes if the middle was nearest without it.
   if {[llength $added]} {
-    set last  [lindex $added end]
-    set best  $root_delay_cell
-    set error [expr {abs($middle - $latency_target)}]
-    foreach size $root_delay_sizes {
-      replace_cell $last $size
+    set last   [lindex $added end]
+    set sized  [lrange $added end-1 end]
+    set best   [lrepeat [llength $sized] $root_delay_cell]
+    set error  [expr {abs($middle - $latency_target)}]
+    set trials [lmap size $root_delay_sizes { list $size }]
+    if {[llength $sized] == 2} {
+      set trials {}
+      foreach first $root_delay_sizes {
+        foreach second $root_delay_sizes {
+          lappend trials [list $first $second]
+        }
+      }
+    }
+    foreach sizes $trials {
+      foreach buffer $sized size $sizes {
+        replace_cell $buffer $size
+      }
       set trial [expr {abs([spread_middle $port] - $latency_target)}]
-      puts [format "root delay of %s: last buffer %s gives %.4f ns from the target" $port $size $trial]
+      puts [format "root delay of %s: last buffers %s give %.4f ns from the target" $port [join $sizes " "] $trial]
       if {$trial < $error} {
-        set best  $size
+        set best  $sizes
         set error $trial
       }
     }
-    replace_cell $last $best
+    foreach buffer $sized size $best {
+      replace_cell $buffer $size
+    }
     if {abs($before - $latency_target) < $error} {
+      if {[llength $sized] == 2} {
+        replace_cell [lindex $sized 0] $root_delay_cell
+      }
       remove_buffers $last
       set added [lrange $added 0 end-1]
     }

@@ -235,14 +235,14 @@ set cts_max_skew       0.08
 set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Each clock root gets buffers in series until the middle of its
-# arrival spread at the slow corner, derates included, reaches the
-# target, so that abutted copies balance. The last one is sized for a
-# finer step. The target comes from the routed tree rather than from
-# the estimates here, which read the earliest sink 0.13 ns and the
-# latest 0.24 ns early. With the spare flops in, a middle of 2.14 ns
-# gave a routed spread of 2.17 to 2.65 ns, so the target is 2.11 ns,
-# which centres it in the specification's window.
-set latency_target     2.11
+# arrival spread at the slow corner, derates included and spare flops
+# among the sinks, reaches its target, so that abutted copies balance.
+# The last two are sized for a finer step. The targets come from the
+# routed trees rather than from the estimates here. With the spare
+# gates on buffers of their own at the root, a clk target of 2.11 ns
+# gave a routed spread of 2.25 to 2.72 ns and 2.00 ns gave 2.03 to
+# 2.51 ns, so clk takes 2.04 ns. cfg_clk keeps 2.11 ns.
+set latency_targets    {clk 2.04 cfg_clk 2.11}
 set root_delay_cell    sg13g2_buf_2
 set root_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_most    24
