@@ -782,11 +782,11 @@ sinks, because of the kit's fanout limit, and with its trunks on Metal4 to
 TopMetal1, and it uses buffers of size 4 and up, because size 2 buffers on
 the long wires behind the synthesized gates made both ends of the routed
 spread. The trees are evened out again on their global routes. Buffers in
-series behind each clock port, the last one sized for a finer step, centre
-the routed insertion delay in its 2.0 to 2.7 ns window. Their target of
-2.11 ns for the middle of the spread after the tree comes from the routed
-figures, which read the earliest sink 0.13 ns and the latest 0.24 ns later
-than the estimates there. Before the tree is built, every clock gate but the
+series behind each clock port, the last two sized for a finer step, centre
+the routed insertion delay in its 2.0 to 2.7 ns window. Their targets for
+the middle of the spread after the tree, 2.04 ns for ``clk`` and 2.11 ns
+for ``cfg_clk``, come from the routed figures, which read the spread about
+0.3 ns later than the estimates there. Before the tree is built, every clock gate but the
 four unit-group gates and the spare clock gates moves to the middle of its
 sinks, since placement leaves a gate beside its enable logic and its gated
 branch would otherwise run back across the block (release 1.4 found the
@@ -795,7 +795,15 @@ spare clock gate moved that way would stand in its region and draw the
 running trunk after it. The spare clock gates are marked dont-touch only
 after the tree is built, as the spare flops are, because the tree builder
 buffers their branches to the fanout limit and cannot do so below a cell
-that it may not touch. After the tree, a tree buffer that the builder left
+that it may not touch. The builder pads the root sinks to one latency, and
+the spare clock gates, which stand by the clock entry, got a chain of
+buffers of their own that ran in every cycle (12 buffers, 0.14 mW in the
+idle window on the first layout). After the tree, the spare clock gates of
+each clock therefore move onto buffers of their own, eight gates to a
+buffer, on the net of the tree's first buffer, the padding buffers that
+no longer drive anything go, and buffers behind each gate bring its
+branch back to the arrival that it had before, within 30 ps, where they
+stand still with the branch. After the tree, a tree buffer that the builder left
 outside the box of its driver and loads, and beyond the spare cells' placing
 reach (section 16), moves to the nearest point of that box, where it saves
 wire and a cluster is near. The routed trees keep at least 50 ps inside
@@ -1564,6 +1572,10 @@ with the unit-group gates before the tree, left out of the step that moves
 the other gates to the middle of their sinks, and marked dont-touch only
 after the tree is built (section 13). The running trunk therefore ends at
 the gates, and the spare branches stand still in idle and at full load.
+The tree builder padded the gates' clock pins to the latency of the other
+root sinks with buffers that served them alone, so the gates then move
+onto two buffers of their own at the tree's first buffer, and the delay
+that the padding gave goes behind each gate (section 13).
 
 ``make power-branches`` shows the spare gates (kind ``spare_gate``) and
 every cell behind them (branch ``spare``) as rows of their own, and sums
