@@ -507,7 +507,7 @@ the spare clock gates and the clock-enable change were built.
      - One spare gate for each region of 8 to 16 spare flops of one clock,
        all at the root, so that opening one restarts about 0.1 to 0.2 mW.
      - Own spare check, item ``flops per spare gate``, with case
-       ``gate_seventeen``; power by branch in the run record
+       ``gate_seventeen``; power by branch in Record 027
    * - Q3
      - The two idle goals contradict each other. 2.8 mW is 5% of release
        1.5's full load, but full load falls to about 53 to 54 mW once the
@@ -517,8 +517,8 @@ the spare clock gates and the clock-enable change were built.
      - One goal, the idle share at most 5% of the same run's full load at
        each corner, with full load not above release 1.5's 56.07 mW. No
        fixed idle figure in mW.
-     - ``make power-ratio`` at the three corners; power by group in the run
-       record
+     - ``make power-ratio`` at the three corners; power by group in Record
+       027
    * - Q4
      - The tree stage cannot take the spare gates as first planned. Marked
        dont-touch at creation, as the pool's cells are, they stop the tree
@@ -532,7 +532,7 @@ the spare clock gates and the clock-enable change were built.
        before the tree, left out of the centring step, and marked
        dont-touch only after the tree is built.
      - The flow's clock tree stage; own spare check; sign-off
-       ``electrical`` and ``clocks``; power by branch in the run record
+       ``electrical`` and ``clocks``; power by branch in Record 027
 
 The review also checked and found sound that the locked bench holds release
 1.5's phase cases, so the roll-in passes the lock, and that the chains'

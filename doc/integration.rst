@@ -8,8 +8,8 @@ Arawana-PIR Integration Notes
 
 Arawana-PIR is placed four times in a row, each instance abutting its
 neighbours, with the chained post and readout streams passing straight from
-one instance to the next. The figures below come from the release 1.4 build
-of commit faf5467 (Record 024) unless they name another run. Release 1.4
+one instance to the next. The figures below come from the release 1.6 build
+of commit 18277d3 (Record 027) unless they name another run. Release 1.4
 has the function of release 1.3 and carries a pool of spare cells for
 metal-only changes (section 9). Release 1.5 is a metal-only change of the
 release 1.4 layout that sets the cycle pairing of each render at its start
@@ -23,7 +23,8 @@ release 1.3 and its views.
 Release 1.6 is a new layout built from the sources with the function of
 release 1.5. Its spare flops stand behind spare clock gates, and the
 control unit's parameter copies have clock gates of their own, to lower
-the idle power (sections 8 and 9). Its figures follow from its run record.
+the idle power (sections 8 and 9). Its outline, pin order, pin shapes and
+macro places are release 1.5's.
 
 1. Hand-off Views
 =================
@@ -63,8 +64,8 @@ are written from the functional constraints without their driving cells, so
 the chip's own drivers count once. ``make check-views`` compares every
 port's arcs of each model with the routed netlist and its SPEF at the same
 corner. The worst differences, on clock-to-output arcs of ``scan_out``, are
-5.6 ps at slow, 2.7 ps at typical and 1.2 ps at fast, against 50 ps, on
-releases 1.1 and 1.2.
+5.3 ps at slow, against 50 ps, and 1.5 ps at typical and 1.0 ps at fast
+on other ports, on release 1.6.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block and uses no
 TopMetal2. Every input that reaches a gate carries its gate area, every
@@ -127,13 +128,14 @@ of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
 every 200 um, the first 100 um above the south edge. The chip's real pitch
 must be confirmed at integration. The drop of the block alone at other
 pitches, from ``make ir-pitches``, is given below on the release 1.2
-layout, which is that of release 1.1, beside the sign-off figure of release
-1.4; the other pitches were not run on release 1.4. The chip's own drop to the feed
+layout, which is that of release 1.1, beside the sign-off figures of
+releases 1.4 and 1.6; the other pitches were not run on those. The chip's own drop to the feed
 points comes on top.
 
 ==================  ====================  ========================
 TopMetal2 pitch     Worst static drop     Run
 ==================  ====================  ========================
+200 um              0.048% (0.58 mV)      Release 1.6 sign-off (Record 027)
 200 um              0.043% (0.52 mV)      Release 1.4 sign-off (Record 024)
 200 um              0.028% (0.34 mV)      Release 1.2 sign-off
 400 um              0.031% (0.38 mV)      Release 1.2, ir-pitches
@@ -150,9 +152,9 @@ limits of the technology LEF by ``make check-current``, from the supply
 currents of the release sign-off run. It covers the Metal1 rails, the
 Metal2 to Metal4 stubs at the SRAM supply pins, the Metal5 and TopMetal1
 straps, and every via array from Via1 to TopVia1. The worst segment is a
-Metal1 rail at 0.206 mA/um, 21% of its 1 mA/um limit, on release 1.4 (0.253
-mA/um on release 1.1). A TopMetal1 strap reaches 0.379 mA/um, 2.5% of its
-limit, even with all its current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
+Metal1 rail at 0.155 mA/um, 16% of its 1 mA/um limit, on release 1.6
+(0.206 mA/um on release 1.4). A TopMetal1 strap reaches 0.337 mA/um, 2.2%
+of its limit, even with all its current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
 
 4. Clocks
 =========
@@ -166,16 +168,18 @@ instances fed by equal chip wires balance within the block's own skew.
 ===========  ========  ===========  ===========  ===========  ===========
 Clock        Corner    Earliest     Latest       Mean         Spread
 ===========  ========  ===========  ===========  ===========  ===========
-``clk``      slow      2.141 ns     2.575 ns     2.362 ns     0.434 ns
-``cfg_clk``  slow      2.216 ns     2.532 ns     2.373 ns     0.316 ns
-``clk``      typical   1.337 ns     1.630 ns     1.481 ns     0.293 ns
-``cfg_clk``  typical   1.356 ns     1.568 ns     1.462 ns     0.212 ns
-``clk``      fast      0.877 ns     1.090 ns     0.979 ns     0.213 ns
-``cfg_clk``  fast      0.887 ns     1.043 ns     0.964 ns     0.156 ns
+``clk``      slow      2.110 ns     2.569 ns     2.345 ns     0.460 ns
+``cfg_clk``  slow      2.188 ns     2.503 ns     2.337 ns     0.315 ns
+``clk``      typical   1.316 ns     1.603 ns     1.461 ns     0.287 ns
+``cfg_clk``  typical   1.351 ns     1.540 ns     1.444 ns     0.189 ns
+``clk``      fast      0.862 ns     1.058 ns     0.960 ns     0.196 ns
+``cfg_clk``  fast      0.889 ns     1.009 ns     0.949 ns     0.120 ns
 ===========  ========  ===========  ===========  ===========  ===========
 
-The ``clk`` figures include the 264 spare flops, 245 on ``clk`` and 19 on
-``cfg_clk`` (``make check-clocks``, Record 024).
+The figures include the 260 spare flops, 244 on ``clk`` and 16 on
+``cfg_clk``, behind their spare clock gates, which shift mode opens
+(``make check-clocks``, Record 027). In function mode those gates are shut
+and the spare flops get no clock edge.
 
 5. Resets
 =========
@@ -224,30 +228,29 @@ processor must pace the two streams as follows.
 8. Power
 ========
 
-The table below gives the standard-cell power of release 1.5 (Record 026),
-and the figures of release 1.6 follow from its run record. Release 1.5's
-figures equal release 1.4's within 0.01 mW. They come from the testbench's
-workload on the routed netlist, in its full-load window (render pass) and
-its idle window, by ``make power-ratio``. The SRAMs are listed apart and are
-not part of the ratio. In release 1.6 the clocks of the spare pool and of
-the control unit's parameter copies stand still in idle (Implementation
-Specification, section 18).
+The standard-cell power below comes from the testbench's workload on the
+routed netlist of release 1.6, in its full-load window (render pass) and
+its idle window, by ``make power-ratio`` (Record 027). The SRAMs are listed
+apart and are not part of the ratio.
 
 ========  ===============  ===============  ============  ====================
 Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
 ========  ===============  ===============  ============  ====================
-typical   56.07            6.32             11.3%         6.49
-slow      46.06            5.17             11.2%         5.36
-fast      68.11            7.68             11.3%         8.70
+typical   50.65            1.99             3.9%          6.49
+slow      41.61            1.66             4.0%          5.35
+fast      61.63            2.43             4.0%          8.69
 ========  ===============  ===============  ============  ====================
 
-Of release 1.4's idle power at the typical corner (Record 024), 4.13 mW
-(65%) is the ungated part of the clock tree, 1.31 mW the registers, 0.65 mW
-the clock pins of the 264 spare flops and 0.22 mW the clock gates (``make
-power-groups``). The 57 leaf buffers that drive spare flops take 1.10 mW of
-the clock tree's share. In release 1.3 the idle share was 6.7%. The sign-off
-command's own estimate of release 1.4 over the workload, SRAMs included, is
-52.8 mW at its default corner.
+In idle, the spare pool and the control unit's parameter copies stand
+still behind their clock gates (Implementation Specification, section 18).
+Of the idle power at the typical corner, 1.50 mW is the clock buffers that
+still run, 0.23 mW the clock pins of the gates and 0.22 mW the registers
+left on ungated branches, which are handshake, status, reset and extent
+registers (``make power-groups``). The spare pool draws 0.059 mW, in the two
+buffers that feed the spare gates and the gates' clock pins (``make
+power-branches``). Release 1.5 drew 6.32 of 56.07 mW (11.3%) at the
+typical corner. The sign-off command's own estimate of release 1.6 over the
+workload, SRAMs included, is 46.2 mW at its default corner.
 
 9. Spare Cells
 ==============
@@ -258,9 +261,9 @@ holds two each of NAND2, NOR2 and inverter, one each of AND2, OR2, MUX2,
 XOR2, AOI21 and OAI21, a buffer of drive 4, two scan flops, an antenna
 diode, and four tie-low and one tie-high cells. Every logic cell lies within
 150 um of a cluster, and every flop within 150 um of a spare flop of its own
-clock. Release 1.5 carries 132 clusters, 2,772 cells and 38,560 um2, and
-the counts of release 1.6 follow from its run record.
-``arawana_pir.spares.csv`` lists every spare cell.
+clock. Release 1.6 carries 130 clusters and 17 spare gate groups, 2,784
+cells and 38,790 um2, and every logic cell lies within 132.6 um of a
+cluster (Record 027). ``arawana_pir.spares.csv`` lists every spare cell.
 
 Every spare flop sits behind the spare clock gate of its region, one gate
 for 8 to 16 spare flops of one clock, placed beside the unit-group gates at
@@ -290,8 +293,9 @@ gate is shut in the cycles where a command is accepted and where a pass
 ends (Implementation Specification, section 15.4), so a flop behind it would
 miss its loads there. Opening one gate restarts its whole region of 8 to 16
 flops, their leaf buffers and the branch from the gate, in idle and at full
-load, and adds their clock power to the idle figure. A second fix in the
-same region adds nothing more. The spare check passes a gate as opened only
+load, and adds their clock power to the idle figure, about 0.2 mW by
+release 1.5's figures for a spare flop and a running clock buffer (an
+estimate; Record 027). A second fix in the same region adds nothing more. The spare check passes a gate as opened only
 when the change list moves its GATE onto its own tie-high net.
 
 Release 1.5 used five spares of the release 1.4 layout for its change of

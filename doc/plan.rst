@@ -1185,8 +1185,8 @@ the drive-4 buffers of the clusters on its way.
 In the release 1.4 layout (Record 024) the ``phase`` flop stood 42 um from
 cluster ``c070``, and the route from ``control.render_start`` to that
 cluster was 2,107 um, with 57 um on to the flop (Record 022's layout:
-``c091``, 2,091 um). On a development layout of release 1.6 the flop
-stands 53.5 um from cluster ``c072``, and the route is 2,168 um, with 67 um
+``c091``, 2,091 um). In the release 1.6 layout (Record 027) the flop
+stands 53.8 um from cluster ``c072``, and the route is 2,168 um, with 68 um
 on to the flop. The pool also serves a change of up to about ten gates and
 two flops in any one unit from clusters within the distance rule.
 
@@ -1558,7 +1558,7 @@ the same run's full load, and no fixed idle figure in mW is set.
 ``make power-ratio`` gives the share at the three corners. ``make
 power-groups`` and ``make power-branches`` run with the same windows on
 release 1.5's layout (a build of commit cc6cbc4) and on release 1.6's, and
-the run record gives both by group and by branch. The insertion delay and
+Record 027 gives both by group and by branch. The insertion delay and
 skew bounds of section 6.1 hold over every sink, spare flops included.
 
 18.2 Spare clock gates
@@ -1626,5 +1626,5 @@ region's 8 to 16 flops, their leaf buffers and the branch from the gate
 run on every edge, in idle and at full load, and count in the idle share.
 The other gates stay shut, and a second fix in the same region adds
 nothing. The spare pool line of ``make power-branches`` on the changed
-layout shows the cost, and the run record of release 1.6 gives each spare
+layout shows the cost, and Record 027 gives each spare
 branch as built.

@@ -34,6 +34,15 @@ patched netlist. Runs 030 to 034 are the release build of release 1.5, a
 fresh clone of commit cc6cbc4 beside the lock: the recording run of the
 base, the recording run of the ECO, the kit's extra DRC rules on the ECO
 and the release runs of both.
+Runs 035 to 041 are release 1.6. Run 035 is the bench on the sources of
+release 1.5, and run 036 the sign-off command's ``clocks`` and
+``constrained`` checks alone on the first layout with spare clock gates.
+Runs 037 and 038 are whole sign-off runs in the working tree on the
+layouts of the first and third attempts at the spare pool's idle power,
+each failing only the record check, which held release 1.5's figures.
+Runs 039 to 041 are the release build, a fresh clone of commit 18277d3
+beside the lock: the recording run, the kit's extra DRC rules and the
+release run.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -74,4 +83,11 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 032   cc6cbc4   ECO extra DRC   --      --      --           --           --        0      --         026-release
 033   cc6cbc4   release PASS    +0.323  0       +0.204       +0.048       0         0      1,450,506  026-release
 034   cc6cbc4   ECO release     +0.320  0       +0.204       +0.048       0         0      1,450,506  026-release
+035   0a1142a   bench, mutants  --      --      --           --           --        --     --         027-release
+036   a135cb6   clocks only     --      --      --           --           --        --     --         027-release
+037   c5610fa   sign-off        +0.378  0       +0.256       +0.070       0         0      1,446,534  027-release
+038   880b0df   sign-off        +0.357  0       +0.255       +0.067       0         0      1,446,505  027-release
+039   18277d3   sign-off PASS   +0.292  0       +0.255       +0.079       0         0      1,444,139  027-release
+040   18277d3   extra DRC       --      --      --           --           --        0      --         027-release
+041   18277d3   release PASS    +0.292  0       +0.255       +0.079       0         0      1,444,139  027-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============

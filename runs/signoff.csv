@@ -10,18 +10,18 @@ arawana_pir,bench_render_triangles_per_kcycle,499
 arawana_pir,bench_sweep_cycles,16393
 arawana_pir,bench_sweep_posts_per_kcycle,999
 arawana_pir,bench_workload_frag_peak,1
-arawana_pir,cell_area_um2,1.45051e+06
+arawana_pir,cell_area_um2,1.44414e+06
 arawana_pir,core_area_um2,4.30039e+06
 arawana_pir,die_area_um2,4.35052e+06
 arawana_pir,excepted_endpoints,0
 arawana_pir,exceptions,1
-arawana_pir,hold_slack_ns,0.048025
+arawana_pir,hold_slack_ns,0.079027
 arawana_pir,period_ns,8.333
-arawana_pir,power_mw,52.7915
-arawana_pir,setup_slack_ns,0.32259
-arawana_pir,synth_cells,79154
-arawana_pir,timed_endpoints,53368
-arawana_pir,wire_length_um,4.80791e+06
+arawana_pir,power_mw,46.183
+arawana_pir,setup_slack_ns,0.292296
+arawana_pir,synth_cells,79039
+arawana_pir,timed_endpoints,53397
+arawana_pir,wire_length_um,4.60694e+06
 arawana_pir_eco,bench_cycles,92680
 arawana_pir_eco,bench_frag_peak,2
 arawana_pir_eco,bench_idle_end_ns,772258
