@@ -108,6 +108,11 @@ Open:
   (`make compare-mutants`, `runs/018-mask-eco.rst`).
 - The spare pool is 2.69% of the cell area, above the plan's
   estimate of 2 to 2.5%.
+- Opening one spare gate for a fix restarts about 0.2 mW, an estimate from
+  release 1.5's per-cell figures that no run has measured.
+- The `clk` root delay target of 2.04 ns was set from routed trials of
+  this layout, whose trees differed by up to 0.15 ns in skew, so a later
+  change of the tree may need it set again (Record 027).
 - The drop is taken at feed points where TopMetal2 straps, assumed every
   200 um, cross the TopMetal1 pins. The chip's real pitch must be
   confirmed at integration.
