@@ -186,7 +186,9 @@
 
     // Reset windows of section 6.3. The ready registers clear at the first
     // cfg_clk edge that samples a reset input low, so they may still be high
-    // there, and a request taken at that edge is discarded without a response.
+    // there. A request taken at the first edge of cfg_rst_n, which resets the
+    // master too, is discarded without a response. One taken at the first
+    // edge of rst_n alone is answered, since the port is not in reset.
     if (!cfg_rst_n)
       cfg_block_until = NEVER;
     else if (!cfg_rst_hist[1] && cfg_block_until == NEVER)
@@ -201,7 +203,7 @@
     end
     blocked = (core_block_on && c > core_block_from && c <= core_block_until) ||
               (cfg_block_on  && c > cfg_block_from  && c <= cfg_block_until);
-    discard = (core_block_on && c == core_block_from) || (cfg_block_on && c == cfg_block_from);
+    discard = cfg_block_on && c == cfg_block_from;
     if (discard) discard_edge = c;
     if (core_block_on && c > core_block_until) core_block_on = 1'b0;
     if (cfg_block_on && c > cfg_block_until)   cfg_block_on  = 1'b0;

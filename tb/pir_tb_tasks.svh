@@ -159,7 +159,7 @@
           fail($sformatf("AXI write to %03h not accepted within %0d cfg_clk cycles", request.addr, axi_timeout));
       end else if (aw_edge != discard_edge && w_edge != discard_edge) begin
 
-        // Response, none for a request taken at the first edge of a reset
+        // Response, none for a request taken at the first edge of cfg_rst_n
         n = 0;
         forever begin
           @(cfg_tick);
@@ -219,7 +219,7 @@
       end
       cfg_arvalid <= 1'b0;
 
-      // Data, none for a request taken at the first edge of a reset
+      // Data, none for a request taken at the first edge of cfg_rst_n
       if (ar_edge >= 0 && ar_edge != discard_edge) begin
         n = 0;
         forever begin

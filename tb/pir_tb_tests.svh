@@ -733,6 +733,9 @@
     longint      event_delay;
     bit          ok;
     int          activity;
+    int          writes_at_edge;
+    int          reads_at_edge;
+    longint      read_edge;
     logic [31:0] value;
     logic [31:0] status;
 
@@ -830,10 +833,13 @@
       note($sformatf("command transfer: written at edge %0d, rst_n low from edge %0d", accept_edge, core_first_low));
     end
 
-    // Register writes in each cycle around rst_n: one taken at the first
-    // cfg_clk edge that samples the reset has no effect (6.3)
+    // Register writes and reads in each cycle around rst_n. One taken at
+    // the first cfg_clk edge that samples rst_n is answered and carried out,
+    // since the port and the register file are not in reset (6.3).
+    writes_at_edge = 0;
+    reads_at_edge  = 0;
     for (int delta = -3; delta <= 4; delta++) begin
-      phase = $sformatf("rst_n at offset %0d of a register write", delta);
+      phase = $sformatf("rst_n at offset %0d of a register write and read", delta);
       cfg_align();
       target = cyc + 10;
       fork
@@ -841,11 +847,21 @@
         begin
           while (cyc < target - 2) @(cfg_tick);
           reg_write(ADDR_SUN_TAN, random32());
+          if (wr_result_aw == core_block_from || wr_result_w == core_block_from) writes_at_edge++;
+        end
+        begin
+          while (cyc < target - 2) @(cfg_tick);
+          axi_read_timed(ADDR_FOCAL, value, read_edge, ok);
+          if (!ok) fail($sformatf("read of FOCAL at rst_n offset %0d got no data", delta));
+          if (read_edge == core_block_from) reads_at_edge++;
         end
       join
       wait_clk(10);
       reg_expect(ADDR_SUN_TAN, mirror[ADDR_SUN_TAN[11:2]], rw_mask(ADDR_SUN_TAN), "register written around rst_n");
     end
+    if (writes_at_edge == 0 || reads_at_edge == 0)
+      fail($sformatf("%0d register writes and %0d reads met the first cfg_clk edge of rst_n, each kind needs one",
+                     writes_at_edge, reads_at_edge));
 
     // rst_n in each cycle around a DONE event transfer
     phase = "DONE event calibration";
@@ -1079,6 +1095,10 @@
   // extent. The bench holds twelve runs at most, so these frames follow
   // the reverse sweep in one run.
   task automatic test_reverse();
+    logic [31:0] value;
+    longint      done_edge;
+    int          posts_left;
+
     init_reset();
     run_frame("reverse");
     run_frame("sun_max");
@@ -1089,6 +1109,40 @@
     run_event_case("mask_reverse_tall");
     run_event_case("mask_beyond");
     run_event_case("mask_full");
+
+    // A reverse sweep whose region runs two rows past the model's last row
+    // receives every region row but those two. It must run to tlast and end
+    // there with REGION_ERR and ERROR (4.1), not at the region's first row.
+    phase = "reverse sweep past the model's last row";
+    load_case("reverse");
+    write_case_regs();
+    reg_write(ADDR_REGION_Y0, 32'(dem_rows - region_h + 2));
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_write(ADDR_STATUS, STATUS_ERROR_MASK);
+    clear_irq(IRQ_ALL);
+    command(CMD_SWEEP);
+    wait_clk(8);
+    clk_align();
+    push_stream(1'b1, 0, sweep_posts, sweep_posts - 1);
+    done_edge = -1;
+    posts_left = 0;
+    while (done_edge < 0 && dem_queue.size() != 0) begin
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (value[0]) begin
+        done_edge  = cyc;
+        posts_left = dem_queue.size();
+      end
+    end
+    wait_dem_drained(4 * sweep_posts + 1000, phase);
+    if (done_edge >= 0)
+      fail($sformatf("SWEEP_DONE read at edge %0d while %0d posts of the model were still to be sent", done_edge, posts_left));
+    wait_irq(IRQ_SWEEP, 4000, "SWEEP_DONE of the sweep past the model's last row", value);
+    if (!value[4])
+      fail("no ERROR with SWEEP_DONE of a reverse sweep whose region runs past the model's last row (4.1)");
+    expect_status(32'h1 << ST_REGION_ERR, STATUS_BUSY_MASK | STATUS_ERROR_MASK,
+                  "REGION_ERR after a reverse sweep whose region runs past the model's last row");
+    reg_write(ADDR_STATUS, STATUS_ERROR_MASK);
+    clear_irq(IRQ_ALL);
   endtask
 
   // ====================================================================
