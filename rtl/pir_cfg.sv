@@ -90,7 +90,6 @@ module pir_cfg (
   localparam logic [9:0] ADDR_FRAG_PEAK   = 10'd39;
 
   logic        port_clear;
-  logic        reset_edge;
   logic        port_open;
   logic        write_address_held;
   logic [9:0]  write_address;
@@ -109,10 +108,11 @@ module pir_cfg (
   logic [31:0] read_value;
 
   // The readies are registered, so a request can still complete its
-  // handshake at the first edge of either reset. It is discarded there, with
-  // the other half of a write already held. A configuration reset also drops
-  // held requests and responses in flight.
-  assign reset_edge = ~cfg_rst_n | ~core_rst_n;
+  // handshake at the first edge of either reset. At the first edge of
+  // cfg_rst_n, which resets the master too, it is discarded with the other
+  // half of a write already held, and held requests and responses in flight
+  // are dropped. Under rst_n alone the port is not in reset: the request is
+  // carried out and answered.
   assign port_clear = ~cfg_rst_n | rst;
 
   // Ports open one cycle after every reset has released. The core reset is
@@ -135,11 +135,6 @@ module pir_cfg (
     end else if (write_now) begin
       write_address_held <= 1'b0;
       write_data_held    <= 1'b0;
-    end else if (reset_edge) begin
-      if (wvalid & wready)
-        write_address_held <= 1'b0;
-      if (awvalid & awready)
-        write_data_held <= 1'b0;
     end else begin
       if (awvalid & awready)
         write_address_held <= 1'b1;
@@ -173,7 +168,7 @@ module pir_cfg (
   always_ff @(posedge clk) begin
     if (port_clear)
       read_address_held <= 1'b0;
-    else if (arvalid & arready & ~reset_edge)
+    else if (arvalid & arready)
       read_address_held <= 1'b1;
     else
       read_address_held <= 1'b0;
@@ -240,13 +235,16 @@ module pir_cfg (
       rdata <= read_value;
   end
 
-  // Commands and error clears, one cycle long
+  // Commands and error clears, one cycle long. A command written while the
+  // core reset is seen is cancelled, since its pulse could reach the clk
+  // side after the reset has released.
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= 1'b0;
       clear_valid   <= 1'b0;
     end else begin
-      command_valid <= write_now & (write_address == ADDR_CONTROL) & write_strobe[0] & (write_data[3:0] != 4'd0);
+      command_valid <= write_now & (write_address == ADDR_CONTROL) & write_strobe[0] & (write_data[3:0] != 4'd0)
+                     & core_rst_n & ~core_rst_seen;
       clear_valid   <= write_now & (write_address == ADDR_STATUS) & write_strobe[1] & (write_data[11:8] != 4'd0);
     end
   end

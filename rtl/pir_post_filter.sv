@@ -61,8 +61,9 @@ module pir_post_filter (
   logic signed [14:0] column_start;
   logic signed [14:0] row_start;
   logic [6:0]         column_last;
-  logic [6:0]         row_first;
-  logic [6:0]         row_last;
+  logic [7:0]         columns_left;
+  logic [7:0]         rows_left;
+  logic               first_count_row;
   logic               frame_start;
   logic               row_begin;
   logic               counted;
@@ -102,8 +103,27 @@ module pir_post_filter (
       row_start    <= (sweep_start & sweep_dir) ? 15'(dem_rows) - 15'd1 - 15'(region_y0)
                                                 : -15'(region_y0);
       column_last  <= 7'(region_w - 8'd1);
-      row_first    <= (sweep_start & sweep_dir) ? 7'(region_h - 8'd1) : 7'd0;
-      row_last     <= (sweep_start & sweep_dir) ? 7'd0 : 7'(region_h - 8'd1);
+    end
+  end
+
+  // Region post count. A pass ends after REGION_W x REGION_H region posts,
+  // counted in arrival order as REGION_W posts a row, not at a position:
+  // a reverse sweep that enters the region below its last row, or a model
+  // shorter than the rows sent, reaches the last position early. The first
+  // REGION_W region posts are the sweep's first row.
+  always_ff @(posedge clk) begin
+    if (sweep_start | render_start) begin
+      columns_left    <= region_w;
+      rows_left       <= region_h;
+      first_count_row <= 1'b1;
+    end else if (in_region) begin
+      if (columns_left == 8'd1) begin
+        columns_left    <= region_w;
+        rows_left       <= rows_left - 8'd1;
+        first_count_row <= 1'b0;
+      end else begin
+        columns_left <= columns_left - 8'd1;
+      end
     end
   end
 
@@ -166,7 +186,7 @@ module pir_post_filter (
   assign in_region = post_counted & running
                    & (column >= 15'sd0) & (column < $signed({7'd0, region_w}))
                    & (row >= 15'sd0) & (row < $signed({7'd0, region_h}));
-  assign last_region_post = in_region & (column[6:0] == column_last) & (row[6:0] == row_last);
+  assign last_region_post = in_region & (columns_left == 8'd1) & (rows_left == 8'd1);
   assign model_short      = post_counted & running & post_last & ~last_region_post;
   assign queue_full       = (queue_level == 9'(QUEUE_DEPTH));
   assign queue_write      = in_region & queue_mode & ~queue_full;
@@ -188,7 +208,7 @@ module pir_post_filter (
       sweep_height    <= post_height_q;
       sweep_i         <= column[6:0];
       sweep_j         <= row[6:0];
-      sweep_first_row <= (row[6:0] == row_first);
+      sweep_first_row <= first_count_row;
       sweep_row_end   <= (column[6:0] == column_last);
     end
   end
