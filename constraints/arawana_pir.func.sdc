@@ -16,6 +16,16 @@ create_clock -name cfg_clk -period 16.666 -waveform {0.0 8.333}  [get_ports cfg_
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# At the block's pins cfg_clk may lag clk by up to 0.5 ns, as a divider
+# and its wiring delay it, and lead clk by up to 0.25 ns. The offset adds
+# to the uncertainty of the paths between the two clocks only: a lag
+# costs hold from clk to cfg_clk and setup from cfg_clk to clk, a lead
+# the other two.
+set_clock_uncertainty -from [get_clocks clk]     -to [get_clocks cfg_clk] -setup [expr {0.25 + 0.25}]
+set_clock_uncertainty -from [get_clocks clk]     -to [get_clocks cfg_clk] -hold  [expr {0.05 + 0.5}]
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk]     -setup [expr {0.25 + 0.5}]
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk]     -hold  [expr {0.05 + 0.25}]
+
 # ======================================================================
 # Mode
 # ======================================================================

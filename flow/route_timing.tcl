@@ -71,3 +71,27 @@ foreach {side name} {max setup min hold} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.limits.txt
 
 report_clock_trees $prefix.clocks.txt [list $corner]
+
+# ======================================================================
+# Paths between the two clocks
+# ======================================================================
+
+# Worst setup and hold slack from clk to cfg_clk and back, with the pin
+# offset that the SDC allows for in the uncertainty of these paths.
+if {$mode eq "func"} {
+  set file [open $prefix.crossings.txt w]
+  puts $file [format "%-8s %-8s %-6s %10s  %s" from to check slack_ns endpoint]
+  foreach {from to} {clk cfg_clk cfg_clk clk} {
+    foreach {side name} {max setup min hold} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                   -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "no $name path from $from to $to at $corner"
+      }
+      set path [lindex $paths 0]
+      puts $file [format "%-8s %-8s %-6s %10.3f  %s" $from $to $name \
+                    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $file
+}
