@@ -189,11 +189,20 @@ foreach inst $spare_gates {
 set roots 0
 foreach port {clk cfg_clk} {
   set port_net [[$block findBTerm $port] getNet]
+  # The builder may hang a unit group gate on the port itself, beside the
+  # tree's first buffer.
   set port_loads [input_loads $port_net]
-  if {[llength $port_loads] != 1} {
-    error "$port: the port drives [llength $port_loads] pins, one tree buffer expected"
+  set firsts {}
+  foreach iterm $port_loads {
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend firsts [$iterm getInst]
+    }
   }
-  set first     [[lindex $port_loads 0] getInst]
+  if {[llength $firsts] != 1} {
+    set names [lmap iterm $port_loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    error "$port: the port drives [llength $firsts] tree buffers ([join $names {, }]), one expected"
+  }
+  set first     [lindex $firsts 0]
   set first_net [output_net $first]
 
   # Gates of this clock that the builder put below the first buffer's net
