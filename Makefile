@@ -209,6 +209,7 @@ BACKEND_THREADS := 8
 FINAL           := $(FLOW)/final/$(TOP)
 BACKEND_COMMON  := $(LAYOUT_COMMON) flow/corners.tcl tools/layout_hooks.tcl
 ROUTE_TIMING    := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/reports/route_timing_$(mode)_$(corner).txt))
+ROUTE_TIMING    += $(FLOW)/reports/route_timing_func_typical.txt
 
 .PHONY: cts route gds final
 
@@ -361,7 +362,7 @@ ci: xcheck xcheck-bad scan-flush scan-flush-bad
 # Every run of the bench is repeated on the release RTL and on the RTL
 # under test with a recorder bound to the block's ports. The runs and the
 # clock period are those of the sign-off bench run.
-RELEASE        := 0a1142a
+RELEASE        := 18277d3
 COMPARE        := build/compare
 COMPARE_BENCH  := tb/arawana_pir_tb.sv checks/port_recorder.sv
 COMPARE_RUNS   := $(shell $(PYTHON) -c 'import json; print(" ".join(entry.removeprefix("+test=") for entry in json.load(open("design.json"))["bench"]["plusargs"]))')

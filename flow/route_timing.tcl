@@ -9,6 +9,11 @@ set_thread_count $threads
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
+
+# The flow repairs at slow and fast, and reports typical too
+dict set corner_libs typical [concat $cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib \
+  [lmap sram $srams { string cat $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib }]]
+dict set rc_spread typical 1.0
 set sdc    [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
 set prefix $build/reports/route_timing_${mode}_$corner
 
