@@ -87,6 +87,12 @@ the read. A read of a column whose write is still in flight takes the pending
 value by forwarding, which regions one or two posts wide need. The horizon word
 holds the height in bits 15:0 and the distance in bits 23:16.
 
+The post filter ends a pass after ``REGION_W`` x ``REGION_H`` region posts,
+counted in arrival order by a column and a row count, and not at the
+position of the last region post, which a reverse sweep entering its region
+below the last row would reach early. The first ``REGION_W`` region posts
+form the sweep's first row, which reads no horizon.
+
 4.2 Render front end
 --------------------
 
@@ -361,6 +367,12 @@ Commands cross from ``cfg_clk`` as a pulse one ``cfg_clk`` cycle long, which
 the ``clk`` side sees on two edges and takes once by edge detection. Events
 cross back as pulses two ``clk`` cycles long, which exactly one ``cfg_clk``
 edge samples.
+
+At the pins ``cfg_clk`` may lag ``clk`` by up to 0.5 ns, as a divider and its
+wiring delay it, and lead it by up to 0.25 ns. The functional constraints add
+that offset to the uncertainty of the paths between the two clocks, so hold
+repair covers a lag on the paths into ``cfg_clk`` and a lead on those into
+``clk``.
 
 The trees are built for an insertion delay of 2.0 to 2.7 ns and a skew within
 0.6 ns at the slow corner over every sink, SRAM clock pins included, so that
@@ -784,9 +796,11 @@ the long wires behind the synthesized gates made both ends of the routed
 spread. The trees are evened out again on their global routes. Buffers in
 series behind each clock port, the last two sized for a finer step, centre
 the routed insertion delay in its 2.0 to 2.7 ns window. Their targets for
-the middle of the spread after the tree, 2.04 ns for ``clk`` and 2.11 ns
-for ``cfg_clk``, come from the routed figures, which read the spread about
-0.3 ns later than the estimates there. Before the tree is built, every clock gate but the
+the middle of the spread after the tree, 2.14 ns for ``clk`` and 2.11 ns
+for ``cfg_clk``, come from routed trials, which read the spread 0.2 to
+0.3 ns later than the estimates there. The builder may hang a unit-group
+gate on the clock port itself, beside the first buffer, as it does with the
+render gate. Before the tree is built, every clock gate but the
 four unit-group gates and the spare clock gates moves to the middle of its
 sinks, since placement leaves a gate beside its enable logic and its gated
 branch would otherwise run back across the block (release 1.4 found the

@@ -238,11 +238,9 @@ set cts_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # arrival spread at the slow corner, derates included and spare flops
 # among the sinks, reaches its target, so that abutted copies balance.
 # The last two are sized for a finer step. The targets come from the
-# routed trees rather than from the estimates here. With the spare
-# gates on buffers of their own at the root, a clk target of 2.11 ns
-# gave a routed spread of 2.25 to 2.72 ns and 2.00 ns gave 2.03 to
-# 2.51 ns, so clk takes 2.04 ns. cfg_clk keeps 2.11 ns.
-set latency_targets    {clk 2.04 cfg_clk 2.11}
+# routed trees, which read the spread 0.2 to 0.3 ns later than the
+# estimates here.
+set latency_targets    {clk 2.14 cfg_clk 2.11}
 set root_delay_cell    sg13g2_buf_2
 set root_delay_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_most    24
