@@ -133,11 +133,18 @@ flow step that covers it. Runs are those of the top-level testbench.
      - Own reset simulation (``make xcheck``), three alignments
    * - S7
      - With registered readies, an AXI4-Lite request completes its handshake
-       at the edge that first samples a reset and was carried out.
+       at the first ``cfg_clk`` edge that samples a reset.
      - serious
-     - Such a request is discarded with the half of a write already held,
-       and requests taken before still get their response.
-     - reset_both, reset_core, reset_cfg
+     - At the first edge of ``cfg_rst_n``, which resets the master with the
+       port, such a request is discarded with the half of a write already
+       held, and responses in progress are dropped. Under ``rst_n`` alone
+       the port is not in reset, so the request is carried out and
+       answered, and a command in it is cancelled. The interface
+       specification, section 6.3, states both.
+     - reset_both (a register write and a read at the first ``cfg_clk``
+       edge of ``rst_n``, each answered and carried out), reset_core,
+       reset_cfg. The monitor expects a response to every request taken at
+       the first ``cfg_clk`` edge of ``rst_n`` alone.
    * - S8
      - In the layout each ``scan_out`` is the last flop of its chain, which
        can be unknown after reset in functional mode.
@@ -145,6 +152,20 @@ flow step that covers it. Runs are those of the top-level testbench.
      - ``scan_out`` is defined only while ``scan_en`` is high, as the
        interface specification states.
      - Scan flush on the routed netlist (``make scan-flush``)
+   * - S9
+     - A reverse sweep whose region runs past the model's last row enters
+       the region below its last row. Ended at the position of its last
+       region post, it stops at the region's first row with no error and
+       a valid extent, and no post is taken as the first row, so stale
+       horizon state is read.
+     - serious
+     - A pass ends after ``REGION_W`` x ``REGION_H`` region posts counted
+       in arrival order, and the first ``REGION_W`` form the sweep's first
+       row. Such a sweep runs to ``dem_in_tlast`` and ends there with
+       SWEEP_DONE, ERROR and REGION_ERR, leaving no extent (interface
+       specification, sections 4.1 and 4.4).
+     - reverse, ending with the case ``reverse`` swept with ``REGION_Y0``
+       two rows past the model
 
 2. Review of release 1.1
 ========================

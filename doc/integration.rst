@@ -218,12 +218,15 @@ processor must pace the two streams as follows.
 
 - A region row of a render pass is sent only while ``STATUS.ROOM`` is set
   in every instance that receives that row. A post that finds the queue
-  full is dropped and ends the pass with ``OVERRUN``.
+  full is dropped and ends the pass with ``OVERRUN``. The Interface
+  Specification, section 4.3, gives how soon a STATUS read shows a post.
 - Rows of a render pass arrive in ascending model order. A sweep may run in
   either order, as ``SWEEP_DIR`` states.
 - A new readout round starts only after the last instance's window has
   left the east edge. Each instance appends its window once it has counted
   ``CHAIN_POS`` windows from the west.
+- Every instance takes a READOUT in every round. One that skips a round
+  sends its next window out of turn (Interface Specification, section 4.5).
 
 8. Power
 ========

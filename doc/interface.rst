@@ -20,9 +20,7 @@ then appends the window to the readout chain. The arithmetic of every result is
 defined in the Arawana-PIR Implementation Specification, section 5, and by the
 reference model, which is normative where the two disagree.
 
-This edition describes release 1.5. Release 1.3 added the mask coverage
-rule of section 4.2, and release 1.5 makes the cycles of a render pass
-independent of earlier passes (section 4.3).
+This edition describes release 1.7.
 
 2. Ports
 ========
@@ -56,7 +54,7 @@ dem_in_tdata       32     in    Post word (section 3.1)
 dem_in_tvalid      1      in    Post valid
 dem_in_tlast       1      in    Last post of the model
 dem_in_tready      1      out   Chain ready
-dem_out_tdata      32     out   Post word, three cycles after dem_in
+dem_out_tdata      32     out   Post word, at least three cycles after dem_in
 dem_out_tvalid     1      out   Post valid
 dem_out_tlast      1      out   Last post of the model
 dem_out_tready     1      in    Ready of the east neighbour
@@ -135,8 +133,10 @@ Bits     Field        Description
 =======  ===========  ============================================================
 
 ``dem_in_tlast`` marks the last post of the model. An instance never changes a
-post. Every beat leaves at ``dem_out`` exactly three cycles after it was
-accepted at ``dem_in``, unless the east neighbour holds ``dem_out_tready`` low.
+post. Beats leave at ``dem_out`` in order. Each leaves in the first cycle with
+``dem_out_tready`` high that is at least three cycles after its acceptance at
+``dem_in`` and after the beat ahead of it has left. The readout chain passes
+its beats from ``ro_in`` to ``ro_out`` by the same rule.
 
 The post counters of an instance run only while a pass is armed. A FRAME_START
 post sets the column counter to 0 and the row counter to 0, or to
@@ -159,9 +159,14 @@ Bits     Field        Description
 =======  ===========  ============================================================
 11:0     SHADE        Pixel shade, 0 is black
 12       (reserved)   0
-13       FRAME_ERR    The frame had a post-queue overrun or a region error
+13       FRAME_ERR    The last sweep or render ended with an error
 15:14    POSITION     The instance's chain position
 =======  ===========  ============================================================
+
+FRAME_ERR is set when the last sweep ended with REGION_ERR or the last render
+with OVERRUN or REGION_ERR. An accepted SWEEP clears the sweep's part and an
+accepted RENDER the render's, ``rst_n`` clears both, and a write to STATUS does
+not. The value is taken when READOUT is accepted.
 
 4. Operation
 ============
@@ -170,11 +175,13 @@ Bits     Field        Description
 ------------
 
 Software writes the parameters, then one command to ``CONTROL``. A command is
-accepted only when no pass, readout or clear is running. A command written
-while one runs, or a write with more than one command bit set, is ignored and
-sets ``CMD_ERR``. At acceptance the ``clk`` side copies the parameters that the
-command uses (pose, projection, sun, region, DEM rows, sweep direction, chain
-position) into its own registers, so later writes affect only the next command.
+accepted only when no pass, readout or clear is running, and an armed pass or
+a waiting readout counts as running. A command written while one runs, or a
+write with more than one command bit set, is ignored and sets ``CMD_ERR``.
+Only ``rst_n`` ends an armed pass or a waiting readout before it finishes. At
+acceptance the ``clk`` side copies the parameters that the command uses (pose,
+projection, sun, region, DEM rows, sweep direction, chain position) into its
+own registers, so later writes affect only the next command.
 
 ======  ==========  ============================================================
 Bit     Command     Action
@@ -185,10 +192,13 @@ Bit     Command     Action
 3       ZCLEAR      Set every pixel to the far depth and shade 0
 ======  ==========  ============================================================
 
-An armed pass starts at the next post with FRAME_START, counts posts from it
-and ends when its last region post has been processed. A pass that sees
-``dem_in_tlast`` before its last region post ends at that beat and sets
-``REGION_ERR``. Each command ends with its DONE bit in ``IRQ_STATUS``.
+An armed pass starts at the first post with FRAME_START accepted at its
+``dem_in`` 4 or more ``clk`` cycles after the CONTROL write was accepted, and
+counts posts from it. Region posts are counted in arrival order, and the pass
+ends when its last region post, number ``REGION_W`` x ``REGION_H``, has been
+processed. A pass that sees ``dem_in_tlast`` before its last region post ends
+at that beat and sets ``REGION_ERR``. Each command ends with its DONE bit in
+``IRQ_STATUS``.
 
 4.2 Sweep pass
 --------------
@@ -196,8 +206,10 @@ and ends when its last region post has been processed. A pass that sees
 The sweep takes region posts at the stream rate of one post per cycle and
 never slows the chain. For each region column it keeps the current horizon
 height and distance, decides the post's shadow bit and writes the mask by model
-row. The sweep writes every 32-column mask word of each region row, with the
-bits of columns at or above ``REGION_W`` cleared, and no other word.
+row. The first ``REGION_W`` region posts form the sweep's first row, which
+reads no horizon. The sweep writes every 32-column mask word of each region
+row, with the bits of columns at or above ``REGION_W`` cleared, and no other
+word.
 
 A render pass uses the mask only inside the sweep extent. A sweep that ends
 cleanly, with SWEEP_DONE and no REGION_ERR, sets the extent to its
@@ -222,16 +234,10 @@ Sweep ends with REGION_ERR, or is cut by ``rst_n``  Invalid
 ``cfg_rst_n`` alone, RENDER, READOUT, ZCLEAR        Unchanged
 ==================================================  =============================================
 
-Two outcomes differ from release 1.2 on purpose. After any ``rst_n`` the
-processor must sweep again before a render that needs shadows, because a
-render in between is lit everywhere. A render after a sweep ended by
-REGION_ERR is also lit everywhere, and that frame is already marked by
-FRAME_ERR. Release 1.2 took every vertex's shadow from the mask as it stood.
-A render after ``rst_n`` alone therefore used the last sweep's mask, which
-``rst_n`` does not clear, and a render after a sweep ended by REGION_ERR used
-the rows that the sweep had written. Bits outside the last sweep's rows and
-mask words were undefined. Every render that release 1.2 defined otherwise
-keeps its window, and no port, register address or field has changed.
+After any ``rst_n`` the processor must sweep again before a render that
+needs shadows, because a render in between is lit everywhere. A render after a
+sweep ended by REGION_ERR is also lit everywhere, and that frame is marked by
+FRAME_ERR.
 
 4.3 Render pass
 ---------------
@@ -244,10 +250,7 @@ post every four cycles. The chain is never slowed.
 A render pass's cycle count from the acceptance of RENDER to RENDER_DONE,
 and what a register read during the pass shows, depend only on that pass's
 inputs: its configuration and the timing of its post stream. Earlier passes
-do not enter. In releases up to 1.4 a render that followed another render
-could take one cycle more, and a QUEUE_LEVEL read during it could differ by
-one entry, depending on the cycles of that earlier render. Windows were
-equal in either case.
+do not enter.
 
 Two shading lanes shade the covered pixels of a quad, two in a cycle, so
 ``FRAG_PEAK`` reads 2 after a pass in which any two pixels shaded together were
@@ -257,9 +260,12 @@ The processor must pace the region posts of a render pass. It sends a region
 row only while ``STATUS.ROOM`` is set in every instance that receives that row.
 ROOM is set while the queue has at least ``REGION_W`` free entries. Four
 windows side by side in a 512-post row of 128x128 regions meet this at one post
-per cycle on average. A region post that finds the queue full is dropped, sets
-``OVERRUN`` and ends the render pass at once. The pass then reports RENDER_DONE
-and ERROR, and the frame is invalid until the next render pass.
+per cycle on average. A read of STATUS or ``QUEUE_LEVEL`` shows a post in ROOM
+and the level when the read address is accepted 4 or more ``clk`` cycles after
+the post was accepted at the instance's ``dem_in``. A region post that finds
+the queue full is dropped, sets ``OVERRUN`` and ends the render pass at once.
+The pass then reports RENDER_DONE and ERROR, and the frame is invalid until the
+next render pass.
 
 Rows of a render pass must arrive in ascending model order. ``SWEEP_DIR`` does
 not apply to it.
@@ -270,7 +276,10 @@ not apply to it.
 The sweep walks the rows away from the sun, so for a sun on the other side the
 processor sends the rows in descending order and sets ``SWEEP_DIR``. The row
 counter then starts at ``DEM_ROWS - 1`` and counts down, so the mask is always
-addressed by model row and matches the render pass.
+addressed by model row and matches the render pass. A reverse sweep with
+``REGION_Y0 + REGION_H`` greater than ``DEM_ROWS`` meets fewer than
+``REGION_H`` region rows. It runs to ``dem_in_tlast``, ends there with
+SWEEP_DONE, ERROR and ``REGION_ERR``, and leaves no extent (section 4.2).
 
 4.5 Readout
 -----------
@@ -282,10 +291,15 @@ appends its window as soon as the count has reached ``CHAIN_POS``, at once if
 it already has. Its beats enter the middle chain stage at up to one pixel per
 cycle. A beat from the west always keeps its slot; an own pixel waits for the
 next free slot. A beat from the west that arrives while the own window is being
-sent is a protocol fault and sets ``CHAIN_ERR``.
+sent is a protocol fault and sets ``CHAIN_ERR``. READOUT_DONE is raised when
+the last own pixel enters the chain. That pixel leaves the east edge later
+while the east neighbour holds ``ro_out_tready`` low.
 
 The processor starts a new readout round only after the last instance's window
-has left. The instance at chain position 0 sends at once.
+has left. The instance at chain position 0 sends at once. Every instance must
+take a READOUT in every round, since its window count clears only after its
+own last pixel. An instance that skips a round sends its next window out of
+turn.
 
 4.6 Z-buffer clear
 ------------------
@@ -304,6 +318,7 @@ Case                                               Outcome
 AXI write and read of one register in one cycle    The read returns the value before the write
 AXI write and read of different registers          Independent, in any order
 Command while a pass, readout or clear runs        Ignored, CMD_ERR set
+Command written as the running operation ends      Accepted, or ignored with CMD_ERR, either can happen
 Two command bits in one write                      Both ignored, CMD_ERR set
 Parameter write while a pass runs                  Stored, used by the next command only
 READOUT while render runs                          Ignored, CMD_ERR set (render is a pass)
@@ -318,6 +333,11 @@ rst_n between a sweep and a render                 The render is lit everywhere 
 Render after a sweep ended by REGION_ERR           The render is lit everywhere, and its window carries FRAME_ERR
 Render larger than the last clean sweep            Vertices outside that sweep's region are lit
 Region post when the post queue is full            Dropped, OVERRUN, render pass ends
+Full queue at a tlast before the last region post  Dropped, OVERRUN and REGION_ERR both set, with RENDER_DONE
+                                                   and ERROR
+Render ended by OVERRUN or REGION_ERR              Post queue flushed (QUEUE_LEVEL 0), TRIANGLES keeps the
+                                                   count reached when the pass ended, FRAG_PEAK reads 0
+rst_n alone during a clear                         Ends without ZCLEAR_DONE, z-buffer left partly cleared
 West beat while the own window is being sent       West beat passed first, CHAIN_ERR set
 =================================================  ===============================================================
 
@@ -325,9 +345,12 @@ West beat while the own window is being sent       West beat passed first, CHAIN
 ============
 
 Registers are 32 bits wide at word addresses. Reads of unused addresses return
-0, and writes to them are ignored. Write strobes select the bytes written.
-Fields marked Q1.14 are signed with 14 fractional bits. Every register resets
-to 0 on ``cfg_rst_n``.
+0, and writes to them are ignored. Bits outside a register's fields read 0 and
+ignore writes. Write strobes select the bytes written. Fields marked Q1.14 are
+signed with 14 fractional bits, and a signed field reads back without sign
+extension. IRQ_STATUS and every RW register reset to 0 on ``cfg_rst_n``.
+STATUS, QUEUE_LEVEL, TRIANGLES and FRAG_PEAK show the ``clk`` side, which
+``cfg_rst_n`` alone leaves running, and are cleared by ``rst_n`` (section 6.1).
 
 =======  ============  ======  ==============================================================
 Offset   Name          Access  Fields
@@ -373,7 +396,7 @@ Bit    Name           Access  Description
 3      ZCLEAR_BUSY    RO      Clear running
 4      ROOM           RO      The post queue has room for one region row
 8      OVERRUN        W1C     A region post found the post queue full
-9      REGION_ERR     W1C     The model ended before the last region post
+9      REGION_ERR     W1C     The model ended before the last region post (section 4.1)
 10     CMD_ERR        W1C     A command was ignored
 11     CHAIN_ERR      W1C     A west beat arrived while the own window was sent
 =====  =============  ======  ==============================================================
@@ -397,8 +420,9 @@ handshakes between the clocks.
 ==========  ================  =============================================================
 Reset       Minimum length    Clears
 ==========  ================  =============================================================
-rst_n       4 clk cycles      Passes, render pipeline, readout, chains, counters, STATUS,
-                              mask extent
+rst_n       4 clk cycles      Passes, clear, render pipeline, readout, chains, post and
+                              window counters, STATUS (ROOM reads 1), QUEUE_LEVEL,
+                              TRIANGLES, FRAG_PEAK, mask extent
 cfg_rst_n   2 cfg_clk cycles  Register file, IRQ_STATUS, IRQ_ENABLE, AXI4-Lite state
 ==========  ================  =============================================================
 
@@ -418,8 +442,9 @@ reset.
 that samples ``rst_n`` low and rise at the second edge that samples it high. A
 beat accepted at the edge that first samples ``rst_n`` low is discarded with
 every beat in flight. ``dem_out_tvalid`` and ``ro_out_tvalid`` are low from
-that edge until new beats arrive. An instance lowers its west ``tready`` only
-in reset, or while its east neighbour holds ``tready`` low.
+that edge until new beats arrive. The west ``tready`` of either chain is low
+only in reset or three cycles after a cycle in which the east ``tready`` was
+low, so it can still be low after the east ``tready`` has risen.
 
 6.3 Configuration port in reset
 -------------------------------
@@ -427,13 +452,24 @@ in reset, or while its east neighbour holds ``tready`` low.
 ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are registered. They are
 cleared at the first ``cfg_clk`` edge that samples either reset input low, and
 stay low while either reset input is low, while either distributed reset is
-asserted, and in the first ``cfg_clk`` cycle after both are released. A request
-accepted at the edge that first samples a reset low is discarded, as a chain
-beat is in section 6.2. It has no effect and gets no response, and the half
-of a write that was taken before that edge is discarded with it. A command that
-was written but not yet taken by the ``clk`` side when ``rst_n`` is asserted is
-cancelled. A write response or read response in progress when ``cfg_rst_n`` is
-asserted is dropped.
+asserted, and in the first ``cfg_clk`` cycle after both are released. They are
+still high at that first edge, so a request can complete its handshake there.
+
+``cfg_rst_n`` resets the master with the port. A request taken at the first
+``cfg_clk`` edge that samples ``cfg_rst_n`` low is discarded. It has no effect
+and gets no response, and the half of a write that was taken before that edge
+is discarded with it. A write response or read response in progress at that
+edge is dropped. A CONTROL write whose two halves were accepted before that
+edge still carries out its command, unless ``rst_n`` cancels it, even when its
+write response is dropped.
+
+Under ``rst_n`` alone the port and the register file are not in reset. A
+request taken at the first ``cfg_clk`` edge that samples ``rst_n`` low is
+carried out and answered OKAY, so a register write takes effect and a read
+returns the register. A write with only its address or only its data taken by
+that edge completes after the port reopens, and is answered. A command that
+the ``clk`` side has not yet taken when ``rst_n`` is asserted is cancelled,
+including one in a write taken at that edge.
 
 Because ``cfg_clk`` samples ``rst_n`` only on its own edges, a ``clk`` reset
 that starts between two ``cfg_clk`` edges is first seen at the next one. The
