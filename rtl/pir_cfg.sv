@@ -235,9 +235,10 @@ module pir_cfg (
       rdata <= read_value;
   end
 
-  // Commands and error clears, one cycle long. A command written while the
-  // core reset is seen is cancelled, since its pulse could reach the clk
-  // side after the reset has released.
+  // Commands and error clears, one cycle long. The clk side never takes a
+  // pulse whose first edge finds rst_n low or its register set, and a
+  // command written while the core reset is seen is dropped here as well,
+  // so that its cancellation does not rest on the length of rst_n.
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= 1'b0;
