@@ -189,8 +189,9 @@ foreach inst $spare_gates {
 set roots 0
 foreach port {clk cfg_clk} {
   set port_net [[$block findBTerm $port] getNet]
-  # The builder may hang a unit group gate on the port itself, beside the
-  # tree's first buffer.
+  # The spare roots join the net behind the tree's first buffer. The
+  # builder may hang a unit group gate on the port beside that buffer, or
+  # put several buffers there, and then they join the port's own net.
   set port_loads [input_loads $port_net]
   set firsts {}
   foreach iterm $port_loads {
@@ -198,12 +199,14 @@ foreach port {clk cfg_clk} {
       lappend firsts [$iterm getInst]
     }
   }
-  if {[llength $firsts] != 1} {
-    set names [lmap iterm $port_loads { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    error "$port: the port drives [llength $firsts] tree buffers ([join $names {, }]), one expected"
+  if {![llength $firsts]} {
+    error "$port: the port drives no tree buffer"
   }
-  set first     [lindex $firsts 0]
-  set first_net [output_net $first]
+  if {[llength $firsts] == 1} {
+    set first_net [output_net [lindex $firsts 0]]
+  } else {
+    set first_net $port_net
+  }
 
   # Gates of this clock that the builder put below the first buffer's net
   set gates {}
