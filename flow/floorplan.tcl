@@ -68,6 +68,15 @@ set core_area   [expr {$start_area / $utilization}]
 set core_width  [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
+# Held core
+lassign $core_size_um held_width held_height
+if {$core_width > $held_width || $core_height > $held_height} {
+  error [format "the starting area needs a core of %.2f x %.2f um, over the held %.2f x %.2f um" \
+           $core_width $core_height $held_width $held_height]
+}
+set core_width  $held_width
+set core_height $held_height
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

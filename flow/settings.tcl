@@ -54,6 +54,11 @@ set aspect           1.5
 set core_margin_x    4.80
 set core_margin_y    7.56
 
+# Core held at the size of releases 1.4 to 1.6, so that the outline and
+# every pin offset stay where the chip's floorplan has them. The area
+# above must fit inside it.
+set core_size_um     {1692.96 2540.16}
+
 # The scan enable tree is counted as one buffer for every seven sinks
 # (fanout 8 per level), added to the exact scan flop growth.
 set scan_tree_share  [expr {1.0 / 7.0}]
