@@ -43,6 +43,17 @@ each failing only the record check, which held release 1.5's figures.
 Runs 039 to 041 are the release build, a fresh clone of commit 18277d3
 beside the lock: the recording run, the kit's extra DRC rules and the
 release run.
+Runs 042 to 056 are release 1.7. Runs 042, 043 and 049 are the bench on
+release 1.6's RTL with the new testbench, on both mends, and on the mends
+without the port's command drop. Run 044 is a whole sign-off run in the
+working tree that failed only the own clock check. Runs 045, 050, 051 and
+053 are trial layouts judged by the flow's extracted timing and the clock
+check. Runs 049 to 051 took the port's command drop out of the RTL, and
+run 051 also ran a root delay calibration pass; neither change was
+committed. Run 052 is the flow of commit 8dd4f71, which rebuilt run 046's
+layout byte for byte. Runs 046 to 048 are a first release build of commit
+8190c84, not taken because its outline had shrunk, and runs 054 to 056
+the release build, a fresh clone of commit cf60724 beside the lock.
 Records are numbered in the order they were written, and the Record
 column ties each run to the record that describes it.
 
@@ -90,4 +101,19 @@ Run   Commit    Stage reached   WNS     TNS     Hold (slow)  Hold (fast)  Overfl
 039   18277d3   sign-off PASS   +0.292  0       +0.255       +0.079       0         0      1,444,139  027-release
 040   18277d3   extra DRC       --      --      --           --           --        0      --         027-release
 041   18277d3   release PASS    +0.292  0       +0.255       +0.079       0         0      1,444,139  027-release
+042   db36fa7   bench only      --      --      --           --           --        --     --         028-release
+043   021f7b4   bench only      --      --      --           --           --        --     --         028-release
+044   3dc0176   sign-off PASS   +0.373  0       +0.222       +0.058       0         0      1,455,644  028-release
+045   0813292   trial, flow     +0.292  0       +0.228       +0.055       0         --     --         028-release
+046   8190c84   sign-off PASS   +0.412  0       +0.231       +0.060       0         0      1,462,870  028-release
+047   8190c84   extra DRC       --      --      --           --           --        0      --         028-release
+048   8190c84   release PASS    +0.412  0       +0.231       +0.060       0         0      1,462,870  028-release
+049   021f7b4   bench only      --      --      --           --           --        --     --         028-release
+050   8dd4f71   trial, flow     +0.367  0       +0.235       +0.072       0         --     --         028-release
+051   8dd4f71   trial, flow     +0.262  0       +0.239       +0.061       0         --     --         028-release
+052   8dd4f71   routed, flow    +0.292  0       +0.228       +0.055       0         --     --         028-release
+053   cf60724   trial, flow     +0.248  0       +0.209       +0.053       0         --     --         028-release
+054   cf60724   sign-off PASS   +0.402  0       +0.216       +0.055       0         0      1,450,678  028-release
+055   cf60724   extra DRC       --      --      --           --           --        0      --         028-release
+056   cf60724   release PASS    +0.402  0       +0.216       +0.055       0         0      1,450,678  028-release
 ====  ========  ==============  ======  ======  ===========  ===========  ========  =====  =========  ===============
