@@ -8,23 +8,11 @@ Arawana-PIR Integration Notes
 
 Arawana-PIR is placed four times in a row, each instance abutting its
 neighbours, with the chained post and readout streams passing straight from
-one instance to the next. The figures below come from the release 1.6 build
-of commit 18277d3 (Record 027) unless they name another run. Release 1.4
-has the function of release 1.3 and carries a pool of spare cells for
-metal-only changes (section 9). Release 1.5 is a metal-only change of the
-release 1.4 layout that sets the cycle pairing of each render at its start
-(section 10). Its base layers, outline, pins and clock trees are release
-1.4's, and its figures, from the build of commit cc6cbc4 (Record 026),
-equal release 1.4's within 3 ps of setup slack and 0.01 mW of power. Its outline is 1,702.56 um by 2,555.28 um,
-against 1,687.68 um by 2,532.60 um in releases 1.1 to 1.3, and every pin
-offset moves by the same step (section 2). Commit 513ebf1 still rebuilds
-release 1.3 and its views.
-
-Release 1.6 is a new layout built from the sources with the function of
-release 1.5. Its spare flops stand behind spare clock gates, and the
-control unit's parameter copies have clock gates of their own, to lower
-the idle power (sections 8 and 9). Its outline, pin order, pin shapes and
-macro places are release 1.5's.
+one instance to the next. The figures below come from the release 1.7 build
+of commit cf60724 (Record 028) unless they name another run. The outline is
+1,702.56 um by 2,555.28 um, and the pin order, pin shapes and macro places
+are those of releases 1.4 to 1.6. A pool of spare cells serves metal-only
+changes (section 9).
 
 1. Hand-off Views
 =================
@@ -52,20 +40,13 @@ arawana_pir.spares.csv         Every spare cell with its cluster or spare gate g
                                gate or tie nets (section 9)
 =============================  ==========================================================
 
-A build of commit cc6cbc4 writes the views of release 1.5 under the same
-names in ``build/eco/views/``,
-with ``arawana_pir.spares.csv`` marking the spares in use, and
-``build/eco/masks.txt`` lists the masks that differ from release 1.4:
-Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5.
-
 Each timing model and SPEF is written in a session that has only its own
 corner loaded, so no corner's delays leak into another's model. The models
 are written from the functional constraints without their driving cells, so
 the chip's own drivers count once. ``make check-views`` compares every
 port's arcs of each model with the routed netlist and its SPEF at the same
-corner. The worst differences, on clock-to-output arcs of ``scan_out``, are
-5.3 ps at slow, against 50 ps, and 1.5 ps at typical and 1.0 ps at fast
-on other ports, on release 1.6.
+corner. The worst differences are 3.6 ps at slow, against 50 ps, and
+2.4 ps at typical and 1.7 ps at fast.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole block and uses no
 TopMetal2. Every input that reaches a gate carries its gate area, every
@@ -76,22 +57,18 @@ the block's share of each net. The 13 inputs that the block does not read
 ``cfg_wstrb[3]``) are bare pins without antenna data. ``make
 check-abstract`` checks these properties.
 
-In release 1.1 two inputs, ``scan_in[5]`` and ``scan_in[6]``, carry a
-repair diode inside the block, which their diffusion area shows. On release
-1.0 the highest cumulative ratio inside the block without a diode was 133.7
-on ``dem_in_tdata[1]``, against the technology LEF's 200, so a long chip wire
-to such a pin may need a diode of its own; that figure was not measured
-again on release 1.1. Abutted neighbours join by zero-length wires and add
+One input, ``dem_in_tdata[24]``, carries a repair diode inside the block,
+which its diffusion area shows. The highest cumulative ratio inside the
+block without a diode was 133.7 on ``dem_in_tdata[1]`` when last measured,
+on release 1.0, against the technology LEF's 200, so a long chip wire to such
+a pin may need a diode of its own. Abutted neighbours join by zero-length wires and add
 nothing.
 
 2. Outline and Abutment
 =======================
 
 The block measures 1,702.56 um by 2,555.28 um and is placed R0, with
-instances side by side along the x axis at a pitch of 1,702.56 um. Against
-release 1.3, the outline grew by the spare cells' area over the starting
-utilization, and every west and east pin moved 11.34 um north and every
-south pin 7.68 um east. Pin order, edges and layers are unchanged. Signal
+instances side by side along the x axis at a pitch of 1,702.56 um. Signal
 pins lie on three edges, as the table below shows. The exact order and
 offsets are in the Arawana-PIR Pin Order document.
 
@@ -127,16 +104,14 @@ The static drop analysis of sign-off takes one feed point at every crossing
 of a TopMetal1 strap with a TopMetal2 strap. It assumes TopMetal2 straps
 every 200 um, the first 100 um above the south edge. The chip's real pitch
 must be confirmed at integration. The drop of the block alone at other
-pitches, from ``make ir-pitches``, is given below on the release 1.2
-layout, which is that of release 1.1, beside the sign-off figures of
-releases 1.4 and 1.6; the other pitches were not run on those. The chip's own drop to the feed
-points comes on top.
+pitches, from ``make ir-pitches``, was last run on the release 1.2 layout
+and is given below beside the sign-off figure of release 1.7, which was not
+run at other pitches. The chip's own drop to the feed points comes on top.
 
 ==================  ====================  ========================
 TopMetal2 pitch     Worst static drop     Run
 ==================  ====================  ========================
-200 um              0.048% (0.58 mV)      Release 1.6 sign-off (Record 027)
-200 um              0.043% (0.52 mV)      Release 1.4 sign-off (Record 024)
+200 um              0.046% (0.55 mV)      Release 1.7 sign-off (Record 028)
 200 um              0.028% (0.34 mV)      Release 1.2 sign-off
 400 um              0.031% (0.38 mV)      Release 1.2, ir-pitches
 800 um              0.096% (1.15 mV)      Release 1.2, ir-pitches
@@ -152,9 +127,9 @@ limits of the technology LEF by ``make check-current``, from the supply
 currents of the release sign-off run. It covers the Metal1 rails, the
 Metal2 to Metal4 stubs at the SRAM supply pins, the Metal5 and TopMetal1
 straps, and every via array from Via1 to TopVia1. The worst segment is a
-Metal1 rail at 0.155 mA/um, 16% of its 1 mA/um limit, on release 1.6
-(0.206 mA/um on release 1.4). A TopMetal1 strap reaches 0.337 mA/um, 2.2%
-of its limit, even with all its current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
+Metal1 rail at 0.228 mA/um, 23% of its 1 mA/um limit, beside the root
+buffers at the clock entry. A TopMetal1 strap reaches 0.350 mA/um, 2.3% of
+its limit, even with all its current taken at one end. TopVia2 and the chip's TopMetal2 are not covered.
 
 4. Clocks
 =========
@@ -168,18 +143,49 @@ instances fed by equal chip wires balance within the block's own skew.
 ===========  ========  ===========  ===========  ===========  ===========
 Clock        Corner    Earliest     Latest       Mean         Spread
 ===========  ========  ===========  ===========  ===========  ===========
-``clk``      slow      2.110 ns     2.569 ns     2.345 ns     0.460 ns
-``cfg_clk``  slow      2.188 ns     2.503 ns     2.337 ns     0.315 ns
-``clk``      typical   1.316 ns     1.603 ns     1.461 ns     0.287 ns
-``cfg_clk``  typical   1.351 ns     1.540 ns     1.444 ns     0.189 ns
-``clk``      fast      0.862 ns     1.058 ns     0.960 ns     0.196 ns
-``cfg_clk``  fast      0.889 ns     1.009 ns     0.949 ns     0.120 ns
+``clk``      slow      2.154 ns     2.577 ns     2.369 ns     0.423 ns
+``cfg_clk``  slow      2.097 ns     2.400 ns     2.237 ns     0.303 ns
+``clk``      typical   1.328 ns     1.601 ns     1.471 ns     0.273 ns
+``cfg_clk``  typical   1.296 ns     1.492 ns     1.387 ns     0.196 ns
+``clk``      fast      0.867 ns     1.051 ns     0.960 ns     0.184 ns
+``cfg_clk``  fast      0.858 ns     0.994 ns     0.921 ns     0.136 ns
 ===========  ========  ===========  ===========  ===========  ===========
 
-The figures include the 260 spare flops, 244 on ``clk`` and 16 on
+The figures include the 272 spare flops, 252 on ``clk`` and 20 on
 ``cfg_clk``, behind their spare clock gates, which shift mode opens
-(``make check-clocks``, Record 027). In function mode those gates are shut
+(``make check-clocks``, Record 028). In function mode those gates are shut
 and the spare flops get no clock edge.
+
+The paths between the two clocks are timed as synchronous paths. At the
+pins ``cfg_clk`` may lag ``clk`` by up to 0.5 ns and lead it by up to
+0.25 ns at every corner, which covers a ``cfg_clk`` divided from the source
+and delayed by the divider and its wiring. The functional constraints add
+that offset to the uncertainty of these paths only. A lag comes off the
+hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk``
+to ``clk``, and a lead comes off the other two. About 40 register groups
+cross: the command, the error clears and the parameter copies into ``clk``,
+and STATUS data, IRQ_STATUS, ``cfg_irq`` and the port's open flag into
+``cfg_clk``. The port timing models do not show these paths.
+
+The table gives the worst slack in each direction with the offset taken,
+from the flow's routed timing (``build/flow/reports``, files
+``route_timing_func_*.crossings.txt``, Record 028).
+
+==========================  ========  ===========  ===========
+Paths                       Corner    Setup        Hold
+==========================  ========  ===========  ===========
+``clk`` to ``cfg_clk``      slow      +0.623 ns    +1.234 ns
+``cfg_clk`` to ``clk``      slow      +1.458 ns    +0.815 ns
+``clk`` to ``cfg_clk``      typical   +1.787 ns    +0.540 ns
+``cfg_clk`` to ``clk``      typical   +2.289 ns    +0.399 ns
+``clk`` to ``cfg_clk``      fast      +2.442 ns    +0.149 ns
+``cfg_clk`` to ``clk``      fast      +2.681 ns    +0.157 ns
+==========================  ========  ===========  ===========
+
+The worst setup path into ``cfg_clk`` ends at the port's open flag, and
+the worst from ``cfg_clk`` at a parameter copy at the slow corner and at
+``scan_out[7]`` at the others. Beyond the window, the fast corner leaves
+0.149 ns more lag and 0.157 ns more lead.
 
 5. Resets
 =========
@@ -232,28 +238,28 @@ processor must pace the two streams as follows.
 ========
 
 The standard-cell power below comes from the testbench's workload on the
-routed netlist of release 1.6, in its full-load window (render pass) and
-its idle window, by ``make power-ratio`` (Record 027). The SRAMs are listed
-apart and are not part of the ratio.
+routed netlist, in its full-load window (render pass) and its idle window,
+by ``make power-ratio`` (Record 028). The SRAMs are listed apart and are not
+part of the ratio.
 
 ========  ===============  ===============  ============  ====================
 Corner    Full load (mW)   Idle (mW)        Idle share    SRAMs at load (mW)
 ========  ===============  ===============  ============  ====================
-typical   50.65            1.99             3.9%          6.49
-slow      41.61            1.66             4.0%          5.35
-fast      61.63            2.43             4.0%          8.69
+typical   51.53            2.05             4.0%          6.49
+slow      42.39            1.70             4.0%          5.36
+fast      62.59            2.52             4.0%          8.70
 ========  ===============  ===============  ============  ====================
 
 In idle, the spare pool and the control unit's parameter copies stand
 still behind their clock gates (Implementation Specification, section 18).
-Of the idle power at the typical corner, 1.50 mW is the clock buffers that
-still run, 0.23 mW the clock pins of the gates and 0.22 mW the registers
-left on ungated branches, which are handshake, status, reset and extent
-registers (``make power-groups``). The spare pool draws 0.059 mW, in the two
-buffers that feed the spare gates and the gates' clock pins (``make
-power-branches``). Release 1.5 drew 6.32 of 56.07 mW (11.3%) at the
-typical corner. The sign-off command's own estimate of release 1.6 over the
-workload, SRAMs included, is 46.2 mW at its default corner.
+Of the idle power at the typical corner, 1.78 mW is clock power, that of
+the buffers that still run and the gates' clock pins, 0.25 mW the
+registers and 0.01 mW the other cells. The registers that still take a
+clock edge in idle are handshake, status, reset and extent registers. The
+spare pool draws 0.062 mW, in the buffers that feed
+the spare gates and the gates' clock pins (``make spare-pool``). The
+sign-off command's own estimate over the workload, SRAMs included, is
+46.8 mW at its default corner.
 
 9. Spare Cells
 ==============
@@ -264,9 +270,9 @@ holds two each of NAND2, NOR2 and inverter, one each of AND2, OR2, MUX2,
 XOR2, AOI21 and OAI21, a buffer of drive 4, two scan flops, an antenna
 diode, and four tie-low and one tie-high cells. Every logic cell lies within
 150 um of a cluster, and every flop within 150 um of a spare flop of its own
-clock. Release 1.6 carries 130 clusters and 17 spare gate groups, 2,784
-cells and 38,790 um2, and every logic cell lies within 132.6 um of a
-cluster (Record 027). ``arawana_pir.spares.csv`` lists every spare cell.
+clock. The block carries 136 clusters and 18 spare gate groups, 2,913
+cells and 40,588 um2, and every logic cell lies within 134.8 um of a
+cluster (Record 028). ``arawana_pir.spares.csv`` lists every spare cell.
 
 Every spare flop sits behind the spare clock gate of its region, one gate
 for 8 to 16 spare flops of one clock, placed beside the unit-group gates at
@@ -301,27 +307,17 @@ release 1.5's figures for a spare flop and a running clock buffer (an
 estimate; Record 027). A second fix in the same region adds nothing more. The spare check passes a gate as opened only
 when the change list moves its GATE onto its own tie-high net.
 
-Release 1.5 used five spares of the release 1.4 layout for its change of
-setup's ``phase`` register (Implementation Specification, section 17.2).
-Release 1.6 is a new layout with that change in its sources, and no spare
-is in use.
+No spare is in use.
 
 10. Render Cycles
 =================
 
-From release 1.5 a render pass's cycle count, from the acceptance of
-RENDER to RENDER_DONE, and what a register read during it shows depend
-only on that pass's configuration and post stream (Interface
-Specification, section 4.3). Up to release 1.4 a render that followed
-another render could take one cycle more, and a QUEUE_LEVEL read during it
-could differ by one entry, when the earlier render had left setup's
-``phase`` register at 1. That happens after an odd number of unstalled
-front clock edges, which depends on the earlier render's content. A render
-after ``rst_n``, after an abort by REGION_ERR or OVERRUN, or after an even
-history keeps exactly the cycles of release 1.4, and windows are equal in
-every case. A processor that paces its posts by ``STATUS.ROOM`` needs no
-change. One that counted on a fixed render length measured after reset now
-gets that length for every render.
+A render pass's cycle count, from the acceptance of RENDER to RENDER_DONE,
+and what a register read during it shows depend only on that pass's
+configuration and post stream (Interface Specification, section 4.3), so a
+render after reset and any later render with the same inputs take the same
+cycles. A processor that paces its posts by ``STATUS.ROOM`` needs nothing
+more.
 
 11. What Was Not Checked
 ========================

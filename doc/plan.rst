@@ -664,6 +664,12 @@ scan-enable buffer for every seven sinks. For the RTL of release 1.1
 1,687.68 um by 2,532.60 um (4,274,224 um2, against 4,587,242 um2 in release
 1.0), and 53.0% at the start of placement.
 
+The spare cells of section 16 add their area to that start. The core is
+held at 1,692.96 um by 2,540.16 um inside a die of 1,702.56 um by
+2,555.28 um, the size that the spare cells gave in release 1.4, so that the
+outline and every pin offset stay where the chip's floorplan has them. The
+floorplan stage fails if the starting area needs more.
+
 9.2 Bands
 ---------
 
