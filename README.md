@@ -113,6 +113,9 @@ Open:
   50 ps margin: the routed spread moved by up to 0.08 ns of skew between
   layouts with equal global routes, so a later netlist change may need the
   target set again.
+- Full-load power rose by 0.88 mW against release 1.6 and was not split
+  into its causes. The idle figure moves with the clock tree: the first
+  build of commit 8190c84 drew 1.65 mW in idle, this one 2.05 mW.
 - The port's drop of a command written while the core reset is seen is
   redundant for a legal `rst_n`, and no test applies a shorter one.
 - The layout tool's timer takes a spare gate with its enable tied low as a
